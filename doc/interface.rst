@@ -247,9 +247,10 @@ lane cannot take it yet (its input buffer is full) waits, and it holds back
 every beat accepted after it, whatever their lane. While beats are held back
 and the skid buffer is full, s_axis_tready is low.
 
-Every accepted beat is judged at the edge at which it is accepted. It is
+Every accepted beat is judged when it reaches the head of the input buffer,
+which is the cycle after its acceptance unless earlier beats are waiting. It is
 dropped when its TID names no lane, or when its lane is held in reset,
-isolated, running BIST or draining at that edge. A beat whose TID names no lane
+isolated, running BIST or draining at that point. A beat whose TID names no lane
 is counted in BAD_TID and has no other effect. Every other dropped beat sets its
 lane's bit in DROPPED. A lane is draining from the moment one beat of a strip
 is dropped, or the lane enters reset with a strip open at s_axis, until the TLAST
@@ -282,8 +283,9 @@ beat ready waits for at most N-1 beats of other lanes.
 A strip is aborted when its lane is reset (by its LANE_RESET bit, by isolation
 or by ring_rst_n) before the beat with its End of Information has been
 accepted. Every word and half-paired beat of that lane still in the collector is
-dropped. A beat already presented on m_axis is completed first, and a strip
-whose TLAST beat completes that way is complete. If the lane's packet is then
+dropped. Beats of the lane already in the output stage (the one presented on
+m_axis and at most one behind it) are still sent, and a strip whose TLAST beat
+is among them is complete. If the lane's packet is then
 open on m_axis (at least one beat accepted and no TLAST yet), it is closed with
 one beat that has TDATA zero, TKEEP zero, TLAST high, TUSER high and the lane's
 TID, and the lane's bit in ABORTED is set. A strip of which no beat has left is
@@ -339,9 +341,9 @@ change in the clk domain, and an event that sets a flag or counts, reaches the
 copy within 8 ring_clk cycles. A read returns the value held before the edge
 that captures the frame, so a change that lands on the same edge is seen by
 the next read. Where a write to clear and a new event land on the same edge,
-the event wins. An event in the 8 ring_clk cycles before the edge that captures
-a clearing write may be cleared by it or not, and that order is free. An event
-after that edge always sets the flag or counts.
+the event wins. An event in the 8 ring_clk cycles before, or the 4 clk cycles
+after, the edge that captures a clearing write may be cleared by it or not, and
+that order is free. Any later event sets the flag or counts.
 
 
 Register Map
@@ -632,17 +634,19 @@ which the logic behind it is in reset.
      - Effect
      - First cycle after
    * - rst_n
-     - Resets every clk register of the top and every lane. Beats in the top
-       and strips in the lanes and open packets on both streams are abandoned,
-       and no closing beat is sent. The rasterizer and the band store are reset
-       with it. The ring, its registers and the clk-side synchronizers of
-       ISOLATE, LANE_RESET and BIST_START keep their state, so isolation and
-       LANE_RESET keep holding their lanes, and a BIST start that reaches clk
-       while rst_n is low is refused.
-     - s_axis_tready is high and a beat can be accepted at the next edge. A lane
-       that is neither isolated nor held by LANE_RESET leaves reset at the same
-       edge as the top, so that beat is delivered. An edge at which rst_n is
-       sampled low carries no transfer on either stream.
+     - Resets every clk register of the top and every lane. Beats in the top,
+       strips in the lanes and open packets on both streams are abandoned, and
+       no closing beat is sent. The rasterizer and the band store are reset
+       with it. The ring and its registers keep their state, so ISOLATE and
+       LANE_RESET keep holding their lanes once their values have crossed
+       again. A BIST start that reaches clk during rst_n or the startup below is
+       refused. An edge at which rst_n is sampled low carries no transfer on
+       either stream.
+     - s_axis_tready stays low for 19 cycles while the ring values cross again
+       and the released lanes complete the 16-cycle hold. It is high from the
+       20th cycle, and the first beat accepted is delivered to a lane that is
+       neither isolated nor held by LANE_RESET. m_axis_tvalid stays low until a
+       lane has a beat.
    * - ring_rst_n
      - Returns every ring register to its reset value. ISOLATE and LANE_RESET
        then isolate every lane and hold it in reset, which aborts open strips as
@@ -654,16 +658,16 @@ which the logic behind it is in reset.
      - Asserts that lane's rst_n. Beats for the lane in the top are dropped, a
        strip open at s_axis is drained, the lane's strips are aborted at m_axis
        and a BIST run stops. The other lanes and the ring are not affected.
-     - The lane leaves reset within 4 clk cycles of the ring_clk edge that
+     - The lane leaves reset within 8 clk cycles of the ring_clk edge that
        captures the clearing write. A beat accepted after that is delivered
-       unless the lane is draining. One accepted earlier is dropped with the rest
-       of its strip.
+       unless the lane is draining. One accepted earlier may be dropped, with the
+       rest of its strip.
    * - Isolation (ISOLATE bit)
      - Closes the lane's clamps and asserts its rst_n, with the effects of a lane
        reset. The top holds the lane's in_valid, out_ready and bist_start low.
      - The lane stays in reset with its clamps closed for 16 clk cycles after
        the released bit reaches clk. Then the clamps open, and reset ends unless
-       LANE_RESET holds it. A beat accepted 20 or more clk cycles after the
+       LANE_RESET holds it. A beat accepted 24 or more clk cycles after the
        capturing ring_clk edge is delivered.
 
 
@@ -695,7 +699,7 @@ Power-up follows these steps:
    clk, with its clamps closed, because the lane's flip-flops come up in an
    unknown state and its synchronous reset needs clock edges to act. Its clamps
    then open and its reset ends at the same edge.
-4. Send strips. A beat accepted 20 or more clk cycles after the ring_clk edge
+4. Send strips. A beat accepted 24 or more clk cycles after the ring_clk edge
    that captured the write is delivered.
 
 
@@ -747,8 +751,8 @@ stream, which the lane rules of the Grebe-LZW Specification define exactly.
    * - BIST start for a lane that is busy, in reset or isolated, or already
        running BIST
      - Refused and flagged in BIST_REFUSED.
-   * - BIST start and a beat for the same lane accepted at or before the edge
-       at which the start is judged, and not yet delivered
+   * - BIST start and a beat for the same lane that was accepted before the
+       edge at which the start is judged, and is still in the top
      - The beat wins. The start is refused and the strip is compressed intact.
    * - BIST start and a beat for the same lane near the same time
      - The order is free, because the start crosses from ring_clk. Either the
@@ -756,11 +760,11 @@ stream, which the lane rules of the Grebe-LZW Specification define exactly.
        beat is dropped with the rest of its strip and flagged. No beat reaches a
        lane during BIST.
    * - Lane reset or isolation and beats for that lane near the same time
-     - The order is free within the 4-cycle crossing. A strip is either
-       delivered whole or aborted and drained, never delivered in part.
+     - The order is free within the crossing. A strip is either delivered
+       whole or aborted and drained, never delivered in part.
    * - Lane reset and an open m_axis packet of that lane
-     - A beat already presented completes, then the closing beat with TUSER
-       follows.
+     - Beats already in the output stage complete, then the closing beat with
+       TUSER follows.
    * - Ring read and a change of the register on the same edge
      - The read returns the old value. The next read returns the new one.
    * - Write to clear (W1C flag, or BAD_TID) and a new event on the same edge
