@@ -1,0 +1,872 @@
+=======================
+Grebe-LZW Specification
+=======================
+
+Grebe-LZW is the TIFF LZW compressor of a production printer's rendering
+controller. The rasterizer cuts each rendered band into strips, and NUM_LANES
+lanes compress one strip each at a time, one byte a cycle at 900 MHz on any
+data. NUM_LANES is 8. Trial synthesis may set it to 6 or 7, whichever brings
+the placed instance count nearest 191,000, and throughput follows. The design
+is built in ASAP7 with the kit's stock corners (SS 0.63 V 100 C, TT, FF).
+
+There are two hardened levels. The lane ``lzw_lane`` is placed NUM_LANES times
+on the rail VDD_LZ, which the board regulator switches off between jobs. The top
+``grebe_lzw`` is on the always-on rail VDD and holds the distributor, the
+collector, the clamps and the register ring. What is seen at the ports and
+registers of both levels is specified in the Grebe-LZW Interface
+Specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Contents
+     - Size (estimate)
+   * - ``lzw_lane``
+     - VDD_LZ
+     - aligner, lookup and bypass, step resolution, packer, BIST, twelve SRAMs
+     - 22,000 instances and twelve 256x64 SRAMs
+   * - ``grebe_lzw``
+     - VDD
+     - distributor, collector, clamps, register ring, lane reset control
+     - 15,000 instances
+
+
+Code Format
+===========
+
+Every strip is coded as standard TIFF LZW (TIFF Revision 6.0, Section 13) with
+8-bit symbols. Codes 0 to 255 are the literals, 256 is Clear, 257 is End of
+Information (EOI) and 258 is the first code that an entry can take. The last
+code an entry can take is 4093, so the dictionary never exceeds 4,094 codes.
+Codes are packed most significant bit first, and the strip ends with EOI and
+zero bits up to the next byte boundary.
+
+A code is written at a width set by n, the next free code at the time it is
+written, with TIFF's early change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - 258 to 511
+     - 512 to 1023
+     - 1024 to 2047
+     - 2048 to 4093
+   * - width
+     - 9
+     - 10
+     - 11
+     - 12
+
+Every strip starts with Clear at 9 bits, and the dictionary restarts at every
+strip. It also restarts when an entry takes code 4093. Clear is then written at
+12 bits right after the code whose step made that entry, and the following codes
+start again at 9 bits. After a strip's last code the counter advances once
+more, as libtiff's encoder does, and EOI is written at the width of that count.
+Where the count reaches 4094, Clear is written first at 12 bits and EOI follows
+at 9 bits. A strip of 254 different bytes therefore ends with EOI at 10 bits.
+
+The lane never clears the dictionary because the compression ratio falls, which
+libtiff's encoder may do, so its streams can differ from libtiff's for the same
+data. Every stream is standard and decodes to the strip's bytes. Examples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Codes (width)
+     - Bytes
+   * - empty
+     - 256 (9), 257 (9)
+     - 80 40 40
+   * - 0x41
+     - 256 (9), 65 (9), 257 (9)
+     - 80 10 60 20
+
+
+Lane
+====
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - input aligner
+     - ``lzw_aligner``
+     - four-beat input buffer, compaction of any TKEEP pattern, one byte pair a
+       step, strip start and end
+   * - step engine
+     - ``lzw_engine``
+     - joins lookup and resolution
+   * - lookup and bypass
+     - ``lzw_lookup``
+     - hashes, bank selection, valid bits (``lzw_valid_array``), twelve SRAM
+       wrappers, way compares (``lzw_bucket_compare``), insert queues
+       (``lzw_insert_queue``) and the bypass
+   * - step resolution
+     - ``lzw_resolve``
+     - the resolution table, code counter, code width, Clear and EOI
+   * - packer
+     - ``lzw_packer``
+     - codes into 64-bit words, flush at EOI, output buffer
+   * - SRAM BIST
+     - ``lzw_bist``
+     - March C- on all twelve SRAMs at once, a fail bit for each SRAM
+   * - wrappers
+     - ``lzw_sram``, ``lzw_clock_gate``, ``lzw_sync``
+     - kit SRAM, ICG cell, two-flop synchronizer
+
+Tables
+------
+
+The dictionary is held in two hashed tables. T1 maps a prefix code and one byte
+to a code, and T2 maps a prefix code and two bytes to a code. T1 has two copies
+(t1a and t1b), written in lockstep, so that two T1 lookups can be made in one
+cycle. Each table copy is four ``fakeram_256x64`` banks, 1,024 two-way buckets
+in all, and every SRAM sits behind the wrapper ``lzw_sram``.
+
+For a T1 key of prefix p (12 bits) and byte c:
+
+- mix1(c) = {c, 2'b00} XOR {2'b00, c} (10 bits)
+- index = p[9:0] XOR mix1(c)
+- check = {p[11:10], c} (10 bits)
+
+For a T2 key of prefix p and bytes c0 then c1:
+
+- mix2(c0, c1) = mix1(c0) XOR {c1[4:0], c1[7:3]} (10 bits)
+- index = p[9:0] XOR mix2(c0, c1)
+- check = {p[11:10], c0, c1} (18 bits)
+
+Index bits 1:0 select the bank and bits 9:2 the row. A row is one bucket, with
+way 0 in bits 31:0 and way 1 in bits 63:32. A way holds the code in bits 11:0
+and the check from bit 12 (bits 21:12 in T1, 29:12 in T2), and its other bits are
+zero. Since index XOR mix gives back p[9:0], the index and the check together
+identify the key exactly, so a check match inside the addressed bucket is a key
+match.
+
+Valid bits are flip-flops beside the tables, two per bucket: 2,048 for T1,
+shared by both copies, and 2,048 for T2. A way belongs to the dictionary only
+while its valid bit is set, and the contents of an invalid way are never used,
+because they may be left from an earlier dictionary or from BIST. Every valid
+bit is cleared in one cycle at each restart, so a Clear costs no cycle.
+
+The Step
+--------
+
+The aligner hands the step engine one token a step. A token holds bytes b0 and
+b1, a byte count of 1 or 2, and flags for the first and last token of a strip.
+An empty strip gives one token with a count of 0 that is both first and last,
+and only the last token of a strip may hold one byte.
+
+The engine keeps the current string w as its code, with its parent code and
+its last byte where they are known, and the next free code n. A step with two
+bytes makes three lookups at once: t1a (w, b0), t2 (w, b0, b1) and t1b (b0, b1).
+Each lookup sees every entry created by earlier steps that was not dropped,
+whether it is in the SRAM, the insert queue or in flight. When t1a misses, w is
+the literal b0 and b1 equals b0, t1b counts as a hit with code n, because the
+entry (w, b0) created in this step is the string it looks for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 8 8 16 35 20
+
+   * - Row
+     - t2
+     - t1a
+     - t1b
+     - Codes written
+     - Entries created
+     - Next w (parent, last)
+   * - 1
+     - hit x
+     - any
+     - any
+     - none
+     - none
+     - x (t1a's code if t1a hit, else unknown, b1)
+   * - 2
+     - miss
+     - hit c
+     - any
+     - c
+     - n = T1 (c, b1) and T2 (w, b0, b1)
+     - b1
+   * - 3
+     - miss
+     - miss
+     - hit y
+     - w
+     - n = T1 (w, b0), and T2 (parent of w, last of w, b0) where the parent is
+       known
+     - y (b0, b1)
+   * - 4
+     - miss
+     - miss
+     - miss
+     - w, then b0
+     - n = T1 (w, b0), and T2 (parent of w, last of w, b0) where known, then
+       n+1 = T1 (b0, b1)
+     - b1
+
+Row 2 and row 3 make one new code each, shared by its T1 and T2 entries, and
+row 4 makes two. An entry takes code n and n then advances, whether the entry
+is stored or dropped, so the stream stays standard LZW. Each code is written at
+the width of n as it stands when the code is written, so row 4 writes w at
+width(n) and b0 at width(n+1). A literal has no parent, so no T2 entry is made
+for a string of two bytes.
+
+The first token of a strip restarts the dictionary (valid bits cleared, queues
+flushed, n = 258) and needs no lookup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Codes written
+     - Then
+   * - 0
+     - Clear (9), EOI (9)
+     - pad, strip done
+   * - 1
+     - Clear (9)
+     - w = b0, final codes
+   * - 2
+     - Clear (9), b0 (9)
+     - 258 = T1 (b0, b1), w = b1 with no parent
+
+A last token with one byte that is not the first token looks up t1a (w, b0)
+alone. On a hit with code c, w becomes c. On a miss, w is written, T1 (w, b0)
+takes n (which may restart the dictionary, as below) and w becomes b0. The final
+codes follow.
+
+The final codes close the strip. w is written at width(n) and n advances by one.
+If n is then 4094, Clear is written at 12 bits and EOI at 9 bits, and otherwise
+EOI is written at width(n). The stream is padded to a byte boundary. Entries
+created in the last step may be stored or not, since the next strip restarts.
+
+Restarts
+--------
+
+When an entry takes 4093, Clear follows the code written by the same row, and
+the dictionary restarts: valid bits cleared, both queues and all in-flight
+entries discarded, n = 258. The step's other lookup results and entries are
+discarded, and the step finishes in the new dictionary, where only literals
+exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Codes written
+     - Afterwards
+   * - row 2 at n = 4093
+     - c, Clear
+     - w = b1, n = 258
+   * - row 3 or 4 at n = 4093
+     - w, Clear, b0 (9)
+     - 258 = T1 (b0, b1) only, w = b1, n = 259
+   * - row 4 at n = 4092
+     - w, b0, Clear
+     - w = b1, n = 258
+
+Insert Queue
+------------
+
+The SRAMs are single-port and a row is written whole, so new entries wait in a
+queue for each table (T1 and T2) with four slots. A slot holds one bucket: its
+index, the row image of both ways, a mask of the ways it adds, a need_read flag
+and its age. A new entry takes the lowest free way of its bucket by the valid
+bits alone, never by SRAM contents. An entry that finds both valid bits set is
+dropped (bucket full), and two entries of one step for one bucket take the ways
+in the order they are created. Valid bits are set when an entry is created and
+not dropped, so they always show the whole dictionary: stored, queued and in
+flight.
+
+Step k applies these rules in order. The RTL does the first two in cycle A and
+the rest in cycle B.
+
+1. Each bank of each table performs one queue operation at e1. Among the slots
+   of that bank that no in-flight entry (created in step k-1) is about to merge
+   into, the oldest acts. If its need_read is clear, its image is written (to
+   both copies for T1) and the slot is freed. Otherwise its bucket is read (from
+   t1a for T1) and need_read clears at the end of the step, so the slot can be
+   written from step k+1 on. A slot that an in-flight entry will merge into is
+   deferred, so that its write carries the merged image.
+2. The in-flight entries of step k-1 join the queue, into the slot that holds
+   their bucket if there is one and otherwise into a new slot, in the order of
+   creation. Their slots were reserved when they were created.
+3. The lookups of step k see the valid bits, including those of step k-1's
+   entries, the ways of the in-flight entries and of the queue slots (added ways
+   only) and the SRAM rows read at e0. A queued or in-flight way takes
+   precedence over the SRAM, and way 0 over way 1 when both match, because after
+   drops one key can sit in both ways.
+4. Step k creates its entries in order. An entry not dropped for a full bucket
+   joins the slot, or the earlier entry of this step, that holds its bucket.
+   Otherwise it needs a new slot, and if none is free (counting slots claimed by
+   earlier entries of this step) it is dropped (queue full) and its valid bit is
+   not set. A new slot needs a read when the bucket's other way is valid and its
+   contents are not known. They are known for the three buckets that the step
+   looked up, which are T1 (w, b0), T1 (b0, b1) and T2 (w, b0, b1). The buckets of
+   row 2's T1 (c, b1) and of rows 3 and 4's T2 entry never count as looked up.
+5. A restart clears the valid bits and discards every slot and in-flight entry,
+   pending reads included. Only entries created after the restart remain, as
+   in-flight entries. The first token of a strip is a restart.
+
+The queue never stalls the step, since an entry is dropped instead, and a
+decoder tolerates dropped entries. Steps freeze as a whole when no token is
+ready or the output is full, and queue operations happen only in steps, so the
+code stream depends on the strip's bytes alone.
+
+Pipeline
+--------
+
+A step takes two cycles. At edge e0 the SRAMs capture the three lookup
+addresses, and only the addressed bank of each table is enabled. In cycle A
+(e0 to e1) each read row is compared with its key way by way and gated by the
+valid bits. At the same time the three keys are compared with every queue slot
+and in-flight entry, and the hit flags and codes are registered at e1. The queue
+operations happen at e1. In cycle B (e1 to e2) the step is resolved, its entries
+are created, next w is chosen and hashed, and the next addresses are driven to
+all twelve SRAMs for e2. A bank is therefore read for lookups at e0 and used by
+the queue at e1 of every step, so the two never meet. When a token or output
+room is missing, the engine idles and may spend one extra cycle when it resumes.
+
+The packer collects the codes of each step, left-aligned with the first code's
+most significant bit first, into 64-bit words. At the end of a strip it pads the
+last byte and flushes the last word with out_last.
+
+BIST
+----
+
+``lzw_bist`` runs March C- on all twelve SRAMs at once through the lookup unit's
+SRAM ports, with one fail bit for each SRAM. Its clock is gated through
+``lzw_clock_gate`` while it is idle. It is started only when the lane is idle,
+because a run overwrites the tables while the valid bits keep their state.
+
+
+Top
+===
+
+Distributor
+-----------
+
+The distributor registers s_axis at the west pins in a skid buffer of two beats,
+whose registered s_axis_tready does not depend on the beat presented. A
+combinational path from s_axis_tid to s_axis_tready would have only 176 ps
+(1.111 ns less the two 450 ps port delays and 35 ps of uncertainty). The TID is
+decoded at the head of the buffer, where the beat is launched, dropped or held.
+A lane has one credit, so a beat is launched only when no other beat is on its
+way to that lane. The trunk has two stages: a broadcast stage with a valid bit
+for each lane, running north and south along the column's west side, and a stage
+beside each lane's input pins in the west strip.
+
+The drop and drain rules, which make a lane receive either a whole strip or
+nothing of it, are given in the Interface Specification (Input Stream). After
+rst_n the distributor holds s_axis_tready low for 20 cycles (parameter
+STARTUP_CYCLES) while the ring values cross again and the lanes complete their
+16-cycle hold.
+
+Collector
+---------
+
+The collector takes each lane's words into a register beside the lane's output
+pins in the east strip (two credits per lane) and then into a landing buffer of
+two words beside the arbiter. Two words of one strip make a beat, and so does
+the strip's last word alone. The lanes with a beat are served round robin into a
+skid buffer of two beats at the east pins, which drives m_axis. A lane reset
+drops the lane's words, and where the lane's packet has been opened the collector
+sends the closing beat with TLAST and TUSER. The collector counts completed
+strips for STRIPS_DONE and aborted ones for ABORTED from the m_axis handshakes.
+
+Clamps and Lane Control
+-----------------------
+
+Every lane output passes a clamp in the top: an AND with the clamp enable, built
+of kit AND cells in ``grebe_clamp`` and kept through synthesis, so that a
+netlist check can find every one. Clamps hold valid, ready, status, data and the
+lane's scan outputs low. The top also holds the lane's in_valid, out_ready and
+bist_start low while the lane is isolated or in reset, so that no handshake
+happens on one side only.
+
+For each lane, ``grebe_lane_control`` drives the lane's rst_n and the clamp
+enable from registers. The lane is held in reset while rst_n, its LANE_RESET bit
+or its ISOLATE bit is asserted. When isolation is released, and after rst_n, the
+reset and the closed clamps are held for 16 more cycles, because the lane's flip-flops power
+up in an unknown state and its synchronous reset needs clock edges to act. The
+clamps then open at the same edge as the reset ends. scan_mode forces every
+clamp open, so that scan never closes one and the lanes' chains reach the top's
+ports.
+
+Register Ring and BIST Control
+------------------------------
+
+The ring node runs on ring_clk, answers its own address range and passes every
+frame on one cycle later. Its registers and their rules are given in the
+Interface Specification (Register Ring and Register Map). The ring's write
+effects cross into clk through two-flop synchronizers (levels) and toggle
+handshakes (pulses), and clk-domain state returns through handshakes into
+ring-domain copies, so every frame is answered in one ring_clk cycle.
+
+The BIST controller decides idleness in the top. A lane is idle when it is not
+isolated, not in reset, has no strip open at s_axis, no beat in the skid buffer
+or trunk, its sts_busy is low and no run is in progress. An honoured start
+pulses the lane's bist_start and blocks the lane's beats in the same cycle. A
+refused start sets BIST_REFUSED.
+
+Decisions on Lane Resets and BIST
+---------------------------------
+
+The following rules were added to the plan for cases that a lane reset or a BIST
+start can meet in traffic. Their visible effects are given in the Interface
+Specification.
+
+- s_axis accepts a beat whenever the skid buffer has room, because a registered
+  s_axis_tready cannot depend on TID. A beat for a lane in reset, isolated, in
+  BIST or draining is dropped and flagged, and a beat whose TID names no lane is
+  dropped and counted.
+- After a lane reset the distributor drains the lane's open strip at s_axis up to
+  its TLAST beat, and a dropped beat drains its strip in the same way, so a lane
+  never starts on a stale tail. The rasterizer must end a strip before restarting
+  it.
+- A lane reset aborts every strip of the lane whose m_axis packet has not ended.
+  Each lane has a completed-strip count on the ring, and the rasterizer resends
+  from the first strip that the count does not include.
+- A lane is held in reset whenever it is isolated, and for 16 cycles after
+  isolation is released, with its clamps closed. Isolation counts as a lane reset
+  in the distributor and the collector.
+- BIST idleness is decided in the top and counts beats in the skid buffer and
+  trunk, so an accepted beat cannot be overtaken by a start.
+
+
+Clocks and Resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk
+     - ring_clk
+     - Notes
+   * - func
+     - 1.111 ns
+     - 10 ns
+     - both levels
+   * - lanes_off
+     - 1.111 ns
+     - 10 ns
+     - top alone with every clamp closed (lane outputs unknown)
+   * - scan_shift
+     - 10 ns
+     - 10 ns
+     - scan_en and scan_mode high, both levels
+
+The lanes are signed off in func and scan_shift, and the top in all three modes.
+clk enters at the west edge next to s_axis. The top's tree serves its own
+registers and the lanes' clk pins, and is balanced against each lane's
+insertion delay. ring_clk has a small tree in the north band.
+
+In each lane the SRAM clock pins are fed early against the flip-flops, by 25 to
+60 ps. The SRAM view asks 50 ps of hold at every corner (55 ps with the 10%
+derate of a view that has a typical corner only) on 888 inputs, and at FF a
+flip-flop's clock-to-output and a short path do not cover it without that
+lead. The lead helps cycle A and costs cycle B, which has the margin for it
+(see Budgets).
+
+Clock gates are instantiated only through ``lzw_clock_gate`` (BIST engine and
+valid-bit groups), and synthesis may infer more. scan_en enables every clock
+gate.
+
+Flip-flops use synchronous resets, because the kit's scan flip-flop has no
+asynchronous reset. rst_n and ring_rst_n are synchronous to their own clocks.
+Crossings between ring_clk and clk exist only in the top. Each crossing path is
+bounded by a maximum delay of one clk period, with clock latency ignored and
+hold not checked, and the reason for every such exception is written beside it
+in the constraints.
+
+
+Test
+====
+
+Scan chains follow clock and power domains and never cross them. Each lane has
+four chains on clk, brought to top ports through the clamps, and the top has one
+chain on clk and one on ring_clk, so the top has 4N+2 scan inputs and outputs.
+Flip-flops are replaced by scan flip-flops after the floorplan and the chains
+are stitched by location after a first global placement. scan_en gets a buffer
+tree at both levels.
+
+scan_mode is a static test input, high through shift and capture and set by case
+analysis in scan_shift. It opens every clamp, so the clamp enable, which is on
+a chain and takes shift data, never blocks the lanes' scan outputs. scan_mode
+may rise only while VDD_LZ is on. The SRAMs are not on a chain, and BIST covers
+them.
+
+
+Power
+=====
+
+The UPF puts ``grebe_lzw`` on VDD and VSS and every lane instance
+(``g_lane[*].u_lane``) in a switched domain on VDD_LZ and VSS. VDD_LZ is switched
+by the board regulator, so the design has no power switch cells. The clamps are
+the isolation of the lane domain's outputs, with clamp value 0 and the clamp
+enable as the isolation signal, and are placed in the parent, so no cell is
+inserted. The ring, configuration and scan chains never cross the domains.
+
+The kit's SRAM view carries its own clock and leakage power (about 2.5 mW at
+900 MHz). The flow derives a run-time copy of that view without power groups and
+names it at both levels, so the specification's 1.5 mW is the whole of each
+SRAM's power, 18 mW a lane.
+
+The lane grid has rails on M1 and M2 and straps on M5 and M6, and it ends on M6
+with VDD_LZ and VSS pins there. The top adds straps on M7 and a mesh on M8 and M9
+under the 50 um bump grid, with VDD_LZ and VSS bumps over the lane column and
+VDD and VSS over the rest.
+
+
+Floorplan
+=========
+
+Lane Floorplan
+--------------
+
+The lane is about 210 x 105 um (derived under Budgets). The twelve SRAMs stand
+in two rows of six along the north and south core edges. Each table's four
+banks form one column of two facing pairs, one pair north and one south. In a
+pair the west SRAM is mirrored (MY) and the east one is not (R0), so both pin
+edges face a shared channel, which holds that table's compares. The columns run
+t1a, t2, t1b from west to east, with t2, whose 18-bit check is the slowest
+compare, in the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - SRAM
+     - 16.72 x 42.0 um, pins on the west edge on M4
+   * - pin channel of a pair
+     - 16.2 um
+   * - gap between columns
+     - 2.16 um
+   * - keep-out around each SRAM
+     - 1.08 um
+   * - SRAM row (three columns)
+     - 153.2 um, centred
+   * - logic band between the rows
+     - about 17 um
+   * - west and east ends
+     - about 27 um each
+
+The logic band between the rows runs west to east. The aligner is at the west
+end, lookup and resolution in the middle and in the channels beside every
+SRAM's pins, and the packer at the east end. All lane pins lie in the band
+between the SRAM rows on M4. clk, rst_n, the in_* ports (in_ready included),
+bist_start, scan_en and scan_in are on the west edge, and the out_* ports
+(out_ready included), bist_done, bist_fail, sts_busy and scan_out on the east
+edge. The lane routes on M1 to M6.
+
+Top Floorplan
+-------------
+
+The lanes stand in one column, all R0, with channels of at most 10 um between
+them. A strip of about 50 um on the west side holds the distributor, its trunk
+and the lane-input gating, and a strip of about 50 um on the east side holds the
+collector and the lane-output clamps. A band of about 60 um on the north side
+holds the ring, the synchronizers, the BIST control and the scan ports. The top
+routes on M1 to M7, and M8 and M9 carry power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+   * - s_axis_*, clk, rst_n
+     - middle of the west edge
+   * - m_axis_*
+     - middle of the east edge
+   * - ring_in_*, ring_out_*, ring_clk, ring_rst_n, scan_*
+     - north edge
+
+The first cut is 310 x 960 um: 50 + 210 + 50 um across, and over eight lanes of
+105 um with 5 um channels (875 um) the 60 um north band and 25 um below the
+column. The bumps stand on a 50 um grid that starts 30 um inside each edge, so
+six columns (x = 30 to 280 um) and nineteen rows (y = 30 to 930 um) fit. The four
+columns over the lane column carry VDD_LZ and VSS, and the west and east columns
+and the row in the north band carry VDD and VSS, so each rail has half the bumps
+of its area. The outline is fixed at RTL freeze.
+
+
+Budgets
+=======
+
+All delays below are at SS (0.63 V, 100 C) with 5% OCV derates, 35 ps of setup
+uncertainty and the SRAM view's 10% derate. Fixed figures come from the kit's
+Liberty, and logic figures are allocations.
+
+Lane Outline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - twelve SRAMs, 12 x 16.72 x 42.0 um
+     - 8,427 um²
+   * - about 6,000 scan flip-flops at 0.36 um² (estimate)
+     - 2,160 um²
+   * - about 16,000 other cells at 0.07 um² on average (estimate)
+     - 1,120 um²
+   * - cells and macros
+     - 11,707 um²
+   * - core at 53% utilization
+     - 22,090 um²
+
+Two thirds of the flip-flops are valid bits. At two to one, a core of
+22,090 um² is 210 x 105 um. The logic figures are estimates until first
+synthesis, and the outline is corrected from the count at that synthesis,
+never by padding or cutting function.
+
+Cycle A
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - SRAM clock to output (218, derated 10%)
+     - 240
+   * - read data wire and buffering to the compares
+     - 63
+   * - 18-bit check compare with valid gating
+     - 137
+   * - way select (way 0 first) and bypass select
+     - 126
+   * - register setup
+     - 25
+   * - setup uncertainty
+     - 35
+   * - SRAM clock lead (credit)
+     - -40
+   * - total
+     - 586
+
+Cycle A has about 0.5 ns to spare in the 1,111 ps period. The logic rows
+include the 5% derate.
+
+Cycle B
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - register clock to output
+     - 95
+   * - resolution (row select, restart and same-step tests)
+     - 116
+   * - next-w select
+     - 95
+   * - hash (one XOR level, byte mix computed a step ahead) and bank decode
+     - 74
+   * - address source select (lookup, queue slot, BIST)
+     - 63
+   * - fan-out to 96 address and 12 enable pins, up to about 150 um of wire
+     - 210
+   * - SRAM setup (50, derated 10%)
+     - 55
+   * - setup uncertainty
+     - 35
+   * - SRAM clock lead (charge)
+     - 40
+   * - total
+     - 783
+
+Cycle B has about 0.3 ns to spare, which covers the 25 to 60 ps of SRAM clock
+lead that hold at FF needs.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Left inside
+   * - s_axis in, to the skid buffer at the west pins
+     - 450 ps
+     - 626 ps
+   * - s_axis_tready out, from its register
+     - 450 ps
+     - 626 ps
+   * - m_axis out, from the output register at the east pins
+     - 550 ps
+     - 526 ps
+   * - m_axis_tready in, to the output skid buffer's enables
+     - 550 ps
+     - 526 ps
+   * - ring in and out
+     - 4 ns
+     - 5.97 ns
+   * - lane inputs and outputs
+     - 333 ps (30%)
+     - 743 ps (70%)
+
+The inside figure is the period less the outside delay and the uncertainty. The
+top's trunk registers give each lane port most of a cycle. The top registers
+every lane input in its west strip beside the lane's pins and every lane output
+in its east strip beside the lane's pins, so the outside part of a lane path is
+one register's clock to output or setup, one clamp or gating cell and up to
+50 um of wire, about 0.2 ns. The lane's constraints therefore put 30% of the
+period outside at every port, and leave 70% to the lane for the logic behind its
+ports (the aligner's buffer write and the packer's output).
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input register
+     - 1
+   * - trunk
+     - 2
+   * - lane input
+     - 1
+   * - aligner
+     - 1
+   * - step
+     - 3
+   * - final codes
+     - 1
+   * - packer flush
+     - 2
+   * - lane output
+     - 1
+   * - collector trunk
+     - 2
+   * - pairing and arbitration
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 16
+
+The budget is 16 cycles of the 18 that the specification allows from the last
+byte in to the EOI beat out (definition in the Interface Specification).
+
+IR Drop
+-------
+
+The specification allows 3% of static drop at 1.25 times the power of all lanes
+on random data. Static drop is linear in current, so that is 2.4% at the
+workload's power. It is shared as 0.3% in the lane, which is fed over all its M6
+straps and needs about 0.2%, and 2.1% in the top, whose VDD_LZ has only half the
+bumps over the column and scales to about 1.9%. Each bump is modelled as several
+feed points across its pad.
+
+Output Band
+-----------
+
+Every code covers at least one byte, so a lane writes at most 12 bits a cycle
+while it takes one byte a cycle. Eight lanes then need 96 of m_axis's 128 bits,
+75%. The remaining quarter covers half-filled last beats, closing beats, Clear
+and EOI codes and padding.
+
+Top Strips
+----------
+
+The west trunk carries one 145-bit beat bus with a valid and a credit return for
+each lane past every point of the column. The east side carries each lane's
+words (74 bits with valid and last) from the lane to the collector, so at most
+four lanes' bundles, about 300 wires, pass any point of a half column. On M5
+alone (48 nm pitch) that is about 15 um of tracks at full use and 30 um at half
+use, M7 (64 nm pitch, shared with the straps) adds room, and the rest of each
+50 um strip holds the registers, clamps and repeaters.
+
+
+Model Checking
+==============
+
+The lookup pipeline and its insert queues are model-checked cycle by cycle, and
+the findings will be recorded here.
+
+
+Verification
+============
+
+The self-checking testbench drives ``grebe_lzw`` from the Interface
+Specification and compares every strip with the reference model's stream. Its
+runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - workload
+     - random data on every lane, sustained, strips of at least 2 KiB. Prints
+       lane_bytes_per_cycle and gives the activity for power
+   * - repetitive
+     - repetitive data, sustained, many t2 hits and bypass cases. Prints
+       lane_bytes_per_cycle
+   * - widths
+     - strips ending at each code-width boundary, and EOI after a Clear
+   * - full
+     - full dictionaries with restarts in rows 2, 3 and 4, sustained. Prints
+       lane_bytes_per_cycle
+   * - short
+     - empty, one-byte and two-byte strips, sparse TKEEP, null beats
+   * - backpressure
+     - random m_axis_tready and s_axis gaps
+   * - resets
+     - each reset alone in mid-traffic, and an access in the first cycle after
+       each
+   * - isolation
+     - isolation in mid-strip, the power sequence and the 16-cycle hold
+   * - bist
+     - BIST on an idle lane, a start refused when busy, a start raced against a
+       beat
+   * - ring
+     - every register, the answer rules, clears against events, bad TIDs
+   * - latency
+     - final beats of 1, 2, 15 and 16 bytes. Prints eoi_latency_cycles
+
+The project's own checks cover what sign-off does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Content
+   * - clamp check
+     - on the final netlists, every lane output reaches top logic only through a
+       clamp, and no VDD cell is inside a lane
+   * - four-state run with the lanes off
+     - with VDD_LZ off (lane outputs unknown), the top outputs and the ring stay
+       known
+   * - BIST on the final netlists
+     - BIST started from the ring passes on each lane's final netlist
+   * - scan flush
+     - a pattern shifted through every chain, lane chains through the clamps
+   * - flat timing
+     - both levels timed together with their parasitics
+   * - SLVT share
+     - at most 25% of the cells at each level
+   * - utilization and channels
+     - lane utilization 53%, channels between lanes at most 10 um
+   * - floorplan and settings check
+     - in CI, the placed design and the flow settings against utilization,
+       keep-outs, pin sides, macro orientation, chains and routing layers
