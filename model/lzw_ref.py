@@ -260,7 +260,7 @@ class Lane:
         code_2, view_2 = self.t2.lookup(0, index_2, check_2)
         code_b, view_b = self.t1.lookup(1, index_b, check_b)
 
-        # same-step rule: (w, b0) is created in this step and is also (b0, b1)
+        # same-step rule, where (w, b0) is made in this step and equals (b0, b1)
         if code_a is None and w == b0 and b1 == b0:
             code_b = self.n
 

@@ -49,7 +49,7 @@ def decode(stream, length):
         return image.tobytes()
 
 
-# The decoder stops once the strip is full and never reads End of Information,
+# the decoder stops once the strip is full and never reads End of Information,
 # so the code framing is walked here with the decoder's own width rule.
 def framing(stream):
     bits = int.from_bytes(stream, "big")
