@@ -270,10 +270,10 @@ ones, and bytes outside TKEEP are zero. The beat that holds the strip's End of
 Information has m_axis_tlast high. m_axis_tuser is low on every beat of a
 complete strip.
 
-A lane writes its strip as 64-bit words. The collector pairs them in order, and the
-first word of a pair goes to m_axis_tdata[63:0] and the second to
-m_axis_tdata[127:64]. When a strip has an odd number of words, its last beat holds
-one word in bits 63:0. Once m_axis_tvalid is high, the beat and all its fields
+A lane writes its strip as 64-bit words. The collector pairs them in order, and
+the first word of a pair goes to m_axis_tdata[63:0] and the second to
+m_axis_tdata[127:64]. When a strip has an odd number of words, its last beat
+holds one word in bits 63:0. Once m_axis_tvalid is high, the beat and all its fields
 are held until it is accepted.
 
 Beats of different lanes may be interleaved, and beats of one lane are in order.
@@ -285,13 +285,12 @@ or by ring_rst_n) before the beat with its End of Information has been
 accepted. Every word and half-paired beat of that lane still in the collector is
 dropped. Beats of the lane already in the output stage (the one presented on
 m_axis and at most one behind it) are still sent, and a strip whose TLAST beat
-is among them is complete. If the lane's packet is then
-open on m_axis (at least one beat accepted and no TLAST yet), it is closed with
-one beat that has TDATA zero, TKEEP zero, TLAST high, TUSER high and the lane's
-TID, and the lane's bit in ABORTED is set. A strip of which no beat has left is
-not closed, because no packet was opened. rst_n
-abandons open packets without a closing beat, because both partners of the
-stream are reset with it.
+is among them is complete. If the lane's packet is then open on m_axis (at
+least one beat sent and no TLAST yet), it is closed with one beat that has TDATA
+zero, TKEEP zero, TLAST high, TUSER high and the lane's TID, and the lane's bit
+in ABORTED is set. A strip of which no beat has left is not closed, because no
+packet was opened. rst_n abandons open packets without a closing beat, because
+both partners of the stream are reset with it.
 
 
 Register Ring
@@ -424,16 +423,20 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
      - 0
      - [15:0] strips of lane i that left m_axis with TLAST and TUSER low, wrapping
 
-BIST_STATE, STATUS, BIST_FAIL_i and STRIPS_DONE_i are copies of clk-domain
-state. After ring_rst_n they read 0 until the next copy arrives, within 8
-ring_clk cycles. The count behind STRIPS_DONE_i is cleared by rst_n only and
-advances when the TLAST beat of a complete strip is accepted on m_axis. A lane
-is busy in STATUS while its sts_busy is high or any beat or word of it is in the
-top (skid buffer, trunk, collector or output register). A strip is open at
-s_axis from the acceptance of its first beat to the acceptance of its TLAST beat,
-dropped beats included, so bit 8+i is high while lane i is draining. The flags
-and the count in DROPPED, ABORTED, BIST_REFUSED and BAD_TID are cleared by
-ring_rst_n and by writes only.
+ISOLATE and LANE_RESET are held in the ring domain. Every other register shows
+clk-domain state through a copy kept current by handshakes, and a write to clear
+one crosses into clk. After ring_rst_n these copies read 0 until the next copy
+arrives, within 8 ring_clk cycles, and the state behind them is cleared by
+rst_n, by lane resets where stated, and by writes. The count behind
+STRIPS_DONE_i advances when the TLAST beat of a complete strip is accepted on
+m_axis, and only rst_n clears it. BIST_STATE and BIST_FAIL_i follow the lane's
+bist_done and bist_fail, so a lane reset clears them.
+
+A lane is busy in STATUS while its sts_busy is high or any beat or word of it is
+in the top (skid buffer, trunk, collector or output stage). A strip is open at
+s_axis from the time its first beat reaches the head of the input buffer until
+its TLAST beat does, dropped beats included, so bit 8+i is high while lane i is
+draining.
 
 After a lane reset, software reads STRIPS_DONE_i once STATUS shows lane i not
 busy. The source resends from the first strip of that lane that the count does
@@ -584,8 +587,8 @@ every edge at which rst_n is sampled low. in_ready is high in the first cycle
 after reset ends, and low while BIST runs.
 
 A start is taken only when sts_busy is low, and ignored otherwise. A run writes
-and reads all twelve SRAMs at once with March C- (ten passes over 256 rows), and
-ends within 3,000 clk cycles of the start. bist_done falls at the start and
+and reads all twelve SRAMs at once with March C- (ten operations on each of the
+256 rows), and ends within 3,000 clk cycles of the start. bist_done falls at the start and
 rises at the end of the run, and bist_fail is cleared at the start. SRAMs 0 to 3
 are banks 0 to 3 of table t1a, 4 to 7 those of t1b and 8 to 11 those of t2. A
 lane reset stops a run and clears bist_done and bist_fail.
@@ -608,9 +611,9 @@ specification's limit is 18 cycles (figure bench_max_eoi_latency_cycles).
 
 Throughput is measured for each lane at s_axis, as the kept bytes accepted for
 the lane in a window of at least 8,192 clk cycles divided by the window's
-length. In a sustained run every lane is offered its next beat
-whenever the top can take it (the source holds s_axis_tvalid high and takes the
-lanes in turn), m_axis_tready is always high, and every strip is at least 2,048
+length. In a sustained run every lane is offered its next beat whenever the
+top can take it (the source holds s_axis_tvalid high and takes the lanes in
+turn), m_axis_tready is always high, and every strip is at least 2,048
 bytes. Every sustained run (random data, repetitive data and full dictionaries)
 prints the smallest lane's figure as ``FIGURE lane_bytes_per_cycle X`` with
 three decimals. The specification's limit is at least 0.995 (figure
