@@ -588,8 +588,8 @@ after reset ends, and low while BIST runs.
 
 A start is taken only when sts_busy is low, and ignored otherwise. A run writes
 and reads all twelve SRAMs at once with March C- (ten operations on each of the
-256 rows), and ends within 3,000 clk cycles of the start. bist_done falls at the start and
-rises at the end of the run, and bist_fail is cleared at the start. SRAMs 0 to 3
+256 rows), and ends within 3,000 clk cycles of the start. bist_done falls at the
+start and rises at the end of the run, and bist_fail is cleared at the start. SRAMs 0 to 3
 are banks 0 to 3 of table t1a, 4 to 7 those of t1b and 8 to 11 those of t2. A
 lane reset stops a run and clears bist_done and bist_fail.
 
@@ -605,16 +605,16 @@ strip's End of Information is accepted. It is measured on every strip whose
 final beat carries at least one byte and reaches a lane with an empty input
 buffer, while m_axis_tready stays high and no other lane has output pending
 until the count ends. A final beat accepted at least 100 cycles after the lane's
-previous beat reaches an empty buffer. Every run that has
-such strips prints the largest count as ``FIGURE eoi_latency_cycles N``. The
+previous beat reaches an empty buffer. Every run that has such strips prints
+the largest count as ``FIGURE eoi_latency_cycles N``. The
 specification's limit is 18 cycles (figure bench_max_eoi_latency_cycles).
 
 Throughput is measured for each lane at s_axis, as the kept bytes accepted for
 the lane in a window of at least 8,192 clk cycles divided by the window's
 length. In a sustained run every lane is offered its next beat whenever the
 top can take it (the source holds s_axis_tvalid high and takes the lanes in
-turn), m_axis_tready is always high, and every strip is at least 2,048
-bytes. Every sustained run (random data, repetitive data and full dictionaries)
+turn), m_axis_tready is always high, and every strip is at least 2,048 bytes.
+Every sustained run (random data, repetitive data and full dictionaries)
 prints the smallest lane's figure as ``FIGURE lane_bytes_per_cycle X`` with
 three decimals. The specification's limit is at least 0.995 (figure
 bench_min_lane_bytes_per_cycle). The random-data run is also the workload for
@@ -774,5 +774,5 @@ stream, which the lane rules of the Grebe-LZW Specification define exactly.
      - The event wins. The flag stays set, and the count holds the new events.
    * - Two frames for one register on consecutive cycles
      - They act in ring order.
-   * - Lane beats from several lanes ready for m_axis
+   * - Beats from several lanes ready for m_axis
      - Round robin, one beat at a time.
