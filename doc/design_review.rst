@@ -41,8 +41,8 @@ and flow runs are recorded under runs/.
      - Clear follows the code whose entry takes 4093. The step's other lookup
        results and its own entries, queued and in flight, are discarded, and the
        step finishes in the new dictionary.
-     - full run, restarts in rows 2, 3 and 4. tests/model cases at n = 4092 and
-       4093 for rows 2, 3 and 4. Model check with a restart
+     - full run, restarts in rows 2, 3 and 4. tests/model test_restart_steps
+       (rows 2, 3 and 4 at n = 4092 and 4093). Model check with a restart
    * - R3
      - high
      - After a restart, two entries queued one step apart for one bucket wrote
@@ -50,9 +50,10 @@ and flow runs are recorded under runs/.
        valid bit set and returned a code of an earlier dictionary.
      - Entries for one bucket merge into one slot's row image, and every read of
        that bucket takes the queued ways in place of the SRAM's.
-     - full run, strips following earlier strips on one lane. tests/model case
-       with consecutive inserts into one bucket over preloaded rows. Model check
-       that every valid way holds the entry that set it
+     - full run, strips following earlier strips on one lane. tests/model
+       test_stale_rows_never_change_the_stream (preloaded rows) and
+       test_table_faults_are_caught. Model check that every valid way holds the
+       entry that set it
    * - R4
      - high
      - Resets alone spliced strips. After rst_n alone the lanes kept their
@@ -94,8 +95,8 @@ and flow runs are recorded under runs/.
      - As in libtiff's encoder, the counter advances once more after the last
        code and EOI takes that width, after a Clear where the count reaches
        4094.
-     - widths run, strips ending at each width boundary. tests/model decoder
-       check of those streams
+     - widths run, strips ending at each width boundary. tests/model
+       test_width_boundary_strips and test_eoi_at_wrong_width_fails
    * - R9
      - medium
      - Row 4 made no T2 entry, so "ababaaba" gave a non-greedy stream and two
@@ -103,8 +104,9 @@ and flow runs are recorded under runs/.
        the OR of two codes.
      - Row 4 enters (parent of w, last of w, b0) in T2 where the parent is
        known, and the way select gives way 0 priority.
-     - short run, strip "ababaaba". tests/model random strings against greedy
-       LZW where nothing is dropped
+     - short run, strip "ababaaba". tests/model
+       test_two_byte_extension_after_row_four and
+       test_greedy_where_nothing_dropped
    * - R10
      - medium
      - The macro power figure was added to the SRAM view's own power (about

@@ -273,8 +273,8 @@ complete strip.
 A lane writes its strip as 64-bit words. The collector pairs them in order, and
 the first word of a pair goes to m_axis_tdata[63:0] and the second to
 m_axis_tdata[127:64]. When a strip has an odd number of words, its last beat
-holds one word in bits 63:0. Once m_axis_tvalid is high, the beat and all its fields
-are held until it is accepted.
+holds one word in bits 63:0. Once m_axis_tvalid is high, the beat and all its
+fields are held until it is accepted.
 
 Beats of different lanes may be interleaved, and beats of one lane are in order.
 The lanes are served round robin, so while m_axis_tready stays high a lane with a
@@ -589,9 +589,9 @@ after reset ends, and low while BIST runs.
 A start is taken only when sts_busy is low, and ignored otherwise. A run writes
 and reads all twelve SRAMs at once with March C- (ten operations on each of the
 256 rows), and ends within 3,000 clk cycles of the start. bist_done falls at the
-start and rises at the end of the run, and bist_fail is cleared at the start. SRAMs 0 to 3
-are banks 0 to 3 of table t1a, 4 to 7 those of t1b and 8 to 11 those of t2. A
-lane reset stops a run and clears bist_done and bist_fail.
+start and rises at the end of the run, and bist_fail is cleared at the start.
+SRAMs 0 to 3 are banks 0 to 3 of table t1a, 4 to 7 those of t1b and 8 to 11
+those of t2. A lane reset stops a run and clears bist_done and bist_fail.
 
 
 Latency and Throughput

@@ -398,11 +398,11 @@ happens on one side only.
 For each lane, ``grebe_lane_control`` drives the lane's rst_n and the clamp
 enable from registers. The lane is held in reset while rst_n, its LANE_RESET bit
 or its ISOLATE bit is asserted. When isolation is released, and after rst_n, the
-reset and the closed clamps are held for 16 more cycles, because the lane's flip-flops power
-up in an unknown state and its synchronous reset needs clock edges to act. The
-clamps then open at the same edge as the reset ends. scan_mode forces every
-clamp open, so that scan never closes one and the lanes' chains reach the top's
-ports.
+reset and the closed clamps are held for 16 more cycles, because the lane's
+flip-flops power up in an unknown state and its synchronous reset needs clock
+edges to act. The clamps then open at the same edge as the reset ends. scan_mode
+forces every clamp open, so that scan never closes one and the lanes' chains
+reach the top's ports.
 
 Register Ring and BIST Control
 ------------------------------
