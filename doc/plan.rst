@@ -62,8 +62,8 @@ written, with TIFF's early change:
 
 Every strip starts with Clear at 9 bits, and the dictionary restarts at every
 strip. It also restarts when an entry takes code 4093. Clear is then written at
-12 bits right after the code whose step made that entry, and the following codes
-start again at 9 bits. After a strip's last code the counter advances once
+12 bits right after the code written together with that entry (the cases are
+listed under Restarts), and the following codes start again at 9 bits. After a strip's last code the counter advances once
 more, as libtiff's encoder does, and EOI is written at the width of that count.
 Where the count reaches 4094, Clear is written first at 12 bits and EOI follows
 at 9 bits. A strip of 254 different bytes therefore ends with EOI at 10 bits.
@@ -388,9 +388,9 @@ strips for STRIPS_DONE and aborted ones for ABORTED from the m_axis handshakes.
 Clamps and Lane Control
 -----------------------
 
-Every lane output passes a clamp in the top: an AND with the clamp enable, built
-of kit AND cells in ``grebe_clamp`` and kept through synthesis, so that a
-netlist check can find every one. Clamps hold valid, ready, status, data and the
+Every lane output passes a clamp in the top, an AND with the clamp enable. The
+clamps are kit AND cells instantiated in ``grebe_clamp`` and kept through
+synthesis, so that a netlist check can find every one. Clamps hold valid, ready, status, data and the
 lane's scan outputs low. The top also holds the lane's in_valid, out_ready and
 bist_start low while the lane is isolated or in reset, so that no handshake
 happens on one side only.
@@ -423,9 +423,8 @@ refused start sets BIST_REFUSED.
 Decisions on Lane Resets and BIST
 ---------------------------------
 
-The following rules were added to the plan for cases that a lane reset or a BIST
-start can meet in traffic. Their visible effects are given in the Interface
-Specification.
+The following rules settle the cases that a lane reset or a BIST start can meet
+in traffic. Their visible effects are given in the Interface Specification.
 
 - s_axis accepts a beat whenever the skid buffer has room, because a registered
   s_axis_tready cannot depend on TID. A beat for a lane in reset, isolated, in
