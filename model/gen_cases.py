@@ -92,7 +92,7 @@ def same_step_case(seed, tail=256):
         w = lane.w
         if w < 256 and lane.t1.lookup(0, *t1_key(w, w))[0] is None:
             return bytes(data + bytes((w, w)) + rng.randbytes(tail))
-        seed += 1000
+        seed += 1
 
 
 def ending_case(seed, code, single=False):
@@ -136,7 +136,7 @@ def stale_joins(earlier, data):
         if event[0] == "step":
             step += 1
             continue
-        _, table, index, code, outcome = event
+        _, table, index, _, outcome = event
         if outcome == "joined" and previous.get((table, index)) == step - 1 \
                 and index in stale[table]:
             count += 1
@@ -191,7 +191,7 @@ def full_set():
     rng = random.Random(420)
     strips = [step_case(400 + number, row, code)
               for number, (row, code) in enumerate(restart_steps())]
-    strips.append(same_step_case(410))
+    strips.append(same_step_case(413))
     strips.append(ending_case(411, LAST))
     strips.append(ending_case(412, LAST, single=True))
     strips.append(rng.randbytes(12288))

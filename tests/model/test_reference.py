@@ -98,7 +98,7 @@ def test_restart_steps(case):
 
 
 def test_same_step_entry_at_last_code():
-    data = gen_cases.same_step_case(410)
+    data = gen_cases.same_step_case(413)
     log = steps(trace(data))
     assert (3, LAST) in log
     checked(data)
