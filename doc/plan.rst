@@ -162,8 +162,10 @@ The Step
 
 The aligner hands the step engine one token a step. A token holds bytes b0 and
 b1, a byte count of 1 or 2, and flags for the first and last token of a strip.
-An empty strip gives one token with a count of 0 that is both first and last,
-and only the last token of a strip may hold one byte.
+An empty strip gives one token with a count of 0 that is both first and last.
+A token with a count of 0 that is last but not first ends the strip with no
+further byte, and only the final codes follow. Only the last token of a strip
+may hold one byte.
 
 The engine keeps the current string w as its code, with its parent code and
 its last byte where they are known, and the next free code n. A step with two
