@@ -60,6 +60,7 @@ module lzw_resolve
   localparam int FIFO_DEPTH = 4;
 
   logic       start;
+  logic       start_end;
   logic       room;
   logic [2:0] reserved;
 
@@ -67,7 +68,7 @@ module lzw_resolve
   assign room = reserved <= 3'd2;
   assign tok_ready = ~step_a & room;
   assign start = tok_valid & tok_ready;
-  assign lookup_start = start & ~tok_first;
+  assign lookup_start = start & ~tok_first & (tok_nbytes != 2'd0);
   assign lookup_pair = tok_nbytes[1];
   assign next_b0 = tok_b0;
   assign next_b1 = tok_b1;
@@ -77,10 +78,13 @@ module lzw_resolve
       step_a <= 1'b0;
       step_b <= 1'b0;
     end else begin
-      step_a <= start;
+      step_a <= start & ~start_end;
       step_b <= step_a;
     end
   end
+
+  // a strip may close with a token that carries no byte, which needs only the final codes
+  assign start_end = start & ~tok_first & (tok_nbytes == 2'd0);
 
   // token of this step
   logic [1:0] step_nbytes;
@@ -131,7 +135,7 @@ module lzw_resolve
   logic emits_code;
   logic emits;
 
-  assign single = ~step_first & ~step_nbytes[1];
+  assign single = ~step_first & (step_nbytes == 2'd1);
   assign pair = ~step_first & step_nbytes[1];
   assign row_pair = pair & t2_hit;
   assign row_extend = pair & ~t2_hit & t1a_hit;
@@ -272,7 +276,7 @@ module lzw_resolve
       final_pending <= 1'b0;
       record_valid <= 1'b0;
     end else begin
-      final_pending <= step_b & step_last & (step_nbytes != 2'd0);
+      final_pending <= (step_b & step_last & (step_nbytes != 2'd0)) | start_end;
       record_valid <= (step_b & emits) | final_pending;
     end
   end
