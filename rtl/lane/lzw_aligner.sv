@@ -123,12 +123,10 @@ module lzw_aligner #(
 
   assign pop = take_allowed && keep_after == '0;
 
-  // what follows the bytes on hand
+  // the strip ends after the bytes on hand
   logic follow_end;
-  logic follow_more;
 
   assign follow_end = held_end || (pop && beat_last[0]);
-  assign follow_more = take_allowed && (!pop || (!beat_last[0] && count >= COUNT_BITS'(2)));
 
   // held bytes then taken bytes, in stream order
   logic [2:0] on_hand;
@@ -156,25 +154,13 @@ module lzw_aligner #(
     endcase
   end
 
-  // A pair is passed on only once its successor or the strip end is seen, because only the
-  // strip's last token may be short and the last token must carry a byte.
+  // Pairs go out as soon as they are complete. A lone byte waits for its partner or the strip end,
+  // and a strip whose end comes after its last pair closes with a token that carries no byte.
   logic       form;
   logic       form_last;
   logic [1:0] form_nbytes;
 
-  always_comb begin
-    form = 1'b0;
-    if (form_room) begin
-      if (on_hand >= 3'd3) begin
-        form = 1'b1;
-      end else if (on_hand == 3'd2) begin
-        form = follow_end || follow_more;
-      end else begin
-        form = follow_end;
-      end
-    end
-  end
-
+  assign form = form_room && (on_hand >= 3'd2 || follow_end);
   assign form_last = follow_end && on_hand <= 3'd2;
   assign form_nbytes = (on_hand >= 3'd2) ? 2'd2 : on_hand[1:0];
 
@@ -273,7 +259,7 @@ module lzw_aligner #(
   end
 
   // An empty beat with in_last marks the newest stored beat of its strip as last instead of
-  // taking an entry, so bytes are never held back behind a beat that carries none. An empty
+  // taking an entry, so that the strip's last token still carries bytes where it can. An empty
   // beat without in_last is dropped.
   assign merge = accept && in_empty && in_last && remaining != '0 && tail_open;
   assign push = accept && !(in_empty && (!in_last || merge));
