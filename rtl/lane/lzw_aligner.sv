@@ -26,6 +26,7 @@ module lzw_aligner #(
 
   logic [127:0]          beat_data [BEATS];
   logic [15:0]           beat_keep [BEATS];
+  logic [4:0]            beat_count [BEATS];
   logic [BEATS-1:0]      beat_last;
   logic [COUNT_BITS-1:0] count;
 
@@ -87,7 +88,8 @@ module lzw_aligner #(
     end
   end
 
-  // bytes taken from the head
+  // bytes taken from the head, decided from its byte count so that the buffer's enables do not
+  // wait for the byte search
   logic        form_room;
   logic        take_allowed;
   logic [1:0]  space;
@@ -103,13 +105,15 @@ module lzw_aligner #(
   always_comb begin
     take = 2'd0;
     if (take_allowed) begin
-      if (|pick_second && space == 2'd2) begin
+      if (beat_count[0] >= 5'd2 && space == 2'd2) begin
         take = 2'd2;
-      end else if (|head_keep && space != 2'd0) begin
+      end else if (beat_count[0] != 5'd0 && space != 2'd0) begin
         take = 2'd1;
       end
     end
   end
+
+  assign pop = take_allowed && beat_count[0] == {3'd0, take};
 
   always_comb begin
     keep_after = head_keep;
@@ -120,8 +124,6 @@ module lzw_aligner #(
       keep_after = keep_after & ~pick_second;
     end
   end
-
-  assign pop = take_allowed && keep_after == '0;
 
   // the strip ends after the bytes on hand
   logic follow_end;
@@ -239,6 +241,7 @@ module lzw_aligner #(
   // input side
   logic                  accept;
   logic                  in_empty;
+  logic [4:0]            in_count;
   logic [COUNT_BITS-1:0] remaining;
   logic                  tail_open;
   logic                  merge;
@@ -248,6 +251,13 @@ module lzw_aligner #(
   assign accept = in_valid && in_ready;
   assign in_empty = in_keep == '0;
   assign remaining = count - COUNT_BITS'(pop);
+
+  always_comb begin
+    in_count = '0;
+    for (int j = 0; j < 16; j++) begin
+      in_count = in_count + {4'd0, in_keep[j]};
+    end
+  end
 
   always_comb begin
     tail_open = 1'b0;
@@ -265,38 +275,58 @@ module lzw_aligner #(
   assign push = accept && !(in_empty && (!in_last || merge));
   assign count_next = remaining + COUNT_BITS'(push);
 
-  // beat buffer, entry 0 at the head
+  // Beat buffer, entry 0 at the head. The first free entry takes the input pins every cycle,
+  // and only count and the last flags follow in_valid and in_keep, so that the ports stay off
+  // the data enables. The free entry is picked between two decodes of count, so pop arrives
+  // late in the select.
+  logic [BEATS:0] count_is;
+  logic [BEATS-1:0] first_free;
+
+  always_comb begin
+    for (int i = 0; i <= BEATS; i++) begin
+      count_is[i] = count == COUNT_BITS'(i);
+    end
+  end
+
+  assign first_free = pop ? count_is[BEATS:1] : count_is[BEATS-1:0];
+
   for (genvar i = 0; i < BEATS; i++) begin : g_beat
     logic [127:0] shift_data;
     logic [15:0]  shift_keep;
+    logic [4:0]   shift_count;
     logic         shift_last;
 
     if (i + 1 < BEATS) begin : g_next
       assign shift_data = beat_data[i+1];
       assign shift_keep = beat_keep[i+1];
+      assign shift_count = beat_count[i+1];
       assign shift_last = beat_last[i+1];
     end else begin : g_end
       assign shift_data = beat_data[i];
       assign shift_keep = beat_keep[i];
+      assign shift_count = beat_count[i];
       assign shift_last = 1'b0;
     end
 
     always_ff @(posedge clk) begin
-      if (push && remaining == COUNT_BITS'(i)) begin
+      if (first_free[i]) begin
         beat_data[i] <= in_data;
         beat_keep[i] <= in_keep;
+        beat_count[i] <= in_count;
       end else if (pop) begin
         beat_data[i] <= shift_data;
         beat_keep[i] <= shift_keep;
+        beat_count[i] <= shift_count;
       end else if (i == 0) begin
         beat_keep[i] <= keep_after;
+        beat_count[i] <= beat_count[i] - {3'd0, take};
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         beat_last[i] <= 1'b0;
-      end else if (push && remaining == COUNT_BITS'(i)) begin
+      end else if (push && first_free[i]) begin
         beat_last[i] <= in_last;
       end else if (merge && remaining == COUNT_BITS'(i + 1)) begin
         beat_last[i] <= 1'b1;

@@ -12,7 +12,7 @@ module lzw_bist
   output logic                      bist_active,
   output logic                      bist_ce,
   output logic                      bist_we,
-  output logic [7:0]  bist_addr,
+  output logic [7:0]                bist_addr,
   output logic [ROW_BITS-1:0]       bist_wdata,
   input  logic [SRAMS*ROW_BITS-1:0] sram_rdata
 );

@@ -34,12 +34,13 @@ module lzw_engine
 
   logic        step_a;
   logic        step_b;
+  logic        step_start;
   logic        lookup_start;
   logic        lookup_pair;
   logic [9:0]  next_w_low;
   logic [7:0]  next_b0;
   logic [7:0]  next_b1;
-  logic [11:0] step_w;
+  logic [1:0]  step_w_high;
   logic [11:0] step_parent;
   logic [7:0]  step_parent_last;
   logic [7:0]  step_b0;
@@ -77,12 +78,13 @@ module lzw_engine
     .engine_busy         (engine_busy),
     .step_a              (step_a),
     .step_b              (step_b),
+    .step_start          (step_start),
     .lookup_start        (lookup_start),
     .lookup_pair         (lookup_pair),
     .next_w_low          (next_w_low),
     .next_b0             (next_b0),
     .next_b1             (next_b1),
-    .step_w              (step_w),
+    .step_w_high         (step_w_high),
     .step_parent         (step_parent),
     .step_parent_last    (step_parent_last),
     .step_b0             (step_b0),
@@ -109,12 +111,13 @@ module lzw_engine
     .scan_en             (scan_en),
     .step_a              (step_a),
     .step_b              (step_b),
+    .step_start          (step_start),
     .lookup_start        (lookup_start),
     .lookup_pair         (lookup_pair),
     .next_w_low          (next_w_low),
     .next_b0             (next_b0),
     .next_b1             (next_b1),
-    .step_w              (step_w),
+    .step_w_high         (step_w_high),
     .step_parent         (step_parent),
     .step_parent_last    (step_parent_last),
     .step_b0             (step_b0),

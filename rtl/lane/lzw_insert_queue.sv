@@ -34,8 +34,11 @@ module lzw_insert_queue
   input  logic [ENTRIES-1:0]                      entry_known,
   input  logic [ENTRIES-1:0][CHECK_BITS+11:0]     entry_way0,
   input  logic [ENTRIES-1:0][1:0]                 entry_bucket_valid,
-  output logic [ENTRIES-1:0]                      entry_set,
-  output logic [ENTRIES-1:0]                      entry_way
+
+  // entries of the previous step
+  output logic [ENTRIES-1:0]                      flight_valid,
+  output logic [ENTRIES-1:0][9:0]                 flight_index,
+  output logic [ENTRIES-1:0]                      flight_way
 );
 
   localparam int DATA_BITS = CHECK_BITS + CODE_BITS;
@@ -50,11 +53,8 @@ module lzw_insert_queue
   logic [SLOTS-1:0][SLOTS-1:0]               slot_older;
 
   // entries of the previous step
-  logic [ENTRIES-1:0]                        flight_valid;
   logic [ENTRIES-1:0]                        flight_alloc;
   logic [ENTRIES-1:0][SLOTS-1:0]             flight_target;
-  logic [ENTRIES-1:0]                        flight_way;
-  logic [ENTRIES-1:0][9:0]                   flight_index;
   logic [ENTRIES-1:0][DATA_BITS-1:0]         flight_data;
   logic [ENTRIES-1:0][DATA_BITS-1:0]         flight_way0;
   logic [ENTRIES-1:0]                        flight_need_read;
@@ -106,34 +106,43 @@ module lzw_insert_queue
     end
   end
 
-  // bypass compares
-  logic [LOOKUPS-1:0][1:0][DATA_BITS-1:0] bypass_data;
-
+  // bypass compares, index and check of every source side by side
   always_comb begin
+    logic hit;
+
     for (int l = 0; l < LOOKUPS; l++) begin
       for (int w = 0; w < 2; w++) begin
         lookup_override[l][w] = 1'b0;
-        bypass_data[l][w] = '0;
+        lookup_match[l][w] = 1'b0;
+        lookup_code[l][w] = '0;
+        if (w == 0) begin
+          lookup_way0[l] = '0;
+        end
         for (int s = 0; s < SLOTS; s++) begin
-          if (slot_valid[s] && slot_new[s][w] && slot_index[s] == lookup_index[l]) begin
-            lookup_override[l][w] = 1'b1;
-            bypass_data[l][w] = bypass_data[l][w] | slot_image[s][w];
+          hit = slot_valid[s] && slot_new[s][w] && slot_index[s] == lookup_index[l];
+          lookup_override[l][w] = lookup_override[l][w] | hit;
+          lookup_match[l][w] = lookup_match[l][w] | (hit && slot_image[s][w][DATA_BITS-1:CODE_BITS] == lookup_check[l]);
+          lookup_code[l][w] = lookup_code[l][w] | ({CODE_BITS{hit}} & slot_image[s][w][CODE_BITS-1:0]);
+          if (w == 0) begin
+            lookup_way0[l] = lookup_way0[l] | ({DATA_BITS{hit}} & slot_image[s][w]);
           end
         end
         for (int e = 0; e < ENTRIES; e++) begin
-          if (flight_valid[e] && flight_way[e] == w[0] && flight_index[e] == lookup_index[l]) begin
-            lookup_override[l][w] = 1'b1;
-            bypass_data[l][w] = bypass_data[l][w] | flight_data[e];
+          hit = flight_valid[e] && flight_way[e] == w[0] && flight_index[e] == lookup_index[l];
+          lookup_override[l][w] = lookup_override[l][w] | hit;
+          lookup_match[l][w] = lookup_match[l][w] | (hit && flight_data[e][DATA_BITS-1:CODE_BITS] == lookup_check[l]);
+          lookup_code[l][w] = lookup_code[l][w] | ({CODE_BITS{hit}} & flight_data[e][CODE_BITS-1:0]);
+          if (w == 0) begin
+            lookup_way0[l] = lookup_way0[l] | ({DATA_BITS{hit}} & flight_data[e]);
           end
         end
-        lookup_match[l][w] = lookup_override[l][w] && bypass_data[l][w][DATA_BITS-1:CODE_BITS] == lookup_check[l];
-        lookup_code[l][w] = bypass_data[l][w][CODE_BITS-1:0];
       end
-      lookup_way0[l] = bypass_data[l][0];
     end
   end
 
   // entry creation
+  logic [ENTRIES-1:0]            entry_set;
+  logic [ENTRIES-1:0]            entry_way;
   logic [ENTRIES-1:0]            create_alloc;
   logic [ENTRIES-1:0][SLOTS-1:0] create_target;
   logic [ENTRIES-1:0]            create_need_read;

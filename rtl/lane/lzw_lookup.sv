@@ -8,6 +8,7 @@ module lzw_lookup
   // step sequencing
   input  logic         step_a,
   input  logic         step_b,
+  input  logic         step_start,
   input  logic         lookup_start,
   input  logic         lookup_pair,
 
@@ -17,7 +18,7 @@ module lzw_lookup
   input  logic [7:0]   next_b1,
 
   // keys of this step
-  input  logic [11:0]  step_w,
+  input  logic [1:0]   step_w_high,
   input  logic [11:0]  step_parent,
   input  logic [7:0]   step_parent_last,
   input  logic [7:0]   step_b0,
@@ -50,6 +51,15 @@ module lzw_lookup
   output logic [SRAMS*ROW_BITS-1:0] sram_rdata
 );
 
+  // next step's row addresses
+  logic [9:0] next_t1a_index;
+  logic [9:0] next_t1b_index;
+  logic [9:0] next_t2_index;
+
+  assign next_t1a_index = t1_index(next_w_low, next_b0);
+  assign next_t1b_index = t1_index({2'd0, next_b0}, next_b1);
+  assign next_t2_index = t2_index(next_w_low, next_b0, next_b1);
+
   // this step's keys
   logic [9:0]  t1a_index;
   logic [9:0]  t1b_index;
@@ -60,23 +70,44 @@ module lzw_lookup
   logic [17:0] t2_check_now;
   logic [17:0] parent_check;
 
-  assign t1a_index = t1_index(step_w[9:0], step_b0);
-  assign t1b_index = t1_index({2'd0, step_b0}, step_b1);
-  assign t2_index_now = t2_index(step_w[9:0], step_b0, step_b1);
+  always_ff @(posedge clk) begin
+    if (step_start) begin
+      t1a_index <= next_t1a_index;
+      t1b_index <= next_t1b_index;
+      t2_index_now <= next_t2_index;
+    end
+  end
+
   assign parent_index = t2_index(step_parent[9:0], step_parent_last, step_b0);
-  assign t1a_check = t1_check(step_w[11:10], step_b0);
+  assign t1a_check = t1_check(step_w_high, step_b0);
   assign t1b_check = t1_check(2'd0, step_b1);
-  assign t2_check_now = t2_check(step_w[11:10], step_b0, step_b1);
+  assign t2_check_now = t2_check(step_w_high, step_b0, step_b1);
   assign parent_check = t2_check(step_parent[11:10], step_parent_last, step_b0);
 
-  // next step's row addresses
-  logic [9:0] next_t1a_index;
-  logic [9:0] next_t1b_index;
-  logic [9:0] next_t2_index;
-
-  assign next_t1a_index = t1_index(next_w_low, next_b0);
-  assign next_t1b_index = t1_index({2'd0, next_b0}, next_b1);
-  assign next_t2_index = t2_index(next_w_low, next_b0, next_b1);
+  // lookup results before the end of cycle A
+  logic [1:0][1:0]        t1_override;
+  logic [1:0][1:0]        t1_match;
+  logic [1:0][1:0][11:0]  t1_bypass_code;
+  logic [1:0][21:0]       t1_bypass_way0;
+  logic [1:0]             t2_override;
+  logic [1:0]             t2_match;
+  logic [1:0][11:0]       t2_bypass_code;
+  logic [29:0]            t2_bypass_way0;
+  logic [1:0]             t1a_way_match;
+  logic [1:0][11:0]       t1a_way_code;
+  logic [21:0]            t1a_way0_next;
+  logic [1:0]             t1b_way_match;
+  logic [1:0][11:0]       t1b_way_code;
+  logic [21:0]            t1b_way0_next;
+  logic [1:0]             t2_way_match;
+  logic [1:0][11:0]       t2_way_code;
+  logic [29:0]            t2_way0_next;
+  logic                   t1a_first;
+  logic                   t1a_hit_next;
+  logic                   t1b_first;
+  logic                   t1b_hit_next;
+  logic                   t2_first;
+  logic                   t2_hit_next;
 
   // queues
   logic [3:0]        t1_op_valid;
@@ -182,84 +213,82 @@ module lzw_lookup
 
   assign sram_rdata = {t2_rdata, t1b_rdata, t1a_rdata};
 
-  // valid bits
-  logic [1:0]       t1a_valid;
+  // valid bits: the first T1 port and the T2 port read this step's lookup buckets in cycle A and the buckets of
+  // the entries that were not looked up in cycle B
+  logic [1:0]       t1_read_valid;
   logic [1:0]       t1b_valid;
-  logic [1:0]       result_valid;
-  logic [1:0]       t2_valid;
-  logic [1:0]       parent_valid;
-  logic [9:0]       result_index;
+  logic [1:0]       t2_read_valid;
+  logic [9:0]       t1_read_index;
+  logic [9:0]       t2_read_index;
   logic [1:0][9:0]  t1_entry_index;
   logic [1:0]       t1_entry_enable;
-  logic [1:0]       t1_entry_set;
-  logic [1:0]       t1_entry_way;
   logic [9:0]       t2_entry_index;
-  logic             t2_entry_set;
-  logic             t2_entry_way;
+  logic [1:0]       t1_flight_valid;
+  logic [1:0][9:0]  t1_flight_index;
+  logic [1:0]       t1_flight_way;
+  logic             t2_flight_valid;
+  logic [9:0]       t2_flight_index;
+  logic             t2_flight_way;
+  logic             clear;
+
+  always_ff @(posedge clk) begin
+    if (step_start) begin
+      t1_read_index <= next_t1a_index;
+      t2_read_index <= next_t2_index;
+    end else if (step_a) begin
+      t1_read_index <= t1a_first ? t1_index(t1a_way_code[0][9:0], step_b1) : t1_index(t1a_way_code[1][9:0], step_b1);
+      t2_read_index <= parent_index;
+    end
+  end
+
+  // A restart clears the valid bits at the end of its step, but a step's new valid bits reach the flip-flops at
+  // the next step's middle edge from the registers of its entries in flight, to keep the drop decisions off the
+  // clock-gate enables and the 4096 data pins. Reads in between see them through the array's bypass.
+  assign clear = step_b & restart;
 
   lzw_valid_array #(
     .SET_PORTS  (2),
-    .READ_PORTS (3)
+    .READ_PORTS (2)
   ) u_t1_valid (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .update      (step_b),
-    .restart     (restart),
-    .set_request (t1_entry_enable),
-    .set_valid   (t1_entry_set),
-    .set_index   (t1_entry_index),
-    .set_way     (t1_entry_way),
-    .read_index  ({result_index, t1b_index, t1a_index}),
-    .read_valid  ({result_valid, t1b_valid, t1a_valid})
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .clear      (clear),
+    .update     (step_a),
+    .set_valid  (t1_flight_valid),
+    .set_index  (t1_flight_index),
+    .set_way    (t1_flight_way),
+    .read_index ({t1b_index, t1_read_index}),
+    .read_valid ({t1b_valid, t1_read_valid})
   );
 
   lzw_valid_array #(
     .SET_PORTS  (1),
-    .READ_PORTS (2)
+    .READ_PORTS (1)
   ) u_t2_valid (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .update      (step_b),
-    .restart     (restart),
-    .set_request (pair_enable),
-    .set_valid   (t2_entry_set),
-    .set_index   (t2_entry_index),
-    .set_way     (t2_entry_way),
-    .read_index  ({parent_index, t2_index_now}),
-    .read_valid  ({parent_valid, t2_valid})
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .clear      (clear),
+    .update     (step_a),
+    .set_valid  (t2_flight_valid),
+    .set_index  (t2_flight_index),
+    .set_way    (t2_flight_way),
+    .read_index (t2_read_index),
+    .read_valid (t2_read_valid)
   );
 
   // bypass and row compares
-  logic [1:0][1:0]        t1_override;
-  logic [1:0][1:0]        t1_match;
-  logic [1:0][1:0][11:0]  t1_bypass_code;
-  logic [1:0][21:0]       t1_bypass_way0;
-  logic [1:0]             t2_override;
-  logic [1:0]             t2_match;
-  logic [1:0][11:0]       t2_bypass_code;
-  logic [29:0]            t2_bypass_way0;
-  logic                   t1a_hit_next;
-  logic [11:0]            t1a_code_next;
-  logic [21:0]            t1a_way0_next;
-  logic                   t1b_hit_next;
-  logic [11:0]            t1b_code_next;
-  logic [21:0]            t1b_way0_next;
-  logic                   t2_hit_next;
-  logic [11:0]            t2_code_next;
-  logic [29:0]            t2_way0_next;
 
   lzw_bucket_compare #(
     .CHECK_BITS (T1_CHECK_BITS)
   ) u_t1a_compare (
     .row             (t1a_rdata[t1a_index[1:0]]),
-    .valid           (t1a_valid),
     .check           (t1a_check),
     .bypass_override (t1_override[0]),
     .bypass_match    (t1_match[0]),
     .bypass_code     (t1_bypass_code[0]),
     .bypass_way0     (t1_bypass_way0[0]),
-    .hit             (t1a_hit_next),
-    .code            (t1a_code_next),
+    .way_match       (t1a_way_match),
+    .way_code        (t1a_way_code),
     .way0            (t1a_way0_next)
   );
 
@@ -267,14 +296,13 @@ module lzw_lookup
     .CHECK_BITS (T1_CHECK_BITS)
   ) u_t1b_compare (
     .row             (t1b_rdata[t1b_index[1:0]]),
-    .valid           (t1b_valid),
     .check           (t1b_check),
     .bypass_override (t1_override[1]),
     .bypass_match    (t1_match[1]),
     .bypass_code     (t1_bypass_code[1]),
     .bypass_way0     (t1_bypass_way0[1]),
-    .hit             (t1b_hit_next),
-    .code            (t1b_code_next),
+    .way_match       (t1b_way_match),
+    .way_code        (t1b_way_code),
     .way0            (t1b_way0_next)
   );
 
@@ -282,16 +310,23 @@ module lzw_lookup
     .CHECK_BITS (T2_CHECK_BITS)
   ) u_t2_compare (
     .row             (t2_rdata[t2_index_now[1:0]]),
-    .valid           (t2_valid),
     .check           (t2_check_now),
     .bypass_override (t2_override),
     .bypass_match    (t2_match),
     .bypass_code     (t2_bypass_code),
     .bypass_way0     (t2_bypass_way0),
-    .hit             (t2_hit_next),
-    .code            (t2_code_next),
+    .way_match       (t2_way_match),
+    .way_code        (t2_way_code),
     .way0            (t2_way0_next)
   );
+
+  // valid bits last, way 0 first since a key can sit in both ways after drops
+  assign t1a_first = t1_read_valid[0] & t1a_way_match[0];
+  assign t1a_hit_next = t1a_first | (t1_read_valid[1] & t1a_way_match[1]);
+  assign t1b_first = t1b_valid[0] & t1b_way_match[0];
+  assign t1b_hit_next = t1b_first | (t1b_valid[1] & t1b_way_match[1]);
+  assign t2_first = t2_read_valid[0] & t2_way_match[0];
+  assign t2_hit_next = t2_first | (t2_read_valid[1] & t2_way_match[1]);
 
   // results at the end of cycle A
   logic [21:0] t1a_way0;
@@ -300,24 +335,21 @@ module lzw_lookup
   logic [1:0]  t1a_valid_held;
   logic [1:0]  t1b_valid_held;
   logic [1:0]  t2_valid_held;
-  logic [1:0]  parent_valid_held;
 
   always_ff @(posedge clk) begin
     if (step_a) begin
       t1a_hit <= t1a_hit_next;
-      t1a_code <= t1a_code_next;
+      t1a_code <= t1a_first ? t1a_way_code[0] : t1a_way_code[1];
       t1a_way0 <= t1a_way0_next;
       t1b_hit <= t1b_hit_next;
-      t1b_code <= t1b_code_next;
+      t1b_code <= t1b_first ? t1b_way_code[0] : t1b_way_code[1];
       t1b_way0 <= t1b_way0_next;
       t2_hit <= t2_hit_next;
-      t2_code <= t2_code_next;
+      t2_code <= t2_first ? t2_way_code[0] : t2_way_code[1];
       t2_way0 <= t2_way0_next;
-      t1a_valid_held <= t1a_valid;
+      t1a_valid_held <= t1_read_valid;
       t1b_valid_held <= t1b_valid;
-      t2_valid_held <= t2_valid;
-      parent_valid_held <= parent_valid;
-      result_index <= t1_index(t1a_code_next[9:0], step_b1);
+      t2_valid_held <= t2_read_valid;
     end
   end
 
@@ -331,12 +363,12 @@ module lzw_lookup
 
   always_comb begin
     t1_entry_enable[0] = primary_enable;
-    t1_entry_index[0] = primary_from_result ? result_index : t1a_index;
+    t1_entry_index[0] = primary_from_result ? t1_read_index : t1a_index;
     t1_entry_check[0] = primary_from_result ? t1_check(t1a_code[11:10], step_b1) : t1a_check;
     t1_entry_code[0] = entry_code;
     t1_entry_known[0] = ~primary_from_result;
     t1_entry_way0[0] = t1a_way0;
-    t1_entry_bucket[0] = primary_from_result ? result_valid : t1a_valid_held;
+    t1_entry_bucket[0] = primary_from_result ? t1_read_valid : t1a_valid_held;
 
     t1_entry_enable[1] = secondary_enable;
     t1_entry_index[1] = t1b_index;
@@ -346,7 +378,7 @@ module lzw_lookup
     t1_entry_way0[1] = t1b_way0;
     t1_entry_bucket[1] = t1b_valid_held;
 
-    t2_entry_index = pair_from_parent ? parent_index : t2_index_now;
+    t2_entry_index = pair_from_parent ? t2_read_index : t2_index_now;
     t2_entry_check = pair_from_parent ? parent_check : t2_check_now;
   end
 
@@ -378,8 +410,9 @@ module lzw_lookup
     .entry_known        (t1_entry_known),
     .entry_way0         (t1_entry_way0),
     .entry_bucket_valid (t1_entry_bucket),
-    .entry_set          (t1_entry_set),
-    .entry_way          (t1_entry_way)
+    .flight_valid       (t1_flight_valid),
+    .flight_index       (t1_flight_index),
+    .flight_way         (t1_flight_way)
   );
 
   lzw_insert_queue #(
@@ -409,9 +442,10 @@ module lzw_lookup
     .entry_code         (entry_code),
     .entry_known        (~pair_from_parent),
     .entry_way0         (t2_way0),
-    .entry_bucket_valid (pair_from_parent ? parent_valid_held : t2_valid_held),
-    .entry_set          (t2_entry_set),
-    .entry_way          (t2_entry_way)
+    .entry_bucket_valid (pair_from_parent ? t2_read_valid : t2_valid_held),
+    .flight_valid       (t2_flight_valid),
+    .flight_index       (t2_flight_index),
+    .flight_way         (t2_flight_way)
   );
 
 endmodule

@@ -19,8 +19,6 @@ module lzw_packer #(
   output logic        busy
 );
 
-  localparam int WORD_COUNT_BITS = $clog2(WORDS + 1);
-
   // chunk queue, entry 0 at the head
   logic [1:0]  chunk_held;
   logic [47:0] held_bits [2];
@@ -45,8 +43,9 @@ module lzw_packer #(
     end
   end
 
+  // a free entry takes the chunk inputs every cycle, so chunk_valid stays off the enables
   always_ff @(posedge clk) begin
-    if (chunk_push && !chunk_left[0]) begin
+    if (!chunk_left[0]) begin
       held_bits[0] <= chunk_bits;
       held_len[0] <= chunk_len;
       held_last[0] <= chunk_last;
@@ -55,7 +54,7 @@ module lzw_packer #(
       held_len[0] <= held_len[1];
       held_last[0] <= held_last[1];
     end
-    if (chunk_push) begin
+    if (!chunk_left[1]) begin
       held_bits[1] <= chunk_bits;
       held_len[1] <= chunk_len;
       held_last[1] <= chunk_last;
@@ -66,16 +65,20 @@ module lzw_packer #(
   logic [111:0] acc;
   logic [6:0]   acc_len;
   logic         closing;
+  logic         absorb_ready;
 
   logic [47:0]  chunk_mask;
   logic [111:0] placed;
   logic [111:0] sum;
+  logic [6:0]   joined_len;
   logic [6:0]   sum_len;
+  logic         sum_over;
   logic         ending;
 
   // A word of exactly 64 bits stays in the accumulator until the next chunk shows whether
-  // it ends the strip, so out_last never needs a word of its own.
-  assign chunk_pop = chunk_held[0] && acc_len <= 7'd64 && !closing;
+  // it ends the strip, so out_last never needs a word of its own. absorb_ready is the
+  // registered form of acc_len <= 64 and not closing.
+  assign chunk_pop = chunk_held[0] && absorb_ready;
 
   always_comb begin
     for (int i = 0; i < 48; i++) begin
@@ -83,22 +86,28 @@ module lzw_packer #(
     end
   end
 
+  // both lengths are formed before chunk_pop selects one
+  assign joined_len = acc_len + {1'b0, held_len[0]};
   assign placed = {held_bits[0] & chunk_mask, 64'd0} >> acc_len;
   assign sum = chunk_pop ? acc | placed : acc;
-  assign sum_len = chunk_pop ? acc_len + {1'b0, held_len[0]} : acc_len;
+  assign sum_len = chunk_pop ? joined_len : acc_len;
+  assign sum_over = chunk_pop ? joined_len > 7'd64 : acc_len > 7'd64;
   assign ending = closing || (chunk_pop && held_last[0]);
 
   // word out of the accumulator
-  logic [WORD_COUNT_BITS-1:0] word_count;
+  localparam int STORE = WORDS - 1;
+  localparam int POINTER_BITS = $clog2(STORE);
+
+  logic [POINTER_BITS:0] store_count;
   logic        word_room;
   logic        emit;
   logic        emit_last;
   logic [63:0] emit_data;
   logic [7:0]  emit_keep;
 
-  assign word_room = word_count < WORD_COUNT_BITS'(WORDS);
-  assign emit = word_room && (sum_len > 7'd64 || (ending && sum_len != '0));
-  assign emit_last = ending && sum_len <= 7'd64;
+  assign word_room = store_count != (POINTER_BITS+1)'(STORE);
+  assign emit = word_room && (sum_over || (ending && sum_len != '0));
+  assign emit_last = ending && !sum_over;
 
   // stream byte i goes to out_data[8i+7:8i], padding bits are already zero
   always_comb begin
@@ -113,72 +122,89 @@ module lzw_packer #(
       acc <= '0;
       acc_len <= '0;
       closing <= 1'b0;
+      absorb_ready <= 1'b1;
     end else if (emit && emit_last) begin
       acc <= '0;
       acc_len <= '0;
       closing <= 1'b0;
+      absorb_ready <= 1'b1;
     end else if (emit) begin
       acc <= sum << 64;
       acc_len <= sum_len - 7'd64;
       closing <= ending;
+      absorb_ready <= !ending;
     end else begin
       acc <= sum;
       acc_len <= sum_len;
       closing <= ending && sum_len != '0;
+      absorb_ready <= !sum_over && !(ending && sum_len != '0);
     end
   end
 
-  // output words, entry 0 drives out_*
-  logic [63:0]                word_data [WORDS];
-  logic [7:0]                 word_keep [WORDS];
-  logic [WORDS-1:0]           word_last;
-  logic                       word_pop;
-  logic [WORD_COUNT_BITS-1:0] word_left;
+  // Output words: a store of STORE words behind the output register. The store's next free
+  // entry and the output register take the accumulator's word whether or not one is emitted,
+  // and only the pointers and valid flags follow emit and out_ready. This keeps the emit
+  // decision and out_ready off the data enables.
+  logic [63:0]             store_data [STORE];
+  logic [7:0]              store_keep [STORE];
+  logic [STORE-1:0]        store_last;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic                    head_free;
+  logic                    from_store;
+  logic                    direct;
+  logic                    into_store;
 
-  assign word_pop = out_valid && out_ready;
-  assign word_left = word_count - WORD_COUNT_BITS'(word_pop);
+  assign head_free = !out_valid || out_ready;
+  assign from_store = head_free && store_count != '0;
+  assign direct = head_free && store_count == '0 && emit;
+  assign into_store = emit && !direct;
 
-  for (genvar i = 0; i < WORDS; i++) begin : g_word
-    logic [63:0] shift_data;
-    logic [7:0]  shift_keep;
-    logic        shift_last;
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(STORE - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
-    if (i + 1 < WORDS) begin : g_next
-      assign shift_data = word_data[i+1];
-      assign shift_keep = word_keep[i+1];
-      assign shift_last = word_last[i+1];
-    end else begin : g_end
-      assign shift_data = word_data[i];
-      assign shift_keep = word_keep[i];
-      assign shift_last = word_last[i];
-    end
-
-    always_ff @(posedge clk) begin
-      if (emit && word_left == WORD_COUNT_BITS'(i)) begin
-        word_data[i] <= emit_data;
-        word_keep[i] <= emit_keep;
-        word_last[i] <= emit_last;
-      end else if (word_pop) begin
-        word_data[i] <= shift_data;
-        word_keep[i] <= shift_keep;
-        word_last[i] <= shift_last;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORE; i++) begin
+      if (word_room && write_pointer == POINTER_BITS'(i)) begin
+        store_data[i] <= emit_data;
+        store_keep[i] <= emit_keep;
+        store_last[i] <= emit_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_count <= '0;
+      store_count <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
       out_valid <= 1'b0;
     end else begin
-      word_count <= word_left + WORD_COUNT_BITS'(emit);
-      out_valid <= word_left != '0 || emit;
+      store_count <= store_count - (POINTER_BITS+1)'(from_store) + (POINTER_BITS+1)'(into_store);
+      if (from_store) begin
+        read_pointer <= advance(read_pointer);
+      end
+      if (into_store) begin
+        write_pointer <= advance(write_pointer);
+      end
+      out_valid <= from_store || direct || !head_free;
     end
   end
 
-  assign out_data = word_data[0];
-  assign out_keep = word_keep[0];
-  assign out_last = word_last[0];
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      if (store_count != '0) begin
+        out_data <= store_data[read_pointer];
+        out_keep <= store_keep[read_pointer];
+        out_last <= store_last[read_pointer];
+      end else begin
+        out_data <= emit_data;
+        out_keep <= emit_keep;
+        out_last <= emit_last;
+      end
+    end
+  end
 
   assign busy = chunk_held[0] || acc_len != '0 || closing || out_valid;
 

@@ -25,6 +25,7 @@ module lzw_resolve
   // step sequencing
   output logic         step_a,
   output logic         step_b,
+  output logic         step_start,
   output logic         lookup_start,
   output logic         lookup_pair,
 
@@ -32,7 +33,7 @@ module lzw_resolve
   output logic [9:0]   next_w_low,
   output logic [7:0]   next_b0,
   output logic [7:0]   next_b1,
-  output logic [11:0]  step_w,
+  output logic [1:0]   step_w_high,
   output logic [11:0]  step_parent,
   output logic [7:0]   step_parent_last,
   output logic [7:0]   step_b0,
@@ -78,13 +79,14 @@ module lzw_resolve
       step_a <= 1'b0;
       step_b <= 1'b0;
     end else begin
-      step_a <= start & ~start_end;
+      step_a <= step_start;
       step_b <= step_a;
     end
   end
 
   // a strip may close with a token that carries no byte, which needs only the final codes
   assign start_end = start & ~tok_first & (tok_nbytes == 2'd0);
+  assign step_start = start & ~start_end;
 
   // token of this step
   logic [1:0] step_nbytes;
@@ -102,6 +104,7 @@ module lzw_resolve
   end
 
   // string state
+  logic [11:0] step_w;
   logic [11:0] next_w;
   logic [11:0] next_free;
   logic        parent_known;
@@ -174,6 +177,7 @@ module lzw_resolve
   end
 
   assign next_w_low = next_w[9:0];
+  assign step_w_high = step_w[11:10];
 
   // restart and entries
   assign restart = step_first | (code_last & emits_code) | (code_near & row_literal);
@@ -264,12 +268,16 @@ module lzw_resolve
     final_width[2] = final_clear ? 4'd9 : 4'd0;
   end
 
-  // code record
+  // code record: codes left-aligned in their 12 bits, the places of the second and third code one-hot
   logic             final_pending;
   logic             record_valid;
   logic             record_last;
-  logic [2:0][11:0] record_code;
-  logic [2:0][3:0]  record_width;
+  logic [2:0][11:0] record_aligned;
+  logic [3:0]       record_second;
+  logic [6:0]       record_third;
+  logic [5:0]       record_len;
+  logic [2:0][11:0] codes;
+  logic [2:0][3:0]  widths;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -281,32 +289,40 @@ module lzw_resolve
     end
   end
 
+  assign codes = step_b ? step_code : final_code;
+  assign widths = step_b ? step_width : final_width;
+
   always_ff @(posedge clk) begin
-    if (step_b) begin
-      record_code <= step_code;
-      record_width <= step_width;
-      record_last <= step_first & (step_nbytes == 2'd0);
-    end else if (final_pending) begin
-      record_code <= final_code;
-      record_width <= final_width;
-      record_last <= 1'b1;
+    if (step_b || final_pending) begin
+      for (int i = 0; i < 3; i++) begin
+        record_aligned[i] <= codes[i] << (4'd12 - widths[i]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        record_second[k] <= widths[0] == 4'(9 + k);
+      end
+      for (int k = 0; k < 7; k++) begin
+        record_third[k] <= {1'b0, widths[0]} + {1'b0, widths[1]} == 5'(18 + k);
+      end
+      record_len <= {2'd0, widths[0]} + {2'd0, widths[1]} + {2'd0, widths[2]};
+      record_last <= step_b ? step_first & (step_nbytes == 2'd0) : 1'b1;
     end
   end
 
   // chunk format
   logic [47:0] format_bits;
-  logic [5:0]  format_len;
 
   always_comb begin
-    logic [5:0] offset;
-
-    format_bits = '0;
-    offset = '0;
-    for (int i = 0; i < 3; i++) begin
-      format_bits = format_bits | (({record_code[i] << (4'd12 - record_width[i]), 36'd0}) >> offset);
-      offset = offset + {2'd0, record_width[i]};
+    format_bits = {record_aligned[0], 36'd0};
+    for (int k = 0; k < 4; k++) begin
+      if (record_second[k]) begin
+        format_bits = format_bits | ({record_aligned[1], 36'd0} >> (9 + k));
+      end
     end
-    format_len = offset;
+    for (int k = 0; k < 7; k++) begin
+      if (record_third[k]) begin
+        format_bits = format_bits | ({record_aligned[2], 36'd0} >> (18 + k));
+      end
+    end
   end
 
   // chunk queue
@@ -329,7 +345,7 @@ module lzw_resolve
   always_ff @(posedge clk) begin
     if (push) begin
       fifo_bits[fifo_tail] <= format_bits;
-      fifo_len[fifo_tail] <= format_len;
+      fifo_len[fifo_tail] <= record_len;
       fifo_last[fifo_tail] <= record_last;
     end
   end
