@@ -252,12 +252,18 @@ module lzw_aligner #(
   assign in_empty = in_keep == '0;
   assign remaining = count - COUNT_BITS'(pop);
 
+  // present bytes of the beat, added as a tree
+  logic [2:0] nibble_count [4];
+
   always_comb begin
-    in_count = '0;
-    for (int j = 0; j < 16; j++) begin
-      in_count = in_count + {4'd0, in_keep[j]};
+    for (int n = 0; n < 4; n++) begin
+      nibble_count[n] = {2'd0, in_keep[4*n]} + {2'd0, in_keep[4*n+1]}
+                      + {2'd0, in_keep[4*n+2]} + {2'd0, in_keep[4*n+3]};
     end
   end
+
+  assign in_count = ({2'd0, nibble_count[0]} + {2'd0, nibble_count[1]})
+                  + ({2'd0, nibble_count[2]} + {2'd0, nibble_count[3]});
 
   always_comb begin
     tail_open = 1'b0;
