@@ -1,0 +1,40 @@
+#!/bin/bash
+# usage: equivalence.sh TOP NETLIST WORK_FOLDER STAGES_FOLDER RTL_FILES...
+# SLOW_LIB_FILES names the libraries; EQUIVALENCE_WALL_S bounds the run.
+set -euo pipefail
+top=$1 netlist=$2 work=$3 stages=$4
+shift 4
+
+# eqcheck refuses inputs in its working folder and paths through links
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+libs=()
+for lib in $SLOW_LIB_FILES; do libs+=(--lib "$lib"); done
+
+gatesyn ref --top "$top" "${libs[@]}" --remove-port scan_out -o "$work/in/ref.v" \
+  --findings "$work/in/ref.findings" "$@" > "$work/ref.log" 2>&1
+python3 "$(dirname "$0")/drop_ports.py" "$netlist" "$work/in/net.v" scan_out
+cp -r "$stages" "$work/in/stages"
+
+lib_list=$(printf "'%s', " $(realpath $SLOW_LIB_FILES))
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${lib_list%, }]
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+budget_wall_s: ${EQUIVALENCE_WALL_S:-1200}
+threads: ${THREADS:-4}
+JOB
+cd "$work"
+eqcheck --config job.yaml

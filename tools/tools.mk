@@ -1,0 +1,32 @@
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+SYNTH := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis: $(1) top, $(2) sources, $(3) constraints, $(4) netlist, $(5) report folder, $(6) black boxes
+define run_synthesis
+	@mkdir -p $(dir $(4)) $(5)
+	@echo "synthesis: $(1) > $(4)"
+	@SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_REPORTS='$(5)' \
+	SYNTH_BLACKBOXES='$(6)' SYNTH_LIBS='$(SLOW_LIB_FILES)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) $(TOOLS_DIR)/synth.tcl > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(5)/synth.log
+endef
+
+# layout step: $(1) script, $(2) log, $(3) settings for the script
+define run_layout
+	@mkdir -p $(dir $(2))
+	@echo "layout: $(1) > $(2)"
+	@$(3) timeout $(LAYOUT_TIME_LIMIT) $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+LAYOUT_TIME_LIMIT ?= 3600
+
+endif
