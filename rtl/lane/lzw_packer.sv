@@ -43,10 +43,22 @@ module lzw_packer #(
     end
   end
 
+  // bits beyond chunk_len are cleared on the way in, so that the accumulator can OR chunks
+  logic [47:0] chunk_mask;
+  logic [47:0] chunk_masked;
+
+  always_comb begin
+    for (int i = 0; i < 48; i++) begin
+      chunk_mask[47-i] = i < chunk_len;
+    end
+  end
+
+  assign chunk_masked = chunk_bits & chunk_mask;
+
   // a free entry takes the chunk inputs every cycle, so chunk_valid stays off the enables
   always_ff @(posedge clk) begin
     if (!chunk_left[0]) begin
-      held_bits[0] <= chunk_bits;
+      held_bits[0] <= chunk_masked;
       held_len[0] <= chunk_len;
       held_last[0] <= chunk_last;
     end else if (chunk_pop) begin
@@ -55,7 +67,7 @@ module lzw_packer #(
       held_last[0] <= held_last[1];
     end
     if (!chunk_left[1]) begin
-      held_bits[1] <= chunk_bits;
+      held_bits[1] <= chunk_masked;
       held_len[1] <= chunk_len;
       held_last[1] <= chunk_last;
     end
@@ -64,15 +76,16 @@ module lzw_packer #(
   // accumulator, oldest bit at bit 111
   logic [111:0] acc;
   logic [6:0]   acc_len;
+  logic [6:0]   room;
+  logic         acc_over;
   logic         closing;
   logic         absorb_ready;
 
-  logic [47:0]  chunk_mask;
   logic [111:0] placed;
   logic [111:0] sum;
-  logic [6:0]   joined_len;
   logic [6:0]   sum_len;
   logic         sum_over;
+  logic         sum_nonzero;
   logic         ending;
 
   // A word of exactly 64 bits stays in the accumulator until the next chunk shows whether
@@ -80,18 +93,13 @@ module lzw_packer #(
   // registered form of acc_len <= 64 and not closing.
   assign chunk_pop = chunk_held[0] && absorb_ready;
 
-  always_comb begin
-    for (int i = 0; i < 48; i++) begin
-      chunk_mask[47-i] = i < held_len[0];
-    end
-  end
-
-  // both lengths are formed before chunk_pop selects one
-  assign joined_len = acc_len + {1'b0, held_len[0]};
-  assign placed = {held_bits[0] & chunk_mask, 64'd0} >> acc_len;
+  // The word decision compares the chunk length with the registered room left in the word
+  // (64 - acc_len) instead of adding first, because it steers every accumulator bit.
+  assign placed = {held_bits[0], 64'd0} >> acc_len;
   assign sum = chunk_pop ? acc | placed : acc;
-  assign sum_len = chunk_pop ? joined_len : acc_len;
-  assign sum_over = chunk_pop ? joined_len > 7'd64 : acc_len > 7'd64;
+  assign sum_len = chunk_pop ? acc_len + {1'b0, held_len[0]} : acc_len;
+  assign sum_over = chunk_pop ? {1'b0, held_len[0]} > room : acc_over;
+  assign sum_nonzero = acc_len != '0 || (chunk_pop && held_len[0] != '0);
   assign ending = closing || (chunk_pop && held_last[0]);
 
   // word out of the accumulator
@@ -106,7 +114,7 @@ module lzw_packer #(
   logic [7:0]  emit_keep;
 
   assign word_room = store_count != (POINTER_BITS+1)'(STORE);
-  assign emit = word_room && (sum_over || (ending && sum_len != '0));
+  assign emit = word_room && (sum_over || (ending && sum_nonzero));
   assign emit_last = ending && !sum_over;
 
   // stream byte i goes to out_data[8i+7:8i], padding bits are already zero
@@ -121,23 +129,31 @@ module lzw_packer #(
     if (!rst_n) begin
       acc <= '0;
       acc_len <= '0;
+      room <= 7'd64;
+      acc_over <= 1'b0;
       closing <= 1'b0;
       absorb_ready <= 1'b1;
     end else if (emit && emit_last) begin
       acc <= '0;
       acc_len <= '0;
+      room <= 7'd64;
+      acc_over <= 1'b0;
       closing <= 1'b0;
       absorb_ready <= 1'b1;
     end else if (emit) begin
       acc <= sum << 64;
       acc_len <= sum_len - 7'd64;
+      room <= 7'd0 - sum_len;
+      acc_over <= 1'b0;
       closing <= ending;
       absorb_ready <= !ending;
     end else begin
       acc <= sum;
       acc_len <= sum_len;
-      closing <= ending && sum_len != '0;
-      absorb_ready <= !sum_over && !(ending && sum_len != '0);
+      room <= 7'd64 - sum_len;
+      acc_over <= sum_over;
+      closing <= ending && sum_nonzero;
+      absorb_ready <= !sum_over && !(ending && sum_nonzero);
     end
   end
 
