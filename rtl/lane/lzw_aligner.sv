@@ -42,7 +42,7 @@ module lzw_aligner #(
   logic [1:0]            queue_first;
   logic [1:0]            queue_last;
 
-  // first two present bytes of the head beat
+  // byte search in the head beat
   logic        head_valid;
   logic [15:0] head_keep;
   logic [15:0] prefix_one [5];
@@ -56,7 +56,7 @@ module lzw_aligner #(
   assign head_valid = count != '0;
   assign head_keep = beat_keep[0];
 
-  // count of present bytes below each position, saturated at two
+  // present bytes below each position, up to two
   assign prefix_one[0] = {head_keep[14:0], 1'b0};
   assign prefix_two[0] = '0;
 
@@ -88,8 +88,7 @@ module lzw_aligner #(
     end
   end
 
-  // bytes taken from the head, decided from its byte count so that the buffer's enables do not
-  // wait for the byte search
+  // bytes taken from the head
   logic        form_room;
   logic        take_allowed;
   logic [1:0]  space;
@@ -98,6 +97,8 @@ module lzw_aligner #(
   logic        pop;
 
   // Tokens are formed only while the queue has a free entry, so tok_ready reaches the queue alone.
+  // Take and pop come from the head's byte count rather than from the byte search, because pop
+  // steers every entry of the beat buffer.
   assign form_room = !queue_valid[1];
   assign take_allowed = head_valid && !held_end;
   assign space = form_room ? 2'd2 : 2'd2 - held_count;
@@ -125,12 +126,12 @@ module lzw_aligner #(
     end
   end
 
-  // the strip ends after the bytes on hand
+  // strip end seen
   logic follow_end;
 
   assign follow_end = held_end || (pop && beat_last[0]);
 
-  // held bytes then taken bytes, in stream order
+  // bytes on hand in stream order
   logic [2:0] on_hand;
   logic [7:0] stream_byte [4];
 
@@ -252,7 +253,7 @@ module lzw_aligner #(
   assign in_empty = in_keep == '0;
   assign remaining = count - COUNT_BITS'(pop);
 
-  // present bytes of the beat, added as a tree
+  // byte count of the input beat
   logic [2:0] nibble_count [4];
 
   always_comb begin
@@ -281,10 +282,9 @@ module lzw_aligner #(
   assign push = accept && !(in_empty && (!in_last || merge));
   assign count_next = remaining + COUNT_BITS'(push);
 
-  // Beat buffer, entry 0 at the head. The first free entry takes the input pins every cycle,
-  // and only count and the last flags follow in_valid and in_keep, so that the ports stay off
-  // the data enables. The free entry is picked between two decodes of count, so pop arrives
-  // late in the select.
+  // Beat buffer with entry 0 at the head. The first free entry takes the input pins in every
+  // cycle, and only count and the last flags depend on in_valid and in_keep, which keeps the
+  // ports off the data enables.
   logic [BEATS:0] count_is;
   logic [BEATS-1:0] first_free;
 

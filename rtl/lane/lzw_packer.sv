@@ -43,7 +43,7 @@ module lzw_packer #(
     end
   end
 
-  // bits beyond chunk_len are cleared on the way in, so that the accumulator can OR chunks
+  // Bits beyond chunk_len are cleared on the way in, because the accumulator ORs chunks together.
   logic [47:0] chunk_mask;
   logic [47:0] chunk_masked;
 
@@ -55,7 +55,7 @@ module lzw_packer #(
 
   assign chunk_masked = chunk_bits & chunk_mask;
 
-  // a free entry takes the chunk inputs every cycle, so chunk_valid stays off the enables
+  // A free entry takes the chunk inputs in every cycle, which keeps chunk_valid off the enables.
   always_ff @(posedge clk) begin
     if (!chunk_left[0]) begin
       held_bits[0] <= chunk_masked;
@@ -117,7 +117,7 @@ module lzw_packer #(
   assign emit = word_room && (sum_over || (ending && sum_nonzero));
   assign emit_last = ending && !sum_over;
 
-  // stream byte i goes to out_data[8i+7:8i], padding bits are already zero
+  // byte order of the output word
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       emit_data[8*i +: 8] = sum[111-8*i -: 8];
