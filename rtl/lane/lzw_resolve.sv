@@ -268,61 +268,39 @@ module lzw_resolve
     final_width[2] = final_clear ? 4'd9 : 4'd0;
   end
 
-  // code record: codes left-aligned in their 12 bits, the places of the second and third code one-hot
+  // a step's chunk is formatted in its cycle B, the final chunk in the next cycle
   logic             final_pending;
-  logic             record_valid;
-  logic             record_last;
-  logic [2:0][11:0] record_aligned;
-  logic [3:0]       record_second;
-  logic [6:0]       record_third;
-  logic [5:0]       record_len;
+  logic             push;
+  logic             push_last;
   logic [2:0][11:0] codes;
   logic [2:0][3:0]  widths;
+  logic [2:0][11:0] aligned;
+  logic [5:0]       second;
+  logic [5:0]       third;
+  logic [47:0]      format_bits;
+  logic [5:0]       format_len;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       final_pending <= 1'b0;
-      record_valid <= 1'b0;
     end else begin
       final_pending <= (step_b & step_last & (step_nbytes != 2'd0)) | start_end;
-      record_valid <= (step_b & emits) | final_pending;
     end
   end
 
+  assign push = (step_b & emits) | final_pending;
+  assign push_last = step_b ? step_first & (step_nbytes == 2'd0) : 1'b1;
   assign codes = step_b ? step_code : final_code;
   assign widths = step_b ? step_width : final_width;
 
-  always_ff @(posedge clk) begin
-    if (step_b || final_pending) begin
-      for (int i = 0; i < 3; i++) begin
-        record_aligned[i] <= codes[i] << (4'd12 - widths[i]);
-      end
-      for (int k = 0; k < 4; k++) begin
-        record_second[k] <= widths[0] == 4'(9 + k);
-      end
-      for (int k = 0; k < 7; k++) begin
-        record_third[k] <= {1'b0, widths[0]} + {1'b0, widths[1]} == 5'(18 + k);
-      end
-      record_len <= {2'd0, widths[0]} + {2'd0, widths[1]} + {2'd0, widths[2]};
-      record_last <= step_b ? step_first & (step_nbytes == 2'd0) : 1'b1;
-    end
-  end
-
-  // chunk format
-  logic [47:0] format_bits;
-
   always_comb begin
-    format_bits = {record_aligned[0], 36'd0};
-    for (int k = 0; k < 4; k++) begin
-      if (record_second[k]) begin
-        format_bits = format_bits | ({record_aligned[1], 36'd0} >> (9 + k));
-      end
+    for (int i = 0; i < 3; i++) begin
+      aligned[i] = codes[i] << (4'd12 - widths[i]);
     end
-    for (int k = 0; k < 7; k++) begin
-      if (record_third[k]) begin
-        format_bits = format_bits | ({record_aligned[2], 36'd0} >> (18 + k));
-      end
-    end
+    second = {2'd0, widths[0]};
+    third = second + {2'd0, widths[1]};
+    format_len = third + {2'd0, widths[2]};
+    format_bits = {aligned[0], 36'd0} | ({aligned[1], 36'd0} >> second) | ({aligned[2], 36'd0} >> third);
   end
 
   // chunk queue
@@ -332,10 +310,8 @@ module lzw_resolve
   logic [1:0]                  fifo_head;
   logic [1:0]                  fifo_tail;
   logic [2:0]                  fifo_count;
-  logic                        push;
   logic                        pop;
 
-  assign push = record_valid;
   assign pop = chunk_valid & chunk_ready;
   assign chunk_valid = fifo_count != 3'd0;
   assign chunk_bits = fifo_bits[fifo_head];
@@ -345,8 +321,8 @@ module lzw_resolve
   always_ff @(posedge clk) begin
     if (push) begin
       fifo_bits[fifo_tail] <= format_bits;
-      fifo_len[fifo_tail] <= record_len;
-      fifo_last[fifo_tail] <= record_last;
+      fifo_len[fifo_tail] <= format_len;
+      fifo_last[fifo_tail] <= push_last;
     end
   end
 
@@ -392,6 +368,6 @@ module lzw_resolve
     end
   end
 
-  assign engine_busy = strip_open | step_a | step_b | final_pending | record_valid | chunk_valid;
+  assign engine_busy = strip_open | step_a | step_b | final_pending | chunk_valid;
 
 endmodule
