@@ -1,0 +1,207 @@
+module grebe_ring_bridge #(
+  parameter int NUM_LANES = 8
+) (
+  input  logic                       ring_clk,
+  input  logic                       ring_rst_n,
+  input  logic [NUM_LANES-1:0]       ring_isolation_off,
+  input  logic [NUM_LANES-1:0]       ring_lane_run,
+  input  logic [NUM_LANES-1:0]       ring_bist_start,
+  input  logic [NUM_LANES-1:0]       ring_refused_clear,
+  input  logic [NUM_LANES-1:0]       ring_dropped_clear,
+  input  logic [NUM_LANES-1:0]       ring_aborted_clear,
+  input  logic                       ring_bad_tid_clear,
+  output logic [NUM_LANES-1:0]       ring_bist_running,
+  output logic [NUM_LANES-1:0]       ring_bist_complete,
+  output logic [NUM_LANES-1:0]       ring_refused,
+  output logic [NUM_LANES-1:0]       ring_busy,
+  output logic [NUM_LANES-1:0]       ring_packet_open,
+  output logic [NUM_LANES-1:0]       ring_dropped,
+  output logic [NUM_LANES-1:0]       ring_aborted,
+  output logic [15:0]                ring_bad_tid_count,
+  output logic [NUM_LANES-1:0][11:0] ring_bist_fail,
+  output logic [NUM_LANES-1:0][15:0] ring_strips_done,
+
+  input  logic                       clk,
+  input  logic                       rst_n,
+  output logic [NUM_LANES-1:0]       isolation_off,
+  output logic [NUM_LANES-1:0]       lane_run,
+  output logic [NUM_LANES-1:0]       bist_start,
+  output logic [NUM_LANES-1:0]       refused_clear,
+  output logic [NUM_LANES-1:0]       dropped_clear,
+  output logic [NUM_LANES-1:0]       aborted_clear,
+  output logic                       bad_tid_clear,
+  input  logic [NUM_LANES-1:0]       bist_running,
+  input  logic [NUM_LANES-1:0]       bist_complete,
+  input  logic [NUM_LANES-1:0]       refused,
+  input  logic [NUM_LANES-1:0]       busy,
+  input  logic [NUM_LANES-1:0]       packet_open,
+  input  logic [NUM_LANES-1:0]       dropped,
+  input  logic [NUM_LANES-1:0]       aborted,
+  input  logic [15:0]                bad_tid_count,
+  input  logic [NUM_LANES-1:0][11:0] bist_fail,
+  input  logic [NUM_LANES-1:0][15:0] strips_done
+);
+
+  localparam int COMMAND_WIDTH = 4 * NUM_LANES + 1;
+  localparam int STATUS_WIDTH = 35 * NUM_LANES + 16;
+
+  logic [COMMAND_WIDTH-1:0] ring_command_new;
+  logic [COMMAND_WIDTH-1:0] ring_command_pending;
+  logic [COMMAND_WIDTH-1:0] ring_command;
+  logic [STATUS_WIDTH-1:0]  ring_status_clear;
+  logic [STATUS_WIDTH-1:0]  ring_status;
+  logic                     ring_clear_any;
+  logic                     ring_request;
+  logic                     ring_acknowledge;
+  logic [1:0]               ring_settle;
+  logic                     ring_settled;
+  logic                     ring_launch;
+  logic                     ring_discard;
+
+  logic [COMMAND_WIDTH-1:0] clk_command;
+  logic [STATUS_WIDTH-1:0]  clk_status;
+  logic [STATUS_WIDTH-1:0]  clk_status_new;
+  logic                     clk_request;
+  logic                     clk_acknowledge;
+  logic [1:0]               clk_settle;
+  logic                     clk_apply;
+  logic                     clk_sample;
+
+  // levels into clk
+  lzw_sync #(
+    .WIDTH (NUM_LANES)
+  ) u_isolation_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_isolation_off),
+    .q     (isolation_off)
+  );
+
+  lzw_sync #(
+    .WIDTH (NUM_LANES)
+  ) u_run_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_lane_run),
+    .q     (lane_run)
+  );
+
+  // request and acknowledge toggles
+  lzw_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_request),
+    .q     (clk_request)
+  );
+
+  lzw_sync u_acknowledge_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (clk_acknowledge),
+    .q     (ring_acknowledge)
+  );
+
+  // commands written while a request is open go with the next one
+  assign ring_command_new = {ring_bad_tid_clear, ring_aborted_clear, ring_dropped_clear, ring_refused_clear, ring_bist_start};
+  assign ring_clear_any = ring_bad_tid_clear || |ring_aborted_clear || |ring_dropped_clear || |ring_refused_clear;
+  assign ring_settled = ring_settle == 2'd3;
+  assign ring_launch = ring_settled && ring_acknowledge == ring_request;
+
+  // a request that is answered across a reset of either side is taken as done, and its command is lost
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_settle <= '0;
+      ring_request <= 1'b0;
+      ring_command <= '0;
+      ring_command_pending <= '0;
+      ring_discard <= 1'b0;
+    end else if (!ring_settled) begin
+      ring_settle <= ring_settle + 2'd1;
+      ring_request <= ring_acknowledge;
+      ring_command_pending <= ring_command_pending | ring_command_new;
+      if (ring_clear_any) begin
+        ring_discard <= 1'b1;
+      end
+    end else if (ring_launch) begin
+      ring_request <= !ring_request;
+      ring_command <= ring_command_pending | ring_command_new;
+      ring_command_pending <= '0;
+      ring_discard <= 1'b0;
+    end else begin
+      ring_command_pending <= ring_command_pending | ring_command_new;
+      if (ring_clear_any) begin
+        ring_discard <= 1'b1;
+      end
+    end
+  end
+
+  // a clear shows at once, and the answer to a request sent before it is not taken
+  assign ring_status_clear = {{(28 * NUM_LANES){1'b0}},
+                              {16{ring_bad_tid_clear}},
+                              ring_aborted_clear,
+                              ring_dropped_clear,
+                              {(2 * NUM_LANES){1'b0}},
+                              ring_refused_clear,
+                              {(2 * NUM_LANES){1'b0}}};
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_status <= '0;
+    end else if (ring_launch && !ring_discard) begin
+      ring_status <= clk_status & ~ring_status_clear;
+    end else begin
+      ring_status <= ring_status & ~ring_status_clear;
+    end
+  end
+
+  assign {ring_strips_done,
+          ring_bist_fail,
+          ring_bad_tid_count,
+          ring_aborted,
+          ring_dropped,
+          ring_packet_open,
+          ring_busy,
+          ring_refused,
+          ring_bist_complete,
+          ring_bist_running} = ring_status;
+
+  // the clk side takes the command, applies it for one cycle, then samples the status and answers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clk_settle <= '0;
+      clk_acknowledge <= 1'b0;
+      clk_command <= '0;
+      clk_apply <= 1'b0;
+      clk_sample <= 1'b0;
+      clk_status <= '0;
+    end else if (clk_settle != 2'd3) begin
+      clk_settle <= clk_settle + 2'd1;
+      clk_acknowledge <= clk_request;
+    end else begin
+      clk_apply <= 1'b0;
+      clk_sample <= clk_apply;
+      if (clk_request != clk_acknowledge && !clk_apply && !clk_sample) begin
+        clk_command <= ring_command;
+        clk_apply <= 1'b1;
+      end
+      if (clk_sample) begin
+        clk_status <= clk_status_new;
+        clk_acknowledge <= !clk_acknowledge;
+      end
+    end
+  end
+
+  assign {bad_tid_clear, aborted_clear, dropped_clear, refused_clear, bist_start} = clk_apply ? clk_command : '0;
+
+  assign clk_status_new = {strips_done,
+                           bist_fail,
+                           bad_tid_count,
+                           aborted,
+                           dropped,
+                           packet_open,
+                           busy,
+                           refused,
+                           bist_complete,
+                           bist_running};
+
+endmodule
