@@ -76,6 +76,7 @@ module lzw_packer #(
   // accumulator, oldest bit at bit 111
   logic [111:0] acc;
   logic [6:0]   acc_len;
+  logic         acc_held;
   logic [6:0]   room;
   logic         acc_over;
   logic         closing;
@@ -129,6 +130,7 @@ module lzw_packer #(
     if (!rst_n) begin
       acc <= '0;
       acc_len <= '0;
+      acc_held <= 1'b0;
       room <= 7'd64;
       acc_over <= 1'b0;
       closing <= 1'b0;
@@ -136,6 +138,7 @@ module lzw_packer #(
     end else if (emit && emit_last) begin
       acc <= '0;
       acc_len <= '0;
+      acc_held <= 1'b0;
       room <= 7'd64;
       acc_over <= 1'b0;
       closing <= 1'b0;
@@ -143,6 +146,7 @@ module lzw_packer #(
     end else if (emit) begin
       acc <= sum << 64;
       acc_len <= sum_len - 7'd64;
+      acc_held <= 1'b1;
       room <= 7'd0 - sum_len;
       acc_over <= 1'b0;
       closing <= ending;
@@ -150,6 +154,7 @@ module lzw_packer #(
     end else begin
       acc <= sum;
       acc_len <= sum_len;
+      acc_held <= sum_nonzero;
       room <= 7'd64 - sum_len;
       acc_over <= sum_over;
       closing <= ending && sum_nonzero;
@@ -222,6 +227,7 @@ module lzw_packer #(
     end
   end
 
-  assign busy = chunk_held[0] || acc_len != '0 || closing || out_valid;
+  // acc_held repeats acc_len != 0 in a flip-flop of its own, because busy leaves the lane
+  assign busy = chunk_held[0] || acc_held || closing || out_valid;
 
 endmodule
