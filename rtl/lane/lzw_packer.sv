@@ -213,12 +213,30 @@ module lzw_packer #(
     end
   end
 
+  // store head
+  logic [63:0] head_data;
+  logic [7:0]  head_keep;
+  logic        head_last;
+
+  always_comb begin
+    head_data = '0;
+    head_keep = '0;
+    head_last = 1'b0;
+    for (int i = 0; i < STORE; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head_data = store_data[i];
+        head_keep = store_keep[i];
+        head_last = store_last[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_free) begin
       if (store_count != '0) begin
-        out_data <= store_data[read_pointer];
-        out_keep <= store_keep[read_pointer];
-        out_last <= store_last[read_pointer];
+        out_data <= head_data;
+        out_keep <= head_keep;
+        out_last <= head_last;
       end else begin
         out_data <= emit_data;
         out_keep <= emit_keep;
