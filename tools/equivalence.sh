@@ -18,6 +18,15 @@ gatesyn ref --top "$top" "${libs[@]}" --remove-port scan_out -o "$work/in/ref.v"
 python3 "$(dirname "$0")/drop_ports.py" "$netlist" "$work/in/net.v" scan_out
 cp -r "$stages" "$work/in/stages"
 
+# Where the RTL leaves values open (x, undriven nets, full or parallel cases), the netlist may take any value
+# there, so those findings make the job treat an x of the reference as don't care. The log names them.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+  echo "reference leaves values open, compared as don't care:"
+  grep -E '^(x|undriven|full_case|parallel_case) |can pass the end' "$work/in/ref.findings" || true
+fi
+
 lib_list=$(printf "'%s', " $(realpath $SLOW_LIB_FILES))
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -26,7 +35,8 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
-golden_x: free
+mode: replace
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}

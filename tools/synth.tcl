@@ -1,5 +1,3 @@
-# synthesis of one level; settings come from the environment that tools.mk sets
-
 proc words {name {default ""}} {
   if {[info exists ::env($name)]} { return $::env($name) }
   return $default
@@ -17,14 +15,17 @@ foreach lib [words SYNTH_LIBS] { read_liberty $lib }
 set_dont_use [words SYNTH_DONT_USE]
 
 # sources
-foreach box [words SYNTH_BLACKBOXES] { read_rtl -blackbox $box }
-read_rtl -top $top -unit_per_file -ignore_assertions {*}[words SYNTH_RTL]
+set parameters {}
+foreach parameter [words SYNTH_PARAMETERS] { lappend parameters -parameter $parameter }
+read_rtl -top $top -unit_per_file -ignore_assertions {*}$parameters {*}[words SYNTH_RTL]
 
 # registers pair by name with the RTL and never hold their complement
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
+# The layout estimate leaves the constraints' derates out, so the 5% late derate is given again here.
+set_layout_estimate -figures {derate 0.05}
 read_sdc -read_dir [words SYNTH_SDC_DIR /opt/signoff] [words SYNTH_SDC]
 
 synthesize -effort [words SYNTH_EFFORT medium] -stages $reports/stages
