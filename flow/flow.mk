@@ -1,0 +1,195 @@
+include tools/tools.mk
+
+BUILD := build
+THREADS ?= 6
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+kit_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# SRAM: the kit's LEF, and a run-time copy of its typical view without power groups for every corner
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_KIT_LIB := $(LIB_DIR)/fakeram_256x64.lib
+SRAM_LIB := $(BUILD)/flow/views/fakeram_256x64.lib
+export ADDITIONAL_LEFS := $(SRAM_LEF)
+export SLOW_LIB_FILES := $(call kit_libs,SS) $(SRAM_LIB)
+export FAST_LIB_FILES := $(call kit_libs,FF) $(SRAM_LIB)
+export TYPICAL_LIB_FILES := $(call kit_libs,TT) $(SRAM_LIB)
+export THREADS
+KIT_LEFS = $(SC_LEF) $(SRAM_LEF)
+
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*
+
+$(SRAM_LIB): $(SRAM_KIT_LIB) flow/common/strip_power.py
+	@mkdir -p $(@D)
+	python3 flow/common/strip_power.py $< $@
+
+# content stamps: a stage runs again only when the content of its inputs changes
+.PHONY: FORCE
+FORCE:
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON_TCL := $(addprefix flow/common/,settings.tcl load.tcl scan_swap.tcl scan_stitch.tcl figures.tcl)
+
+# checks of a placed level: each mode's constraints match and time every endpoint, macros are legal and
+# every supply pin is on the grid; $(1) level, $(2) results, $(3) constraints of the modes, $(4) settings
+define check_placed
+	@for sdc in $(3); do \
+	  $(call layout_command,flow/common/check_design.tcl,$(2)/logs/check_$$(basename $$sdc .sdc).log,LEVEL=$(1) RESULTS_DIR=$(2) CHECK_DB=$(2)/4_place.odb CHECK_SDC=$$sdc $(4)) || exit 1; \
+	done
+	@touch $@
+endef
+
+# lane
+LANE := $(BUILD)/lane
+LANE_RTL = rtl/common/lzw_pkg.sv $(filter-out rtl/common/lzw_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/lane/*.sv)
+LANE_SDC := constraints/lzw_lane.func.sdc
+LANE_MODES := func scan_shift
+LANE_SDC_ALL := $(foreach mode,$(LANE_MODES),constraints/lzw_lane.$(mode).sdc)
+LANE_SDC_FILES := $(wildcard constraints/lzw_lane.*.sdc)
+LANE_SETTINGS = SDC_FILE=$(LANE_SDC) RESULTS_DIR=$(LANE)
+
+$(LANE)/1_synth.sum: $(LANE_RTL) $(LANE_SDC_FILES) $(SRAM_LIB) tools/synth.tcl FORCE
+	$(stamp)
+$(LANE)/1_synth.v: $(LANE)/1_synth.sum
+	$(call run_synthesis,lzw_lane,$(LANE_RTL),$(LANE_SDC),$@,$(LANE)/synth)
+
+$(LANE)/2_floorplan.sum: $(LANE)/1_synth.sum flow/lane/setup.tcl flow/lane/floorplan.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sum $(LANE)/1_synth.v
+	$(call run_layout,flow/lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log,NETLIST=$(LANE)/1_synth.v $(LANE_SETTINGS))
+
+$(LANE)/3_pdn.sum: $(LANE)/2_floorplan.sum flow/lane/pdn.tcl FORCE
+	$(stamp)
+$(LANE)/3_pdn.odb: $(LANE)/3_pdn.sum $(LANE)/2_floorplan.odb
+	$(call run_layout,flow/lane/pdn.tcl,$(LANE)/logs/3_pdn.log,$(LANE_SETTINGS))
+
+$(LANE)/4_place.sum: $(LANE)/3_pdn.sum flow/lane/place.tcl FORCE
+	$(stamp)
+$(LANE)/4_place.odb: $(LANE)/4_place.sum $(LANE)/3_pdn.odb
+	$(call run_layout,flow/lane/place.tcl,$(LANE)/logs/4_place.log,$(LANE_SETTINGS))
+
+$(LANE)/4_place.checked: $(LANE)/4_place.odb flow/common/check_design.tcl $(LANE_SDC_FILES)
+	$(call check_placed,lane,$(LANE),$(LANE_SDC_ALL))
+
+# the lane's abstract for the top: a LEF and a timing view at each corner, each written in a session of its own
+VIEW_CORNER_ss := slow
+VIEW_CORNER_tt := typical
+VIEW_CORNER_ff := fast
+$(LANE)/views/lzw_lane_%.lib: $(LANE)/4_place.odb flow/lane/abstract.tcl
+	$(call run_layout,flow/lane/abstract.tcl,$(LANE)/logs/5_views_$*.log,VIEW_CORNER=$(VIEW_CORNER_$*) $(LANE_SETTINGS))
+$(LANE)/views/lzw_lane.lef: $(LANE)/views/lzw_lane_ss.lib
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-views lane-equivalence lane-early
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-place: $(LANE)/4_place.checked
+lane-views: $(addprefix $(LANE)/views/lzw_lane,.lef _ss.lib _tt.lib _ff.lib)
+
+lane-equivalence: $(LANE)/4_place.odb
+	$(call run_equivalence,lzw_lane,$(LANE)/4_place.v,$(LANE)/equivalence,$(LANE)/synth/stages,$(LANE_RTL))
+
+lane-early: $(LANE)/4_place.checked
+	signoff run signoff/lzw_lane.toml --early $(LANE)/4_place.def --out $(LANE)/early
+
+# top, on the lane's abstract: the lanes are placed blocks with a LEF and slow and fast timing views
+TOP := $(BUILD)/top
+TOP_RTL = rtl/common/lzw_pkg.sv $(filter-out rtl/common/lzw_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
+TOP_SDC := constraints/grebe_lzw.func.sdc
+TOP_MODES := func lanes_off scan_shift
+TOP_SDC_ALL := $(foreach mode,$(TOP_MODES),constraints/grebe_lzw.$(mode).sdc)
+TOP_SDC_FILES := $(wildcard constraints/grebe_lzw.*.sdc)
+LANE_LEF := $(LANE)/views/lzw_lane.lef
+LANE_SLOW_LIB := $(LANE)/views/lzw_lane_ss.lib
+LANE_FAST_LIB := $(LANE)/views/lzw_lane_ff.lib
+NUM_LANES ?=
+TOP_PARAMETERS := $(if $(NUM_LANES),NUM_LANES=$(NUM_LANES))
+TOP_SETTINGS = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP) ADDITIONAL_LEFS='$(SRAM_LEF) $(LANE_LEF)' \
+  SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(LANE_SLOW_LIB)' FAST_LIB_FILES='$(FAST_LIB_FILES) $(LANE_FAST_LIB)'
+
+$(TOP)/parameters: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_PARAMETERS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/1_synth.sum: $(TOP_RTL) $(TOP_SDC_FILES) $(LANE_SLOW_LIB) $(TOP)/parameters tools/synth.tcl FORCE
+	$(stamp)
+$(TOP)/1_synth.v: $(TOP)/1_synth.sum
+	$(call run_synthesis,grebe_lzw,$(TOP_RTL),$(TOP_SDC),$@,$(TOP)/synth,$(LANE_SLOW_LIB),$(TOP_PARAMETERS))
+
+$(TOP)/2_floorplan.sum: $(TOP)/1_synth.sum $(LANE_LEF) flow/top/setup.tcl flow/top/floorplan.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum $(TOP)/1_synth.v
+	$(call run_layout,flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log,NETLIST=$(TOP)/1_synth.v $(TOP_SETTINGS))
+
+$(TOP)/3_pdn.sum: $(TOP)/2_floorplan.sum flow/top/pdn.tcl FORCE
+	$(stamp)
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.sum $(TOP)/2_floorplan.odb
+	$(call run_layout,flow/top/pdn.tcl,$(TOP)/logs/3_pdn.log,$(TOP_SETTINGS))
+
+$(TOP)/4_place.sum: $(TOP)/3_pdn.sum $(LANE_FAST_LIB) flow/top/place.tcl FORCE
+	$(stamp)
+$(TOP)/4_place.odb: $(TOP)/4_place.sum $(TOP)/3_pdn.odb
+	$(call run_layout,flow/top/place.tcl,$(TOP)/logs/4_place.log,$(TOP_SETTINGS))
+
+$(TOP)/4_place.checked: $(TOP)/4_place.odb flow/common/check_design.tcl $(TOP_SDC_FILES)
+	$(call check_placed,top,$(TOP),$(TOP_SDC_ALL),$(TOP_SETTINGS))
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-early
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.checked
+
+top-early: $(TOP)/4_place.checked
+	signoff run signoff/grebe_lzw.toml --early $(TOP)/4_place.def --out $(TOP)/early
+
+# floorplan and scan targets of both placed levels
+.PHONY: floorplan-check
+floorplan-check: $(LANE)/4_place.checked $(TOP)/4_place.checked
+	python3 scripts/check_floorplan.py --level lane --settings flow/lane/setup.tcl --def $(LANE)/4_place.def --lef $(KIT_LEFS)
+	python3 scripts/check_floorplan.py --level top --settings flow/top/setup.tcl --def $(TOP)/4_place.def --lef $(KIT_LEFS) $(LANE_LEF)
+
+# pictures, drawn by the open tool from a stage's DEF
+define draw_picture
+	@mkdir -p $(dir $(2))
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_LAYERS='$(3)' \
+	PICTURE_SUPPLIES=$(4) PICTURE_HEATMAP='$(5)' PICTURE_RESOLUTION=$(6) ADDITIONAL_LEFS='$(7)' \
+	timeout 600 openroad -exit -no_splash flow/common/picture.tcl > $(2).log 2>&1 || { tail $(2).log; exit 1; }
+endef
+
+$(LANE)/pictures/3_pdn.png: $(LANE)/3_pdn.odb flow/common/picture.tcl
+	$(call draw_picture,$(LANE)/3_pdn.def,$@,M4 M5 M6,true,,0.08,$(SRAM_LEF))
+$(LANE)/pictures/4_place.png: $(LANE)/4_place.odb flow/common/picture.tcl
+	$(call draw_picture,$(LANE)/4_place.def,$@,M1 M2 M3 M4 M5 M6,false,,0.08,$(SRAM_LEF))
+$(LANE)/pictures/4_place_congestion.png: $(LANE)/4_place.odb flow/common/picture.tcl
+	$(call draw_picture,$(LANE)/4_place.def,$@,M4,false,Estimated Congestion (RUDY),0.08,$(SRAM_LEF))
+$(TOP)/pictures/3_pdn.png: $(TOP)/3_pdn.odb flow/common/picture.tcl
+	$(call draw_picture,$(TOP)/3_pdn.def,$@,M7 M8 M9,true,,0.5,$(LANE_LEF))
+$(TOP)/pictures/4_place.png: $(TOP)/4_place.odb flow/common/picture.tcl
+	$(call draw_picture,$(TOP)/4_place.def,$@,M1 M2 M3 M4 M5 M6 M7,false,,0.4,$(LANE_LEF))
+$(TOP)/pictures/4_place_congestion.png: $(TOP)/4_place.odb flow/common/picture.tcl
+	$(call draw_picture,$(TOP)/4_place.def,$@,M4,false,Estimated Congestion (RUDY),0.4,$(LANE_LEF))
+
+.PHONY: lane-pictures top-pictures
+lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png)
+top-pictures: $(addprefix $(TOP)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png)
+
+.PHONY: print-%
+print-%:
+	@echo '$($*)'

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] .. common settings.tcl]
+source [file join $flow_dir lane setup.tcl]
+set corner $::env(VIEW_CORNER)
+set corners [list $corner]
+set start_db $results/4_place.odb
+set sdc $::env(SDC_FILE)
+
+# A timing view must not carry the driving cell of the lane's own constraints, or every arc from an input
+# would include it once more at the top. The constraints are read without those lines.
+rename set_driving_cell kept_set_driving_cell
+proc set_driving_cell {args} {}
+source [file join $flow_dir common load.tcl]
+rename set_driving_cell {}
+rename kept_set_driving_cell set_driving_cell
+
+file mkdir $results/views
+estimate_parasitics -placement
+set tag [dict get {slow ss typical tt fast ff} $corner]
+write_timing_model -corner $corner -library_name lzw_lane_$tag $results/views/lzw_lane_$tag.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/views/lzw_lane.lef
+}

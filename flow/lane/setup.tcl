@@ -1,0 +1,46 @@
+set design lzw_lane
+set results $::env(RESULTS_DIR)
+
+# outline: core of 4200 sites by 424 rows inside a margin of 18 sites and 4 rows
+set die_area {0 0 228.744 116.640}
+set core_area {0.972 1.080 227.772 115.560}
+
+# routing: M1 carries the cells' pins, and the top level owns M7 and above
+set min_layer M2
+set max_layer M6
+set pin_layer M4
+set clock_layers M4-M6
+
+# SRAM rows: each column holds the four banks of one table, as two facing pairs north and south. The T2
+# banks, whose hit decides the step first, take the middle column.
+set sram_master fakeram_256x64
+set sram_columns {*.u_t1a.u_ram *.u_t2.u_ram *.u_t1b.u_ram}
+set sram_width 16.720
+set sram_height 42.000
+set sram_channel 16.200
+set sram_column_gap 2.160
+set sram_halo 1.080
+set sram_pin_pitch 0.048
+
+# pins: both streams enter and leave through the band between the SRAM rows
+set west_pins {clk rst_n in_valid in_data* in_keep* in_last in_ready bist_start scan_en scan_in*}
+set east_pins {out_valid out_data* out_keep* out_last out_ready bist_done bist_fail* sts_busy scan_out*}
+
+# power: the lane supply is switched off between jobs; the top reaches it through the M6 straps
+set power_net VDD_LZ
+set ground_net VSS
+set supply_top_layer M6
+
+# placement
+set place_density 0.60
+
+# scan: four chains, stitched in strips of this width
+set scan_chains 4
+set scan_strip 12.0
+
+# power grid: rails on M1 and M2, upright straps on M5 and level straps on M6, which are the lane's pins
+set strap_m5 {-width 0.120 -spacing 0.600 -pitch 10.800 -offset 2.700}
+set strap_m6 {-width 0.288 -spacing 0.960 -pitch 10.800 -offset 2.700}
+
+# checks
+set macro_orientations {R0 MY}

@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] .. common settings.tcl]
+source [file join $flow_dir top setup.tcl]
+set netlist $::env(NETLIST)
+set sdc $::env(SDC_FILE)
+source [file join $flow_dir common load.tcl]
+
+# lanes, from the netlist
+set block [ord::get_db_block]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} { lappend lanes [$inst getName] }
+}
+set lanes [lsort -dictionary $lanes]
+set count [llength $lanes]
+if {$count < 6 || $count > 8} { error "floorplan: $count lanes" }
+set master [[ord::get_db] findMaster $lane_master]
+set lane_width [ord::dbu_to_microns [$master getWidth]]
+set lane_height [ord::dbu_to_microns [$master getHeight]]
+
+# outline on the bump grid, just large enough for the strips, the column and the north band
+proc on_grid {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+set column_height [expr {$count * $lane_height + ($count - 1) * $lane_channel}]
+set die_width [on_grid [expr {$west_strip + $lane_width + $east_strip}] $bump_pitch]
+set die_height [on_grid [expr {$core_margin + $column_height + $north_band}] $bump_pitch]
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+puts "outline: $die_width x $die_height um for $count lanes"
+
+# one column, all R0, from the core's south edge, lane 0 at the north
+set lane_x [expr {round(($die_width - $lane_width) / 2 / $lane_grid) * $lane_grid}]
+set pitch [expr {$lane_height + $lane_channel}]
+foreach name $lanes index [lsearch -all $lanes *] {
+  set y [expr {$core_margin + ($count - 1 - $index) * $pitch}]
+  place_macro -macro_name $name -location [list $lane_x $y] -orientation R0
+}
+
+# keep-outs: lane halos, with the channels and the space below the column closed
+set halo_x [ord::microns_to_dbu $lane_halo]
+set half_channel [ord::microns_to_dbu [expr {$lane_channel / 2}]]
+foreach name $lanes {
+  set box [[$block findInst $name] getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $half_channel}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $half_channel}]
+}
+cut_rows -halo_width_x $lane_halo -halo_width_y [expr {$lane_channel / 2}]
+
+# pins: streams at the middle of the west and east edges, ring and test ports on the north edge
+set middle [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$middle - 40}]-[expr {$middle + 40}]
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[expr {$middle - 40}]-[expr {$middle + 40}]
+set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell
+
+# scan flops
+source [file join $flow_dir common scan_swap.tcl]
+puts "scan flops: [swap_scan_flops $scan_twins scan_en]"
+
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

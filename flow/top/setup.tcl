@@ -1,0 +1,51 @@
+set design grebe_lzw
+set results $::env(RESULTS_DIR)
+
+# routing: the top routes up to M7 and keeps M8 and M9 for the power mesh
+set min_layer M2
+set max_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_layers M4-M7
+
+# outline: the lane column with strips west and east and a band north for the ring, all on the bump grid
+set lane_master lzw_lane
+set bump_pitch 50.0
+set west_strip 50.0
+set east_strip 50.0
+set north_band 50.0
+set lane_channel 6.480
+set core_margin 2.160
+set lane_grid 2.160
+
+# Keep-outs: the channels between lanes take no cells, since rows that short get no taps, and the lanes'
+# west and east edges keep a halo clear for their pins. Lane origins sit on a 2.16 um grid, which holds
+# whole rows and the M4 pin tracks of the lane and the top alike.
+set lane_halo 1.080
+
+# pins: both streams at the middle of their edges, the ring and test ports north
+set west_pins {clk rst_n s_axis_*}
+set east_pins {m_axis_*}
+set north_pins {ring_clk ring_rst_n ring_in_* ring_out_* scan_*}
+
+# power: VDD for the top's own cells, VDD_LZ for the lanes; the M9 straps of each net sit under its bumps
+set power_net VDD
+set lane_power_net VDD_LZ
+set ground_net VSS
+set supply_top_layer M9
+set strap_m5 {-width 0.120 -spacing 0.600 -pitch 10.800 -offset 2.700}
+set strap_m6 {-width 0.288 -spacing 0.960 -pitch 10.800 -offset 2.700}
+set strap_m7 {-width 0.544 -spacing 2.000 -pitch 10.800}
+set strap_m8 {-width 1.600 -spacing 6.000 -pitch 25.000}
+set strap_m9 {-width 3.200 -spacing 4.800 -pitch 50.000}
+set bump_strap_offset -5.600
+
+# placement
+set place_density 0.55
+
+# scan: one chain on each clock, stitched in strips of this width
+set scan_strip 12.0
+set synchronizer_first_stage *_sync.meta*
+
+# checks
+set macro_orientations {R0}
