@@ -1,5 +1,5 @@
 module grebe_lzw #(
-  parameter int          NUM_LANES = 8,
+  parameter int          NUM_LANES = 6,
   parameter logic [15:0] RING_BASE = 16'h0100
 ) (
   input  logic                     clk,
