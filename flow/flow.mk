@@ -182,7 +182,7 @@ $(LANE)/pictures/4_place_congestion.png: $(LANE)/4_place.odb flow/common/picture
 $(TOP)/pictures/3_pdn.png: $(TOP)/3_pdn.odb flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/3_pdn.def,$@,M7 M8 M9,true,,0.5,$(LANE_LEF))
 $(TOP)/pictures/4_place.png: $(TOP)/4_place.odb flow/common/picture.tcl
-	$(call draw_picture,$(TOP)/4_place.def,$@,M1 M2 M3 M4 M5 M6 M7,false,,0.4,$(LANE_LEF))
+	$(call draw_picture,$(TOP)/4_place.def,$@,M1 M2 M3 M4 M5 M6 M7,false,,0.2,$(LANE_LEF))
 $(TOP)/pictures/4_place_congestion.png: $(TOP)/4_place.odb flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/4_place.def,$@,M4,false,Estimated Congestion (RUDY),0.4,$(LANE_LEF))
 
