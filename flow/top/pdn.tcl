@@ -11,24 +11,22 @@ add_global_connection -net $ground_net -inst_pattern .* -pin_pattern {^VSS$} -gr
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net -secondary_power $lane_power_net
 
-# Bumps stand on a 50 um grid from (25, 25): over the lane column VDD_LZ and VSS, over the strips VDD and
-# VSS. Each bump column gets an M9 strap of each of its nets on either side of its centre, so that a bump of
-# either net lands on a strap of its own.
+# Bumps stand on a 50 um grid from (25, 25), VDD_LZ and VSS over the lanes and VDD and VSS elsewhere. Each
+# bump column gets an M9 strap of each of its nets on either side of its centre, so that a bump of either
+# net lands on a strap of its own. Over the lanes the lane grid draws these straps with VDD_LZ, and the
+# core grid's straps stop at the lanes.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
-set lane_boxes {}
+set lanes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $lane_master} { lappend lane_boxes [$inst getBBox] }
+  if {[[$inst getMaster] getName] eq $lane_master} { lappend lanes $inst }
 }
-set lane_x0 [ord::dbu_to_microns [[lindex $lane_boxes 0] xMin]]
-set lane_x1 [ord::dbu_to_microns [[lindex $lane_boxes 0] xMax]]
-set lane_columns {}
-set strip_columns {}
-for {set x [expr {$bump_pitch / 2}]} {$x < $core_x1} {set x [expr {$x + $bump_pitch}]} {
-  if {$x > $lane_x0 && $x < $lane_x1} { lappend lane_columns $x } else { lappend strip_columns $x }
-}
+set lane_x0 [ord::dbu_to_microns [[[lindex $lanes 0] getBBox] xMin]]
+set lane_x1 [ord::dbu_to_microns [[[lindex $lanes 0] getBBox] xMax]]
+set columns {}
+for {set x [expr {$bump_pitch / 2}]} {$x < $core_x1} {set x [expr {$x + $bump_pitch}]} { lappend columns $x }
 
 # Vias between the upper straps stand at the pitch that the deck allows; the generated default is closer.
 set cut_pitch_m7 {0.078 0.078}
@@ -42,13 +40,9 @@ add_pdn_stripe -grid core -layer M5 {*}$strap_m5
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6
 add_pdn_stripe -grid core -layer M7 {*}$strap_m7 -offset 2.700
 add_pdn_stripe -grid core -layer M8 {*}$strap_m8 -offset 6.000 -nets [list $lane_power_net $ground_net $power_net]
-foreach x $strip_columns {
+foreach x $columns {
   add_pdn_stripe -grid core -layer M9 {*}$strap_m9 -offset [expr {$x + $bump_strap_offset - $core_x}] \
     -number_of_straps 2 -nets [list $power_net $ground_net]
-}
-foreach x $lane_columns {
-  add_pdn_stripe -grid core -layer M9 {*}$strap_m9 -offset [expr {$x + $bump_strap_offset - $core_x}] \
-    -number_of_straps 2 -nets [list $lane_power_net $ground_net]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,11 +51,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m9
 
-# grid over the lanes: M7 straps land on the lanes' M6 pins and reach the M8 mesh
+# grid over the lanes: M7 straps land on the lanes' M6 pins, and the M9 straps under the bumps carry VDD_LZ
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -halo [lrepeat 4 0]
 add_pdn_stripe -grid lanes -layer M7 -nets [list $lane_power_net $ground_net] {*}$strap_m7 -offset 2.700
+foreach x $columns {
+  if {$x < $lane_x0 || $x > $lane_x1} continue
+  add_pdn_stripe -grid lanes -layer M9 {*}$strap_m9 -offset [expr {$x + $bump_strap_offset - $lane_x0}] \
+    -number_of_straps 2 -nets [list $lane_power_net $ground_net]
+}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $cut_pitch_m7
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch $cut_pitch_m7
+add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch $cut_pitch_m9
 
 pdngen
 foreach net [list $power_net $lane_power_net $ground_net] { check_power_grid -net $net }
