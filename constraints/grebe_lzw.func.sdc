@@ -8,7 +8,3 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] grebe_lzw.interface.sdc]
-
-# Shift data leave scan_out only in scan mode, where they are timed at the shift clock. The chains' last
-# flops are spread over the lane column, and scan_out sits on the north edge.
-set_false_path -to [get_ports {scan_out[*]}]

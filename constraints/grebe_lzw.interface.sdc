@@ -30,8 +30,9 @@ set ring_out [get_ports {ring_out_valid ring_out_write ring_out_ack ring_out_add
 set_output_delay {*}$ring_outside -max 4000 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
-# Scan: the last chain runs on ring_clk and all others on clk. The tester holds the scan inputs still
-# outside shift, and they cross the whole column to the lanes, so they keep only a tenth of the period.
+# Scan: the last chain runs on ring_clk and all others on clk. Outside shift the tester holds the scan
+# inputs still and ignores the scan outputs, and both cross the whole column, so the tester side keeps only
+# a tenth of the period.
 set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set clk_scan_in [get_ports {scan_en scan_mode}]
 set clk_scan_out {}
@@ -41,7 +42,7 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
 }
 set_input_delay {*}$outside -max [expr {0.1 * $clk_period}] $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
-set_output_delay {*}$outside -max [expr {0.3 * $clk_period}] $clk_scan_out
+set_output_delay {*}$outside -max [expr {0.1 * $clk_period}] $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
 set_input_delay {*}$ring_outside -max 4000 [get_ports "scan_in\[$ring_chain\]"]
 set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]

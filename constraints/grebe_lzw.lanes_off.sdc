@@ -11,6 +11,3 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins {*_clamp.g_bit*.u_and/B}]
 
 source [file join [file dirname [info script]] grebe_lzw.interface.sdc]
-
-# Shift data leave scan_out only in scan mode, where they are timed at the shift clock.
-set_false_path -to [get_ports {scan_out[*]}]
