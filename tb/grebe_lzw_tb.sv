@@ -1,0 +1,1548 @@
+module grebe_lzw_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import grebe_tb_pkg::*;
+  import grebe_tb_traffic_pkg::*;
+
+  localparam int SCAN_BITS = 4 * MAX_LANES + 2;
+  localparam int WINDOW_CYCLES = 8192;
+  localparam int WARMUP_CYCLES = 128;
+  localparam int LATENCY_LIMIT = 18;
+  localparam real THROUGHPUT_GOAL = 0.995;
+  localparam int SETTLE_CYCLES = 30;
+  localparam int COPY_CYCLES = 90;
+  localparam int QUIET_CYCLES = 100;
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_BURSTS,
+    READY_NEVER
+  } ready_mode_t;
+
+  // clocks and resets
+  real period_ns;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // Delays are constants, because a delay known only at run time makes the
+  // simulator treat every delay as a possible #0 and run far slower. Other
+  // periods are built from binary steps of 1 ps.
+  task automatic wait_ps(int count);
+    if (count[12]) #4.096;
+    if (count[11]) #2.048;
+    if (count[10]) #1.024;
+    if (count[9]) #0.512;
+    if (count[8]) #0.256;
+    if (count[7]) #0.128;
+    if (count[6]) #0.064;
+    if (count[5]) #0.032;
+    if (count[4]) #0.016;
+    if (count[3]) #0.008;
+    if (count[2]) #0.004;
+    if (count[1]) #0.002;
+    if (count[0]) #0.001;
+  endtask
+
+  initial begin
+    int period_ps;
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    if (period_ps < 2 || period_ps >= 16384) begin
+      fail($sformatf("clk period of %0.3f ns is out of range", period_ns));
+      period_ps = 1111;
+    end
+    forever begin
+      if (period_ps == 1111) begin
+        #0.555 clk = 1'b1;
+        #0.556 clk = 1'b0;
+      end else begin
+        wait_ps(period_ps / 2);
+        clk = 1'b1;
+        wait_ps(period_ps - period_ps / 2);
+        clk = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+  end
+
+  // design under test
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [127:0] s_axis_tdata = '0;
+  logic [15:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic [3:0] s_axis_tid = '0;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [127:0] m_axis_tdata;
+  logic [15:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic [3:0] m_axis_tid;
+  logic m_axis_tuser;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_write = 1'b0;
+  logic ring_in_ack = 1'b0;
+  logic [15:0] ring_in_addr = '0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic ring_out_write;
+  logic ring_out_ack;
+  logic [15:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [SCAN_BITS-1:0] scan_in = '0;
+  logic [SCAN_BITS-1:0] scan_out;
+
+  grebe_lzw dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tid(s_axis_tid),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tuser(m_axis_tuser),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_ack(ring_in_ack),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack(ring_out_ack),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // protocol checkers
+  int num_lanes = MAX_LANES;
+  bit check_startup = 0;
+
+  grebe_tb_axis_check u_axis_check (
+    .clk(clk),
+    .rst_n(rst_n),
+    .num_lanes(num_lanes),
+    .check_startup(check_startup),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tuser(m_axis_tuser)
+  );
+
+  grebe_tb_ring_check u_ring_check (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_ack(ring_in_ack),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack(ring_out_ack),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data)
+  );
+
+  // bench state
+  strip_store store;
+  scoreboard board;
+  traffic_source source;
+  string case_dir;
+  string test_name;
+  longint watchdog_cycles;
+
+  // port driver: rst_n, s_axis and m_axis_tready
+  int reset_cycles_left = 16;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_percent = 100;
+  int burst_left = 0;
+  bit burst_on = 1;
+  int burst_on_max = 50;
+  int burst_off_max = 50;
+
+  function automatic logic next_ready();
+    case (ready_mode)
+      READY_ALWAYS: return 1'b1;
+      READY_NEVER: return 1'b0;
+      READY_RANDOM: return $urandom_range(99) < ready_percent;
+      default: begin
+        if (burst_left == 0) begin
+          burst_on = !burst_on;
+          burst_left = burst_on ? $urandom_range(1, burst_on_max) : $urandom_range(1, burst_off_max);
+        end
+        burst_left--;
+        return burst_on;
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (source != null) begin
+      if (reset_cycles_left > 0) begin
+        reset_cycles_left--;
+        rst_n <= 1'b0;
+        s_axis_tvalid <= 1'b0;
+        m_axis_tready <= 1'b0;
+        source.presenting = 0;
+      end else begin
+        beat_t beat;
+        int tid;
+        rst_n <= 1'b1;
+        if (source.presenting && s_axis_tready && rst_n) begin
+          source.handshake();
+        end
+        if (!source.presenting) begin
+          if (source.next_beat(beat, tid)) begin
+            s_axis_tvalid <= 1'b1;
+            s_axis_tdata <= beat.data;
+            s_axis_tkeep <= beat.keep;
+            s_axis_tlast <= beat.last;
+            s_axis_tid <= 4'(tid);
+          end else begin
+            s_axis_tvalid <= 1'b0;
+          end
+        end
+        m_axis_tready <= next_ready();
+      end
+      source.watch_window();
+    end
+  end
+
+  // While no beat is offered its fields change in mid-cycle, and
+  // s_axis_tready, which comes from a register, must not follow them.
+  logic ready_before_change;
+  bit fields_changed = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && !s_axis_tvalid) begin
+      ready_before_change = s_axis_tready;
+      s_axis_tid = 4'($urandom);
+      s_axis_tkeep = 16'($urandom);
+      s_axis_tlast = 1'($urandom);
+      fields_changed = 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fields_changed && s_axis_tready != ready_before_change) begin
+      fail("s_axis_tready changed in mid-cycle with the fields of an unoffered beat");
+    end
+    fields_changed = 0;
+  end
+
+  // output monitor
+  always @(posedge clk) begin
+    if (board != null) begin
+      if (!rst_n) begin
+        board.drop_open_packets();
+      end else begin
+        if (!m_axis_tready) begin
+          board.ready_low();
+        end
+        if (m_axis_tvalid && m_axis_tready) begin
+          board.output_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, int'(m_axis_tid), m_axis_tuser);
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // ring master: a frame driven after one edge enters at the next and leaves one edge later
+  frame_t ring_queue[$];
+  int ring_queue_id[$];
+  bit ring_queue_in_reset[$];
+  frame_t ring_result[int];
+  longint ring_drive_cycle[int];
+  longint ring_capture_cycle[int];
+  int ring_next_id = 0;
+  int ring_reset_left = 3;
+  int ring_sent_previous = -1;
+  int ring_sent_older = -1;
+
+  always @(posedge ring_clk) begin
+    bit in_reset;
+    if (ring_sent_older >= 0) begin
+      ring_result[ring_sent_older] = '{ring_out_valid, ring_out_write, ring_out_ack, ring_out_addr, ring_out_data};
+    end
+    if (ring_sent_previous >= 0) begin
+      ring_capture_cycle[ring_sent_previous] = cycle;
+    end
+    ring_sent_older = ring_sent_previous;
+    ring_sent_previous = -1;
+
+    in_reset = ring_reset_left > 0;
+    if (in_reset) begin
+      ring_reset_left--;
+      ring_rst_n <= 1'b0;
+    end else begin
+      ring_rst_n <= 1'b1;
+    end
+
+    if (ring_queue.size() > 0 && ring_queue_in_reset[0] == in_reset) begin
+      frame_t frame;
+      frame = ring_queue.pop_front();
+      ring_sent_previous = ring_queue_id.pop_front();
+      void'(ring_queue_in_reset.pop_front());
+      ring_drive_cycle[ring_sent_previous] = cycle;
+      ring_in_valid <= frame.valid;
+      ring_in_write <= frame.write;
+      ring_in_ack <= frame.ack;
+      ring_in_addr <= frame.addr;
+      ring_in_data <= frame.data;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_write <= 1'b0;
+      ring_in_ack <= 1'b0;
+      ring_in_addr <= '0;
+      ring_in_data <= '0;
+    end
+  end
+
+  function automatic int ring_post(frame_t frame, bit in_reset = 0);
+    int id;
+    id = ring_next_id;
+    ring_next_id++;
+    ring_queue.push_back(frame);
+    ring_queue_id.push_back(id);
+    ring_queue_in_reset.push_back(in_reset);
+    return id;
+  endfunction
+
+  task automatic ring_wait(int id, output frame_t result);
+    while (!ring_result.exists(id)) begin
+      @(posedge ring_clk);
+    end
+    result = ring_result[id];
+  endtask
+
+  task automatic ring_wait_capture(int id);
+    while (!ring_capture_cycle.exists(id)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] offset, output logic [31:0] value);
+    frame_t result;
+    ring_wait(ring_post('{1'b1, 1'b0, 1'b0, RING_BASE + 16'(offset), 32'h0}), result);
+    value = result.data;
+  endtask
+
+  task automatic reg_write(logic [7:0] offset, logic [31:0] value);
+    frame_t result;
+    ring_wait(ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(offset), value}), result);
+  endtask
+
+  task automatic expect_reg(logic [7:0] offset, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] seen;
+    reg_read(offset, seen);
+    if ((seen & mask) != (value & mask)) begin
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, offset, seen & mask, value & mask));
+    end
+  endtask
+
+  // frames sent back to back, one a ring cycle
+  task automatic expect_regs(logic [7:0] offsets[$], logic [31:0] values[$], string what);
+    int ids[$];
+    frame_t result;
+    foreach (offsets[i]) begin
+      ids.push_back(ring_post('{1'b1, 1'b0, 1'b0, RING_BASE + 16'(offsets[i]), 32'h0}));
+    end
+    foreach (ids[i]) begin
+      ring_wait(ids[i], result);
+      if (result.data != values[i]) begin
+        fail($sformatf("%s: register %02h reads %08h, expected %08h", what, offsets[i], result.data, values[i]));
+      end
+    end
+  endtask
+
+  task automatic write_regs(logic [7:0] offsets[$], logic [31:0] value);
+    int last;
+    frame_t result;
+    foreach (offsets[i]) begin
+      last = ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(offsets[i]), value});
+    end
+    ring_wait(last, result);
+  endtask
+
+  // run steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    if (board.latency_count > 0) begin
+      $display("FIGURE eoi_latency_cycles %0d", board.latency_max);
+      if (board.latency_max > LATENCY_LIMIT) begin
+        fail($sformatf("End of Information left %0d cycles after the last byte, above %0d", board.latency_max,
+                       LATENCY_LIMIT));
+      end
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %s (%0d errors)", test_name, first_error, error_count);
+    end
+    $finish;
+  endtask
+
+  function automatic logic [31:0] all_lanes();
+    return 32'((64'd1 << num_lanes) - 1);
+  endfunction
+
+  task automatic read_id();
+    logic [31:0] id;
+    while (!rst_n || !ring_rst_n) begin
+      @(posedge clk);
+    end
+    reg_read(REG_ID, id);
+    if (id[31:16] != ID_MAGIC || id[15:8] != ID_VERSION || id[7:0] < 6 || id[7:0] > 8) begin
+      fail($sformatf("ID reads %08h", id));
+    end else begin
+      num_lanes = int'(id[7:0]);
+      board.num_lanes = num_lanes;
+    end
+  endtask
+
+  task automatic start_dut(logic [31:0] lanes);
+    read_id();
+    reg_write(REG_LANE_RESET, ~lanes & all_lanes());
+    reg_write(REG_ISOLATE, ~lanes & all_lanes());
+    wait_cycles(SETTLE_CYCLES);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (cycle < deadline) begin
+      @(posedge clk);
+      if (source.idle() && board.idle()) begin
+        return;
+      end
+    end
+    source.report(what);
+  endtask
+
+  // beats sent, no packet open and no output for a while: what is left has vanished
+  task automatic wait_quiet(int limit, string what);
+    longint deadline;
+    longint quiet_since;
+    deadline = cycle + longint'(limit);
+    quiet_since = cycle;
+    while (cycle < deadline) begin
+      @(posedge clk);
+      if (!source.idle() || board.any_open() || m_axis_tvalid) begin
+        quiet_since = cycle;
+      end else if (cycle - quiet_since >= QUIET_CYCLES) begin
+        return;
+      end
+    end
+    source.report({what, ", waiting for quiet"});
+  endtask
+
+  task automatic settle_lanes(logic [31:0] lanes, string what);
+    logic [31:0] dropped;
+    logic [31:0] needed;
+    needed = '0;
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      if (lanes[lane]) begin
+        needed[lane] = board.settle(lane);
+      end
+    end
+    reg_read(REG_DROPPED, dropped);
+    if ((needed & ~dropped) != 0) begin
+      fail($sformatf("%s: strips sent to lanes %02h in reset vanished, and DROPPED reads %02h", what, needed, dropped));
+    end
+    reg_write(REG_DROPPED, dropped);
+  endtask
+
+  task automatic check_strips_done(string what);
+    wait_cycles(COPY_CYCLES);
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      logic [31:0] value;
+      reg_read(REG_STRIPS_DONE + 8'(4 * lane), value);
+      if (value[15:0] != 16'(board.completed[lane])) begin
+        fail($sformatf("%s: STRIPS_DONE of lane %0d reads %0d, and %0d strips left m_axis complete", what, lane,
+                       value[15:0], board.completed[lane]));
+      end
+    end
+  endtask
+
+  // aborts caused by ring_rst_n itself may be lost with the flags it resets
+  task automatic clear_aborted();
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      board.aborted[lane] = 0;
+    end
+    reg_write(REG_ABORTED, 32'hFF);
+  endtask
+
+  task automatic check_aborted(string what);
+    logic [31:0] value;
+    logic [31:0] seen;
+    reg_read(REG_ABORTED, value);
+    seen = '0;
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      seen[lane] = board.aborted[lane] > 0;
+      board.aborted[lane] = 0;
+    end
+    if (value != seen) begin
+      fail($sformatf("%s: ABORTED reads %02h, and strips were closed with TUSER on lanes %02h", what, value, seen));
+    end
+    reg_write(REG_ABORTED, value);
+  endtask
+
+  // the rasterizer stops a lane: no new packet, unstarted strips taken back
+  function automatic void stop_lane(int lane);
+    source.hold[lane] = 1;
+    source.withdraw(lane);
+    board.mark_candidates(lane);
+  endfunction
+
+  // single-byte beats only for short strips, since the port carries one beat a cycle for all lanes
+  function automatic shape_t pick_shape(int strip, int turn);
+    shape_t shapes[5];
+    shapes = '{SHAPE_FULL, SHAPE_RANDOM, SHAPE_SPARSE, SHAPE_ZERO_LAST, SHAPE_SINGLE};
+    return shapes[turn % ((store.in_length[strip] > 64) ? 4 : 5)];
+  endfunction
+
+  task automatic queue_plain(int tid, int strip, shape_t shape = SHAPE_FULL);
+    void'(source.queue_strip(tid, strip, shape));
+  endtask
+
+  // runs
+
+  // A strip for a lane that needs some more bytes to last past the window:
+  // one that just covers them, else one that leaves what one more strip can
+  // just cover, else the longest that does not cover them, else the shortest.
+  function automatic int pick_refill(int strips[$], int needed, int turn);
+    int shortest;
+    int longest;
+    int fitting[$];
+    int best;
+    longest = store.in_length[strips[0]];
+    shortest = store.in_length[strips[strips.size() - 1]];
+    best = -1;
+    foreach (strips[i]) begin
+      int length;
+      length = store.in_length[strips[i]];
+      if (length >= needed && length <= needed + 512 && (best < 0 || length < store.in_length[best])) begin
+        best = strips[i];
+      end
+      if (needed - length >= shortest && needed - length <= longest) begin
+        fitting.push_back(strips[i]);
+      end
+    end
+    if (best >= 0) begin
+      return best;
+    end
+    if (fitting.size() > 0) begin
+      return fitting[turn % fitting.size()];
+    end
+    foreach (strips[i]) begin
+      if (store.in_length[strips[i]] < needed) begin
+        return strips[i];
+      end
+    end
+    return strips[strips.size() - 1];
+  endfunction
+
+  // Every lane is fed from long strips and offered a beat whenever the top
+  // can take one, with m_axis always ready; bytes per lane are counted in a
+  // window. Strips are queued only while the window lasts.
+  task automatic run_sustained(string name, bit full_dictionary);
+    int first;
+    int count;
+    int long_strips[$];
+    int next;
+    real smallest;
+    int slowest;
+
+    store.load(case_dir, name, first, count);
+    for (int strip = first; strip < first + count; strip++) begin
+      if (store.in_length[strip] >= 2048) begin
+        long_strips.push_back(strip);
+      end
+    end
+    if (long_strips.size() == 0) begin
+      fail($sformatf("case %s has no strip of 2 KiB or more", name));
+      return;
+    end
+    long_strips.rsort() with (store.in_length[item]);
+    start_dut(all_lanes());
+
+    // The longest strips start first, and every strip of the full-dictionary
+    // case is sent. Later strips are chosen to end soon after the window.
+    if (full_dictionary) begin
+      foreach (long_strips[i]) begin
+        queue_plain(lightest_lane(0), long_strips[i]);
+      end
+    end else begin
+      for (int lane = 0; lane < num_lanes; lane++) begin
+        queue_plain(lane, long_strips[lane % long_strips.size()]);
+      end
+    end
+    next = num_lanes;
+    while (source.first_input_cycle < 0) begin
+      @(posedge clk);
+    end
+    source.window_start = source.first_input_cycle + longint'(WARMUP_CYCLES);
+    source.window_end = source.window_start + longint'(WINDOW_CYCLES);
+    while (cycle <= source.window_end) begin
+      wait_cycles(32);
+      for (int lane = 0; lane < num_lanes; lane++) begin
+        int left;
+        int pick;
+        // the top holds some 128 bytes of a lane beyond what the source still has
+        left = int'(source.window_end - cycle) - 16 * source.beats[lane].size();
+        if (source.beats[lane].size() < 64 && left > -128) begin
+          pick = pick_refill(long_strips, left + 192, next);
+          queue_plain(lane, pick);
+          next++;
+        end
+      end
+    end
+
+    smallest = 2.0;
+    slowest = 0;
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      real rate;
+      rate = real'(source.window_bytes[lane]) / real'(WINDOW_CYCLES);
+      note($sformatf("lane %0d took %0d bytes in %0d cycles", lane, source.window_bytes[lane], WINDOW_CYCLES));
+      if (source.window_starved[lane]) begin
+        fail($sformatf("lane %0d ran out of strips inside the window", lane));
+      end
+      if (rate < smallest) begin
+        smallest = rate;
+        slowest = lane;
+      end
+    end
+    $display("FIGURE lane_bytes_per_cycle %0.3f", smallest);
+    if (smallest < THROUGHPUT_GOAL) begin
+      fail($sformatf("lane %0d took %0.4f bytes a cycle, below %0.3f", slowest, smallest, THROUGHPUT_GOAL));
+    end
+
+    wait_idle(100000, name);
+    check_strips_done(name);
+
+    if (full_dictionary) begin
+      note($sformatf("restarts: row 2 at 4093: %0d, row 3 at 4093: %0d, row 4 at 4093: %0d, row 4 at 4092: %0d, final: %0d",
+                     restart_count[RESTART_ROW2_4093], restart_count[RESTART_ROW3_4093],
+                     restart_count[RESTART_ROW4_4093], restart_count[RESTART_ROW4_4092], restart_count[RESTART_FINAL]));
+      if (restart_count[RESTART_ROW2_4093] == 0 || restart_count[RESTART_ROW3_4093] == 0
+          || restart_count[RESTART_ROW4_4093] == 0 || restart_count[RESTART_ROW4_4092] == 0) begin
+        fail("the strips restart the dictionary in fewer than all four cases of rows 2, 3 and 4");
+      end
+    end
+  endtask
+
+  // the lane with the fewest bytes queued, from a given lane on
+  function automatic int lightest_lane(int from);
+    int best;
+    int best_bytes;
+    best = from;
+    best_bytes = -1;
+    for (int lane = from; lane < num_lanes; lane++) begin
+      int bytes;
+      bytes = 0;
+      for (int i = 0; i < source.beats[lane].size(); i++) begin
+        bytes += traffic_source::ones(source.beats[lane][i].keep);
+      end
+      if (best_bytes < 0 || bytes < best_bytes) begin
+        best = lane;
+        best_bytes = bytes;
+      end
+    end
+    return best;
+  endfunction
+
+  // The strips of a case, each on the lane with the least work queued. The
+  // first strips given as a pair run in order on lanes 0 and 1 each.
+  task automatic run_cases(string name, int paired);
+    int first;
+    int count;
+
+    store.load(case_dir, name, first, count);
+    if (count == 0) begin
+      return;
+    end
+    start_dut(all_lanes());
+    for (int strip = first; strip < first + paired; strip++) begin
+      queue_plain(0, strip, SHAPE_FULL);
+      queue_plain(1, strip, SHAPE_RANDOM);
+    end
+    for (int strip = first + paired; strip < first + count; strip++) begin
+      queue_plain(lightest_lane(paired > 0 ? 2 : 0), strip, pick_shape(strip, strip));
+    end
+    wait_idle(100000, name);
+    check_strips_done(name);
+  endtask
+
+  task automatic run_short();
+    int first;
+    int count;
+
+    store.load(case_dir, "short", first, count);
+    if (count == 0) begin
+      return;
+    end
+    start_dut(all_lanes());
+
+    // every strip in every shape, spread over the lanes
+    for (int turn = 0; turn < 5; turn++) begin
+      for (int strip = first; strip < first + count; strip++) begin
+        queue_plain((strip + turn) % num_lanes, strip, pick_shape(strip, strip + turn));
+      end
+    end
+    wait_idle(50000, "short strips");
+
+    // back to back on two lanes, with gaps and a random m_axis_tready
+    source.gap_percent = 40;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    for (int strip = first; strip < first + count; strip++) begin
+      queue_plain(0, strip, SHAPE_RANDOM);
+      queue_plain(1, strip, SHAPE_ZERO_LAST);
+    end
+    wait_idle(50000, "short strips back to back");
+    source.gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+    check_strips_done("short");
+  endtask
+
+  // Every strip of the latency case with final beats of 1, 2, 15 and 16 bytes
+  // where its length allows, each final beat after 100 quiet cycles.
+  task automatic run_latency();
+    int first;
+    int count;
+    int final_sizes[4];
+    int lane;
+    int measured;
+    final_sizes = '{1, 2, 15, 16};
+
+    store.load(case_dir, "latency", first, count);
+    if (count == 0) begin
+      return;
+    end
+    start_dut(all_lanes());
+    lane = 0;
+    for (int strip = first; strip < first + count; strip++) begin
+      foreach (final_sizes[k]) begin
+        if (store.in_length[strip] < final_sizes[k]) begin
+          continue;
+        end
+        measured = board.latency_count;
+        void'(source.queue_strip(lane, strip, SHAPE_LATENCY, final_sizes[k]));
+        wait_idle(5000, "latency strip");
+        if (board.latency_count == measured) begin
+          fail($sformatf("the latency of %s with a final beat of %0d bytes was not measured", store.label(strip),
+                         final_sizes[k]));
+        end
+        lane = (lane + 1) % num_lanes;
+      end
+    end
+    check_strips_done("latency");
+  endtask
+
+  task automatic run_backpressure();
+    int first;
+    int count;
+
+    store.load(case_dir, "mixed", first, count);
+    if (count == 0) begin
+      return;
+    end
+    start_dut(all_lanes());
+
+    // gaps at s_axis and a random m_axis_tready
+    source.gap_percent = 30;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    for (int strip = first; strip < first + count; strip++) begin
+      queue_plain(strip % num_lanes, strip, pick_shape(strip, strip));
+    end
+    wait_idle(50000, "gaps and random ready");
+    note("gaps and random ready done");
+
+    // long stretches of m_axis_tready low fill every lane's output
+    source.gap_percent = 0;
+    ready_mode = READY_BURSTS;
+    burst_on_max = 60;
+    burst_off_max = 150;
+    for (int strip = first; strip < first + count; strip++) begin
+      if (store.in_length[strip] <= 700) begin
+        queue_plain((strip + 3) % num_lanes, strip, SHAPE_FULL);
+      end
+    end
+    wait_idle(50000, "bursts of ready");
+    note("bursts of ready done");
+
+    // a slow band store, and one lane paused now and then
+    ready_mode = READY_RANDOM;
+    ready_percent = 20;
+    for (int strip = first; strip < first + count; strip++) begin
+      if (store.in_length[strip] <= 700) begin
+        queue_plain((strip + 5) % num_lanes, strip, pick_shape(strip, strip + 1));
+      end
+    end
+    for (int turn = 0; turn < 10 && !(source.idle() && board.idle()); turn++) begin
+      source.not_before[$urandom_range(num_lanes - 1)] = cycle + longint'($urandom_range(50, 300));
+      wait_cycles(200);
+    end
+    wait_idle(50000, "slow band store");
+    ready_mode = READY_ALWAYS;
+    check_strips_done("backpressure");
+  endtask
+
+  // a strip of one beat with at least one byte
+  function automatic int tiny_strip(int first, int count);
+    for (int strip = first; strip < first + count; strip++) begin
+      if (store.in_length[strip] > 0 && store.in_length[strip] <= 16) begin
+        return strip;
+      end
+    end
+    fail("the case has no strip of 1 to 16 bytes");
+    return first;
+  endfunction
+
+  // rst_n alone, ring_rst_n alone and lane resets through the ring, each in mid-traffic
+  task automatic run_resets();
+    int first;
+    int count;
+    int serial;
+    int probe;
+    int id;
+    logic [31:0] value;
+    frame_t result;
+
+    store.load(case_dir, "mixed", first, count);
+    if (count == 0) begin
+      return;
+    end
+    start_dut(all_lanes());
+
+    // rst_n alone, and a strip offered in the first cycle after it
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      queue_plain(lane, store.at_least(first, count, 250, lane));
+    end
+    wait_cycles(150);
+    reset_cycles_left = 8;
+    while (rst_n) begin
+      @(posedge clk);
+    end
+    source.abandon();
+    board.abandon();
+    serial = source.queue_strip(0, store.at_least(first, count, 250, 1), SHAPE_FULL);
+    for (int lane = 1; lane < num_lanes; lane++) begin
+      queue_plain(lane, store.at_least(first, count, 100, lane));
+    end
+    wait_idle(20000, "after rst_n");
+    expect_reg(REG_ISOLATE, 0, all_lanes(), "ISOLATE after rst_n alone");
+    expect_reg(REG_LANE_RESET, 0, all_lanes(), "LANE_RESET after rst_n alone");
+    check_strips_done("after rst_n");
+
+    // ring_rst_n alone: the lanes return to isolated and held in reset
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      queue_plain(lane, store.at_least(first, count, 250, lane));
+      queue_plain(lane, store.at_least(first, count, 250, lane + 3));
+    end
+    wait_cycles(150);
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      stop_lane(lane);
+    end
+    ring_reset_left = 3;
+    void'(ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h0}, 1));
+    ring_wait(ring_post('{1'b1, 1'b0, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h0}), result);
+    if (!result.ack || result.data != all_lanes()) begin
+      fail($sformatf("ISOLATE read in the first ring cycle after ring_rst_n came back with ack %0b, data %08h", result.ack,
+                     result.data));
+    end
+    expect_reg(REG_LANE_RESET, all_lanes(), 32'hFFFF_FFFF, "LANE_RESET after ring_rst_n");
+    wait_quiet(20000, "after ring_rst_n");
+    settle_lanes(all_lanes(), "after ring_rst_n");
+    check_strips_done("after ring_rst_n");
+    clear_aborted();
+    reg_write(REG_LANE_RESET, 0);
+    reg_write(REG_ISOLATE, 0);
+    wait_cycles(SETTLE_CYCLES);
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      source.hold[lane] = 0;
+      queue_plain(lane, store.at_least(first, count, 100, lane + 5), SHAPE_RANDOM);
+    end
+    wait_idle(20000, "strips after ring_rst_n");
+
+    // lane 3 reset through the ring while its beat stalls at s_axis, with the other lanes' beats behind it
+    probe = store.at_least(first, count, 700, 0);
+    serial = source.queue_strip(3, probe, SHAPE_FULL, 0, 1);
+    wait_cycles(100);
+    ready_mode = READY_NEVER;
+    begin
+      int stalled;
+      longint deadline;
+      stalled = 0;
+      deadline = cycle + 5000;
+      while (stalled < 8 && cycle < deadline) begin
+        @(posedge clk);
+        stalled = (source.presenting && source.present_tid == 3 && !s_axis_tready) ? stalled + 1 : 0;
+      end
+      if (stalled < 8) begin
+        fail("lane 3 never held back s_axis");
+      end
+    end
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      if (lane != 3) begin
+        queue_plain(lane, store.at_least(first, count, 100, lane + 2));
+      end
+    end
+    stop_lane(3);
+    reg_write(REG_LANE_RESET, 32'h8);
+    ready_mode = READY_ALWAYS;
+    begin
+      longint deadline;
+      bit others_busy;
+      deadline = cycle + 10000;
+      others_busy = 1;
+      while (others_busy && cycle < deadline) begin
+        @(posedge clk);
+        others_busy = 0;
+        for (int lane = 0; lane < num_lanes; lane++) begin
+          if (lane != 3 && (board.expected[lane].size() > 0 || source.beats[lane].size() > 0)) begin
+            others_busy = 1;
+          end
+        end
+      end
+      if (others_busy) begin
+        source.report("other lanes while lane 3 is held in reset");
+      end
+    end
+    wait_quiet(10000, "lane 3 reset");
+    reg_read(REG_DROPPED, value);
+    if (!value[3]) begin
+      fail($sformatf("DROPPED reads %02h after beats of lane 3 met its reset", value));
+    end
+    settle_lanes(32'h8, "lane 3 reset");
+    if (board.completed_serial[serial]) begin
+      fail("the strip on lane 3 completed although its beat was stalled when the lane was reset");
+    end
+    check_aborted("lane 3 reset");
+
+    // Release with a one-beat strip offered at once, which is delivered or
+    // dropped whole, then the restarted strip, which is delivered since it is
+    // accepted more than 8 cycles after the capturing edge.
+    id = ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_LANE_RESET), 32'h0});
+    ring_wait_capture(id);
+    serial = source.queue_strip(3, tiny_strip(first, count), SHAPE_FULL, 0, 1);
+    source.delay_strip(3, source.queue_strip(3, probe, SHAPE_FULL), 9);
+    source.hold[3] = 0;
+    wait_quiet(10000, "lane 3 restart");
+    settle_lanes(32'h8, "lane 3 restart");
+    if (!board.completed_serial[serial]) begin
+      note("the strip offered as lane 3 left reset was dropped whole");
+    end
+    check_strips_done("after the lane 3 reset");
+
+    // lane 2 reset while strips A and B are both inside it
+    begin
+      int strip_a;
+      int strip_b;
+      int serial_a;
+      int serial_b;
+      int done_before;
+      int done_now;
+      longint deadline;
+      strip_a = store.at_least(first, count, 600, 0);
+      strip_b = store.at_least(first, count, 250, 3);
+      done_before = board.completed[2];
+      serial_a = source.queue_strip(2, strip_a, SHAPE_FULL, 0, 1);
+      serial_b = source.queue_strip(2, strip_b, SHAPE_FULL, 0, 1);
+      while (!board.first_cycle.exists(serial_b)) begin
+        @(posedge clk);
+      end
+      stop_lane(2);
+      reg_write(REG_LANE_RESET, 32'h4);
+
+      // the source reads the count once STATUS shows the lane idle
+      deadline = cycle + 5000;
+      do begin
+        wait_cycles(COPY_CYCLES);
+        reg_read(REG_STATUS, value);
+      end while (value[2] && cycle < deadline);
+      if (value[2]) begin
+        fail($sformatf("STATUS reads %08h long after lane 2 was reset", value));
+      end
+      reg_read(REG_STRIPS_DONE + 8'd8, value);
+      done_now = int'(value[15:0]);
+      wait_quiet(5000, "lane 2 reset near a strip boundary");
+      settle_lanes(32'h4, "lane 2 reset");
+      if (done_now != board.completed[2]) begin
+        fail($sformatf("STRIPS_DONE of lane 2 reads %0d after the reset, and %0d strips left complete", done_now,
+                       board.completed[2]));
+      end
+      note($sformatf("lane 2 reset near a strip boundary: %0d of strips A and B completed", done_now - done_before));
+      if (board.completed_serial[serial_b] && !board.completed_serial[serial_a]) begin
+        fail("strip B completed on lane 2 although strip A ahead of it was aborted");
+      end
+
+      // the source resends from the first strip that the count does not include
+      reg_write(REG_LANE_RESET, 0);
+      wait_cycles(SETTLE_CYCLES);
+      source.hold[2] = 0;
+      if (done_now - done_before < 1) begin
+        queue_plain(2, strip_a);
+      end
+      if (done_now - done_before < 2) begin
+        queue_plain(2, strip_b);
+      end
+      wait_idle(10000, "lane 2 strips sent again");
+    end
+    check_aborted("end of resets");
+    check_strips_done("end of resets");
+  endtask
+
+  // Isolation releases: a strip accepted within 8 cycles of the capturing
+  // edge meets the 16-cycle hold and is dropped whole; one accepted 24 or more
+  // cycles after it is delivered.
+  task automatic release_isolation(logic [31:0] lanes, int first, int count, string what);
+    int id;
+    int serial;
+    int tiny;
+    tiny = tiny_strip(first, count);
+    id = ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_ISOLATE), ~lanes & all_lanes()});
+    ring_wait_capture(id);
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      if (lanes[lane]) begin
+        serial = source.queue_strip(lane, tiny, SHAPE_FULL, 0, 0, 1);
+        board.vanish_deadline[serial] = cycle + 8;
+        source.hold[lane] = 0;
+        serial = source.queue_strip(lane, store.at_least(first, count, 200, lane), SHAPE_RANDOM);
+        source.delay_strip(lane, serial, 24);
+      end
+    end
+    wait_quiet(10000, what);
+    settle_lanes(lanes, what);
+    wait_idle(10000, what);
+  endtask
+
+  task automatic run_isolation();
+    int first;
+    int count;
+    int serial;
+    logic [31:0] value;
+
+    store.load(case_dir, "mixed", first, count);
+    if (count == 0) begin
+      return;
+    end
+    start_dut(all_lanes());
+
+    // isolation while lane 4 has an open packet and m_axis is slow
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    serial = source.queue_strip(4, store.longest(first, count), SHAPE_FULL, 0, 1);
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      if (lane != 4) begin
+        queue_plain(lane, store.at_least(first, count, 250, lane));
+      end
+    end
+    while (!board.packet_open[4] && !board.completed_serial[serial]) begin
+      @(posedge clk);
+    end
+    if (board.completed_serial[serial]) begin
+      fail("lane 4 finished its strip before it could be isolated");
+    end
+    stop_lane(4);
+    reg_write(REG_ISOLATE, 32'h10);
+    if (scan_out[19:16] != 4'd0) begin
+      fail($sformatf("scan_out of isolated lane 4 reads %h", scan_out[19:16]));
+    end
+    ready_mode = READY_ALWAYS;
+    wait_quiet(10000, "lane 4 isolated");
+    if (board.aborted[4] == 0) begin
+      fail("lane 4 was isolated with its packet open, and the packet was not closed with TUSER");
+    end
+    settle_lanes(32'h10, "lane 4 isolated");
+    check_aborted("lane 4 isolated");
+    reg_read(REG_STATUS, value);
+    if (value[4] || value[12]) begin
+      fail($sformatf("STATUS reads %08h with lane 4 isolated and idle", value));
+    end
+    release_isolation(32'h10, first, count, "lane 4 released");
+
+    // lanes off: clamps hold every lane output low
+    reg_write(REG_ISOLATE, all_lanes());
+    wait_cycles(SETTLE_CYCLES);
+    board.lanes_off = 1;
+    if ((scan_out & ((SCAN_BITS'(1) << (4 * num_lanes)) - 1)) != '0) begin
+      fail($sformatf("scan_out reads %h with every lane isolated", scan_out));
+    end
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      void'(source.queue_strip(lane, store.at_least(first, count, 50, lane), SHAPE_RANDOM, 0, 0, 1));
+    end
+    wait_quiet(10000, "lanes off");
+    wait_cycles(COPY_CYCLES);
+    reg_read(REG_STATUS, value);
+    if (value[15:0] != 16'd0) begin
+      fail($sformatf("STATUS reads %08h with every lane isolated", value));
+    end
+    settle_lanes(all_lanes(), "lanes off");
+    board.lanes_off = 0;
+
+    // power back: every lane leaves reset only after the hold
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      source.hold[lane] = 1;
+    end
+    release_isolation(all_lanes(), first, count, "lanes powered back");
+    check_strips_done("isolation");
+  endtask
+
+  // One BIST start for every lane: lanes 0 and 1 idle, the last lane isolated,
+  // the one before it busy, and the lanes between racing the first beat of a
+  // strip at different offsets from the start.
+  task automatic run_bist();
+    int first;
+    int count;
+    int id;
+    int busy;
+    int busy_lane;
+    int isolated_lane;
+    int race[MAX_LANES];
+    longint capture;
+    logic [31:0] state;
+    logic [31:0] refused;
+    logic [31:0] dropped;
+    logic [31:0] finished;
+
+    store.load(case_dir, "mixed", first, count);
+    if (count == 0) begin
+      return;
+    end
+    read_id();
+    busy_lane = num_lanes - 2;
+    isolated_lane = num_lanes - 1;
+    start_dut(all_lanes() & ~(32'd1 << isolated_lane));
+    reg_write(REG_DROPPED, 32'hFF);
+
+    busy = source.queue_strip(busy_lane, store.longest(first, count), SHAPE_FULL);
+    while (!board.first_cycle.exists(busy)) begin
+      @(posedge clk);
+    end
+    wait_cycles(30);
+    id = ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_BIST_START), all_lanes()});
+    while (!ring_drive_cycle.exists(id)) begin
+      @(posedge clk);
+    end
+    // the frame is captured nine clk cycles after it is driven
+    for (int lane = 2; lane < busy_lane; lane++) begin
+      source.not_before[lane] = ring_drive_cycle[id] + longint'(7 + 10 * (lane - 2) / (busy_lane - 3));
+      race[lane] = source.queue_strip(lane, store.at_least(first, count, 20, lane), SHAPE_SINGLE, 0, 1);
+    end
+    ring_wait_capture(id);
+    capture = ring_capture_cycle[id];
+    wait_cycles(COPY_CYCLES);
+    reg_read(REG_BIST_REFUSED, refused);
+    reg_read(REG_BIST_STATE, state);
+    if (refused[1:0] != 2'b00 || state[1:0] != 2'b11) begin
+      fail($sformatf("starts on idle lanes 0 and 1: BIST_REFUSED reads %02h, BIST_STATE %08h", refused, state));
+    end
+    if (!refused[busy_lane] || !refused[isolated_lane] || state[busy_lane] || state[isolated_lane]) begin
+      fail($sformatf("starts on busy lane %0d and isolated lane %0d: BIST_REFUSED reads %02h, BIST_STATE %08h", busy_lane,
+                     isolated_lane, refused, state));
+    end
+
+    // a strip for a lane running BIST is dropped whole, and a lane reset stops a run
+    void'(source.queue_strip(0, store.at_least(first, count, 20, 1), SHAPE_FULL, 0, 0, 1));
+    reg_write(REG_LANE_RESET, 32'h2);
+    wait_cycles(COPY_CYCLES);
+    reg_write(REG_LANE_RESET, 32'h0);
+    wait_cycles(COPY_CYCLES);
+    reg_read(REG_BIST_STATE, state);
+    if (state[1] || state[9]) begin
+      fail($sformatf("BIST_STATE reads %08h after lane 1 was reset during its run", state));
+    end
+
+    // every run ends within 3,000 cycles of its start
+    finished = all_lanes() & ~refused & ~32'h2;
+    while (cycle < capture + 3000 + COPY_CYCLES) begin
+      @(posedge clk);
+    end
+    reg_read(REG_BIST_STATE, state);
+    if (state[7:0] != 8'd0 || state[15:8] != finished[7:0]) begin
+      fail($sformatf("BIST_STATE reads %08h 3,000 cycles after the start, and runs were started on lanes %02h", state,
+                     finished));
+    end
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      expect_reg(REG_BIST_FAIL + 8'(4 * lane), 0, 32'hFFFF_FFFF, "BIST fail bits");
+    end
+    if (!board.completed_serial[busy]) begin
+      fail($sformatf("the strip on lane %0d did not complete while other lanes ran BIST", busy_lane));
+    end
+
+    wait_quiet(10000, "BIST runs");
+    reg_read(REG_DROPPED, dropped);
+    for (int lane = 2; lane < busy_lane; lane++) begin
+      longint offset;
+      offset = board.first_cycle.exists(race[lane]) ? board.first_cycle[race[lane]] - capture : 0;
+      if (refused[lane]) begin
+        note($sformatf("lane %0d refused the start, first beat %0d cycles after the start was captured", lane, offset));
+        if (!board.completed_serial[race[lane]]) begin
+          fail($sformatf("lane %0d refused the BIST start, but its strip did not complete", lane));
+        end
+      end else begin
+        note($sformatf("lane %0d ran BIST, first beat %0d cycles after the start was captured", lane, offset));
+        if (offset < 0) begin
+          fail($sformatf("lane %0d ran BIST although a strip for it was accepted %0d cycles before the start", lane,
+                         -offset));
+        end
+        if (board.completed_serial[race[lane]]) begin
+          fail($sformatf("lane %0d ran BIST although its strip was delivered", lane));
+        end else if (!dropped[lane]) begin
+          fail($sformatf("lane %0d ran BIST, and its strip vanished without a dropped-beat flag", lane));
+        end
+      end
+      source.not_before[lane] = 0;
+      void'(board.settle(lane));
+    end
+    settle_lanes(32'h1, "strip sent during BIST");
+    reg_write(REG_BIST_REFUSED, 32'hFF);
+
+    // every lane compresses after BIST
+    reg_write(REG_ISOLATE, 0);
+    wait_cycles(SETTLE_CYCLES);
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      queue_plain(lane, store.at_least(first, count, 250, lane + 2), SHAPE_RANDOM);
+    end
+    wait_idle(10000, "strips after BIST");
+    check_strips_done("bist");
+  endtask
+
+  task automatic run_ring();
+    int first;
+    int count;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] id_value;
+    frame_t result;
+    logic [7:0] offsets[$];
+    logic [31:0] values[$];
+    logic [15:0] outside[$];
+    int ids[$];
+
+    store.load(case_dir, "short", first, count);
+    if (count == 0) begin
+      return;
+    end
+    read_id();
+    mask = all_lanes();
+    id_value = {ID_MAGIC, ID_VERSION, 8'(num_lanes)};
+
+    // reset values, and offsets in range that hold nothing
+    offsets = '{REG_ISOLATE, REG_LANE_RESET, REG_BIST_START, REG_BIST_STATE, REG_BIST_REFUSED, REG_STATUS, REG_DROPPED,
+                REG_ABORTED, REG_BAD_TID};
+    values = '{mask, mask, 0, 0, 0, 0, 0, 0, 0};
+    for (int lane = 0; lane < MAX_LANES; lane++) begin
+      offsets.push_back(REG_BIST_FAIL + 8'(4 * lane));
+      offsets.push_back(REG_STRIPS_DONE + 8'(4 * lane));
+      values.push_back(0);
+      values.push_back(0);
+    end
+    expect_regs(offsets, values, "reset value");
+    offsets = '{8'h01, 8'h05, 8'h06, 8'h0B, 8'h28, 8'h2C, 8'h3C, 8'h60, 8'h7C, 8'hA0, 8'hC0, 8'hFF};
+    values.delete();
+    foreach (offsets[i]) begin
+      values.push_back(0);
+    end
+    expect_regs(offsets, values, "unmapped offset");
+    write_regs(offsets, 32'hFFFF_FFFF);
+    expect_regs(offsets, values, "unmapped offset after a write");
+    expect_reg(REG_ISOLATE, mask, 32'hFFFF_FFFF, "ISOLATE after writes next to it");
+    expect_reg(REG_LANE_RESET, mask, 32'hFFFF_FFFF, "LANE_RESET after writes next to it");
+
+    // read-only registers ignore writes
+    offsets = '{REG_ID, REG_BIST_STATE, REG_STATUS, REG_ABORTED, REG_BIST_FAIL, REG_STRIPS_DONE, REG_BIST_START};
+    values = '{id_value, 0, 0, 0, 0, 0, 0};
+    offsets.pop_back();
+    values.pop_back();
+    write_regs(offsets, 32'hFFFF_FFFF);
+    reg_write(REG_BIST_START, 32'h0);
+    wait_cycles(COPY_CYCLES);
+    offsets.push_back(REG_BIST_START);
+    values.push_back(0);
+    expect_regs(offsets, values, "read-only register after a write");
+
+    // read-write registers keep the lane bits only
+    reg_write(REG_ISOLATE, 32'hFFFF_FFA5);
+    expect_reg(REG_ISOLATE, 32'hA5 & mask, 32'hFFFF_FFFF, "ISOLATE after a write");
+    reg_write(REG_LANE_RESET, 32'hFFFF_FF5A);
+    expect_reg(REG_LANE_RESET, 32'h5A & mask, 32'hFFFF_FFFF, "LANE_RESET after a write");
+    reg_write(REG_ISOLATE, mask);
+    reg_write(REG_LANE_RESET, mask);
+
+    // frames the node must not answer pass unchanged
+    outside = '{16'h0000, 16'h00FC, 16'h0200, 16'h0204, 16'h8104, 16'hFFFC};
+    foreach (outside[i]) begin
+      ring_wait(ring_post('{1'b1, 1'(i % 2), 1'b0, outside[i], 32'h1234_5678 + 32'(i)}), result);
+    end
+    ring_wait(ring_post('{1'b1, 1'b1, 1'b1, RING_BASE + 16'(REG_ISOLATE), 32'h0}), result);
+    ring_wait(ring_post('{1'b1, 1'b0, 1'b1, RING_BASE + 16'(REG_ID), 32'hCAFE_F00D}), result);
+    ring_wait(ring_post('{1'b0, 1'b1, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h0}), result);
+    expect_reg(REG_ISOLATE, mask, 32'hFFFF_FFFF, "ISOLATE after frames that must pass by");
+
+    // frames back to back act in ring order
+    ids.push_back(ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h3C}));
+    for (int i = 0; i < 5; i++) begin
+      ids.push_back(ring_post('{1'b1, 1'b0, 1'b0, RING_BASE + 16'((i % 2 == 0) ? REG_ISOLATE : REG_ID), 32'h0}));
+    end
+    ids.push_back(ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_ISOLATE), mask}));
+    ids.push_back(ring_post('{1'b1, 1'b0, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h0}));
+    foreach (ids[i]) begin
+      ring_wait(ids[i], result);
+      if (i >= 1 && i <= 5 && result.data != ((i % 2 == 1) ? (32'h3C & mask) : id_value)) begin
+        fail($sformatf("back-to-back frame %0d read %08h", i, result.data));
+      end
+      if (i == 7 && result.data != mask) begin
+        fail($sformatf("ISOLATE read %08h right after a write of %08h", result.data, mask));
+      end
+    end
+
+    // starts on lanes in reset are refused, and the flags clear by writing ones
+    reg_write(REG_BIST_START, 32'h81);
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_BIST_START, 0, 32'hFFFF_FFFF, "BIST_START after a write");
+    expect_reg(REG_BIST_REFUSED, 32'h81 & mask, 32'hFFFF_FFFF, "BIST starts on lanes in reset");
+    expect_reg(REG_BIST_STATE, 0, 32'hFFFF_FFFF, "BIST_STATE after refused starts");
+    reg_write(REG_BIST_REFUSED, 32'h0);
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_BIST_REFUSED, 32'h81 & mask, 32'hFFFF_FFFF, "BIST_REFUSED after writing 0");
+    reg_write(REG_BIST_REFUSED, 32'h1);
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_BIST_REFUSED, 32'h80 & mask, 32'hFFFF_FFFF, "BIST_REFUSED after clearing bit 0");
+    reg_write(REG_BIST_REFUSED, 32'hFFFF_FFFF);
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_BIST_REFUSED, 0, 32'hFFFF_FFFF, "BIST_REFUSED after clearing all");
+
+    // beats for lanes in reset set the dropped-beat flags
+    void'(source.queue_strip(2, first + 1, SHAPE_FULL, 0, 0, 1));
+    void'(source.queue_strip(5, first + 2, SHAPE_FULL, 0, 0, 1));
+    wait_quiet(5000, "beats to lanes in reset");
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_DROPPED, 32'h24, 32'hFFFF_FFFF, "DROPPED after beats to lanes 2 and 5 in reset");
+    reg_write(REG_DROPPED, 32'h0);
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_DROPPED, 32'h24, 32'hFFFF_FFFF, "DROPPED after writing 0");
+    reg_write(REG_DROPPED, 32'h4);
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_DROPPED, 32'h20, 32'hFFFF_FFFF, "DROPPED after clearing bit 2");
+    reg_write(REG_DROPPED, 32'h20);
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_DROPPED, 32'h0, 32'hFFFF_FFFF, "DROPPED after clearing bit 5");
+    void'(board.settle(2));
+    void'(board.settle(5));
+
+    // beats whose TID names no lane are counted until a write clears the count
+    for (int tid = num_lanes; tid < TIDS; tid += 3) begin
+      queue_plain(tid, first + tid % count, SHAPE_SINGLE);
+    end
+    wait_quiet(5000, "beats with a TID naming no lane");
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_BAD_TID, source.bad_tid_beats, 32'hFFFF_FFFF, "BAD_TID count");
+    expect_reg(REG_DROPPED, 32'h0, 32'hFFFF_FFFF, "DROPPED after beats with a TID naming no lane");
+    reg_write(REG_BAD_TID, 32'h0);
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_BAD_TID, 0, 32'hFFFF_FFFF, "BAD_TID after a write");
+
+    // lanes on: completed strips count per lane
+    reg_write(REG_LANE_RESET, 0);
+    reg_write(REG_ISOLATE, 0);
+    wait_cycles(SETTLE_CYCLES);
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      for (int k = 0; k <= lane; k++) begin
+        queue_plain(lane, first + (lane + k) % count, SHAPE_FULL);
+      end
+    end
+    wait_idle(20000, "strips on every lane");
+    wait_cycles(COPY_CYCLES);
+    check_strips_done("ring");
+
+    // a strip held open shows in STATUS
+    void'(source.queue_strip(num_lanes - 1, store.at_least(first, count, 40, 0), SHAPE_FULL));
+    source.beats[num_lanes - 1][1].gap_before = 400;
+    wait_cycles(150);
+    reg_read(REG_STATUS, value);
+    if (!value[num_lanes - 1] || !value[8 + num_lanes - 1]) begin
+      fail($sformatf("STATUS reads %08h while lane %0d holds half a strip", value, num_lanes - 1));
+    end
+    wait_idle(5000, "strip held open");
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_STATUS, 0, 32'hFFFF, "STATUS after the strip held open finished");
+    check_strips_done("ring");
+  endtask
+
+  // each run is a process of its own, which keeps the simulator's build small
+  string run_names[12] = '{"workload", "repetitive", "full", "widths", "review", "short", "latency", "backpressure",
+                           "resets", "isolation", "bist", "ring"};
+  int active_run = -1;
+  bit run_finished = 0;
+
+  initial begin
+    wait (active_run == 0);
+    watchdog_cycles = 60000;
+    run_sustained("random", 0);
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 1);
+    watchdog_cycles = 60000;
+    run_sustained("repetitive", 0);
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 2);
+    watchdog_cycles = 120000;
+    run_sustained("full", 1);
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 3);
+    watchdog_cycles = 100000;
+    run_cases("widths", 0);
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 4);
+    watchdog_cycles = 100000;
+    run_cases("review", 2);
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 5);
+    watchdog_cycles = 60000;
+    run_short();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 6);
+    watchdog_cycles = 60000;
+    run_latency();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 7);
+    watchdog_cycles = 200000;
+    run_backpressure();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 8);
+    check_startup = 1;
+    watchdog_cycles = 150000;
+    run_resets();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 9);
+    watchdog_cycles = 150000;
+    run_isolation();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 10);
+    watchdog_cycles = 150000;
+    run_bist();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (active_run == 11);
+    watchdog_cycles = 60000;
+    run_ring();
+    run_finished = 1;
+  end
+
+  // main
+  initial begin
+    int seed;
+
+    cycle = 0;
+    error_count = 0;
+    first_error = "";
+    foreach (restart_count[i]) begin
+      restart_count[i] = 0;
+    end
+    watchdog_cycles = 0;
+    store = new();
+    board = new(store);
+    source = new(store, board);
+    case_dir = "tests/cases";
+    void'($value$plusargs("case_dir=%s", case_dir));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    foreach (run_names[i]) begin
+      if (run_names[i] == test_name) begin
+        active_run = i;
+      end
+    end
+    if (active_run < 0) begin
+      fail($sformatf("no run is named %s", test_name));
+      finish_run();
+    end
+    wait (run_finished);
+
+    wait_cycles(50);
+    if (!(source.idle() && board.idle())) begin
+      source.report("end of run");
+    end
+    note($sformatf("%0d clk cycles", cycle));
+    finish_run();
+  end
+
+endmodule
