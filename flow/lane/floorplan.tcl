@@ -57,7 +57,7 @@ set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$band_low-$
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$band_low-$band_high
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-# taps and end caps
+# taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell
 
 # scan flops

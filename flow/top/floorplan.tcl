@@ -53,7 +53,7 @@ set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[expr {$mi
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
-# taps and end caps
+# taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell
 
 # scan flops

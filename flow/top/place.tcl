@@ -18,6 +18,7 @@ foreach clock {clk ring_clk} chain [list $clk_chain $ring_chain] {
   puts "scan chain $chain on $clock: $count flops"
 }
 
+# repair and legalization
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -30,8 +31,8 @@ write_verilog $results/4_place.v
 # reports at the slow corner for setup and the fast corner for hold, with ideal clocks
 file mkdir $results/reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} > $results/reports/4_place_setup.rpt
-report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} > $results/reports/4_place_hold.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} > $results/reports/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} > $results/reports/4_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/4_place_drv.rpt
 write_figures $results/4_place.figures place
 
