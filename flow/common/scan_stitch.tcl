@@ -1,18 +1,21 @@
-# Chains by location, run in strips from west to east and up and down within each strip. SDFH flops have only
-# QN, so every stage inverts the shifted data.
-proc stitch_chain {flops in_port out_port strip_width {not_last {}}} {
+# Chains by location. By default a chain runs in strips from west to east, up and down within each strip;
+# a key procedure of (x, y) in microns can give another order. SDFH flops have only QN, so every stage
+# inverts the shifted data.
+proc snake_key {strip_width x y} {
+  set column [expr {int($x / $strip_width)}]
+  expr {$column * 1e6 + ($column % 2 ? -$y : $y)}
+}
+
+proc stitch_chain {flops in_port out_port key {not_last {}}} {
   set block [ord::get_db_block]
-  set strip [ord::microns_to_dbu $strip_width]
   set placed {}
   foreach inst $flops {
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set column [expr {$x / $strip}]
-    set key [expr {$column % 2 ? -$y : $y}]
-    lappend placed [list $column $key $inst]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend placed [list [{*}$key $x $y] $inst]
   }
-  set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $item 2 }]
+  set order [lmap item [lsort -real -index 0 $placed] { lindex $item 1 }]
 
   # a chain must not end on a synchronizer's first stage, whose output the crossing check follows
   while {$not_last ne "" && [llength $order] > 1 && [string match $not_last [[lindex $order end] getName]]} {

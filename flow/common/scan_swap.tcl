@@ -1,5 +1,5 @@
-# Each plain flop becomes its scan twin under the same name and nets. SI stays open until the chains are
-# stitched by location after global placement.
+# Each plain flop becomes its scan twin under the same name, nets and region. SI stays open until the chains
+# are stitched by location after global placement.
 proc swap_scan_flops {twins enable_port} {
   set db [ord::get_db]
   set block [[$db getChip] getBlock]
@@ -12,6 +12,7 @@ proc swap_scan_flops {twins enable_port} {
     foreach inst [$block getInsts] {
       if {[$inst getMaster] ne $plain_master} continue
       set name [$inst getName]
+      set group [$inst getGroup]
       set nets {}
       foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
       odb::dbInst_destroy $inst
@@ -20,6 +21,7 @@ proc swap_scan_flops {twins enable_port} {
         if {$net ne "NULL"} { [$twin findITerm $pin] connect $net }
       }
       [$twin findITerm SE] connect $enable
+      if {$group ne "NULL"} { $group addInst $twin }
       incr count
     }
   }

@@ -13,7 +13,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 source [file join $flow_dir common scan_stitch.tcl]
 set chain 0
 foreach flops [split_by_height [scan_flops] $scan_chains] {
-  puts "scan chain $chain: [stitch_chain $flops scan_in\[$chain\] scan_out\[$chain\] $scan_strip] flops"
+  puts "scan chain $chain: [stitch_chain $flops scan_in\[$chain\] scan_out\[$chain\] [list snake_key $scan_strip]] flops"
   incr chain
 }
 

@@ -46,6 +46,32 @@ foreach name $lanes {
 }
 cut_rows -halo_width_x $lane_halo -halo_width_y [expr {$lane_channel / 2}]
 
+# regions: the distributor in the west strip, the collector in the east strip, ring and BIST control in the
+# north band
+set lane_boxes [lmap name $lanes { [$block findInst $name] getBBox }]
+set column_west [expr {[ord::dbu_to_microns [[lindex $lane_boxes 0] xMin]] - $lane_halo}]
+set column_east [expr {[ord::dbu_to_microns [[lindex $lane_boxes 0] xMax]] + $lane_halo}]
+set column_north [expr {[ord::dbu_to_microns [[lindex $lane_boxes 0] yMax]] + $lane_channel / 2}]
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set region_boxes [dict create \
+  west [list [expr {$core_x0 + $region_margin}] $core_y0 $column_west $column_north] \
+  east [list $column_east $core_y0 [expr {$core_x1 - $region_margin}] $column_north] \
+  north [list [expr {$core_x0 + $region_margin}] $column_north [expr {$core_x1 - $region_margin}] \
+    [expr {$core_y1 - $region_margin}]]]
+dict for {side patterns} $regions {
+  set region [odb::dbRegion_create $block $side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [dict get $region_boxes $side] { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region $side]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { $group addInst $inst; incr members; break }
+    }
+  }
+  puts "region $side: $members cells"
+}
+
 # pins: streams at the middle of the west and east edges, ring and test ports on the north edge
 set middle [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$middle - 40}]-[expr {$middle + 40}]

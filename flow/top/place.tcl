@@ -9,12 +9,34 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# scan chains: the last two scan ports carry the top's own chains, one on clk and one on ring_clk
+# Scan chains: the last two scan ports carry the top's own chains, one on clk and one on ring_clk. Each goes
+# down the outer half of the west strip and up its inner half, across the north band, then down and up the
+# east strip, so that no hop is long or crosses the lanes, over which no buffer can stand. Global placement
+# still leaves some flops over the lanes; each counts on the side that legalization will move it to.
 source [file join $flow_dir common scan_stitch.tcl]
+set core [[ord::get_db_block] getCoreArea]
+set north 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set west [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  set east [ord::dbu_to_microns [[$inst getBBox] xMax]]
+  set north [expr {max($north, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+}
+set lines [list [expr {([ord::dbu_to_microns [$core xMin]] + $west) / 2}] [expr {($west + $east) / 2}] \
+  [expr {($east + [ord::dbu_to_microns [$core xMax]]) / 2}]]
+proc around_column {lines north x y} {
+  lassign $lines west_half middle east_half
+  if {$y > $north} { return [expr {2e4 + $x}] }
+  if {$x < $west_half} { return [expr {$north - $y}] }
+  if {$x < $middle} { return [expr {1e4 + $y}] }
+  if {$x < $east_half} { return [expr {3e4 + $north - $y}] }
+  expr {4e4 + $y}
+}
 set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set clk_chain [expr {$ring_chain - 1}]
 foreach clock {clk ring_clk} chain [list $clk_chain $ring_chain] {
-  set count [stitch_chain [scan_flops $clock] scan_in\[$chain\] scan_out\[$chain\] $scan_strip $synchronizer_first_stage]
+  set count [stitch_chain [scan_flops $clock] scan_in\[$chain\] scan_out\[$chain\] [list around_column $lines $north] \
+    $synchronizer_first_stage]
   puts "scan chain $chain on $clock: $count flops"
 }
 

@@ -23,6 +23,16 @@ set lane_grid 2.160
 # whole rows and the M4 pin tracks of the lane and the top alike.
 set lane_halo 1.080
 
+# Regions: each unit stays on the side of the column where its lane pins or top pins are. A margin along the
+# die edges stays outside every region, since the placer keeps region rows for their members alone and
+# port, repair and clock buffers need rows of their own.
+set region_margin 12.0
+set regions {
+  west {u_distributor.* g_lane*.u_west_clamp.* g_lane*.u_control.west_* g_lane*.u_control.lane_rst_n*}
+  east {u_collector.* g_lane*.u_east_clamp.* g_lane*.u_control.east_*}
+  north {u_ring.* u_ring_bridge.* u_bist_control.*}
+}
+
 # pins: both streams at the middle of their edges, the ring and test ports north
 set west_pins {clk rst_n s_axis_*}
 set east_pins {m_axis_*}
@@ -43,8 +53,7 @@ set bump_strap_offset -5.600
 # placement
 set place_density 0.55
 
-# scan: one chain on each clock, stitched in strips of this width
-set scan_strip 12.0
+# scan: one chain on each clock
 set synchronizer_first_stage *_sync.meta*
 
 # checks
