@@ -34,7 +34,8 @@ $(SRAM_LIB): $(SRAM_KIT_LIB) flow/common/strip_power.py
 	@mkdir -p $(@D)
 	python3 flow/common/strip_power.py $< $@
 
-# content stamps: a stage runs again only when the content of its inputs changes
+# Content stamps: a stage runs again only when the content of its inputs changes. Each stamp holds the sums
+# of the stage's scripts and of the stamp before it; the previous stage's database is an order-only input.
 .PHONY: FORCE
 FORCE:
 define stamp
@@ -70,17 +71,17 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.sum
 
 $(LANE)/2_floorplan.sum: $(LANE)/1_synth.sum flow/lane/setup.tcl flow/lane/floorplan.tcl $(COMMON_TCL) FORCE
 	$(stamp)
-$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sum $(LANE)/1_synth.v
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sum | $(LANE)/1_synth.v
 	$(call run_layout,flow/lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log,NETLIST=$(LANE)/1_synth.v $(LANE_SETTINGS))
 
 $(LANE)/3_pdn.sum: $(LANE)/2_floorplan.sum flow/lane/pdn.tcl FORCE
 	$(stamp)
-$(LANE)/3_pdn.odb: $(LANE)/3_pdn.sum $(LANE)/2_floorplan.odb
+$(LANE)/3_pdn.odb: $(LANE)/3_pdn.sum | $(LANE)/2_floorplan.odb
 	$(call run_layout,flow/lane/pdn.tcl,$(LANE)/logs/3_pdn.log,$(LANE_SETTINGS))
 
 $(LANE)/4_place.sum: $(LANE)/3_pdn.sum flow/lane/place.tcl FORCE
 	$(stamp)
-$(LANE)/4_place.odb: $(LANE)/4_place.sum $(LANE)/3_pdn.odb
+$(LANE)/4_place.odb: $(LANE)/4_place.sum | $(LANE)/3_pdn.odb
 	$(call run_layout,flow/lane/place.tcl,$(LANE)/logs/4_place.log,$(LANE_SETTINGS))
 
 $(LANE)/4_place.checked: $(LANE)/4_place.odb flow/common/check_design.tcl $(LANE_SDC_FILES)
@@ -134,17 +135,17 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 
 $(TOP)/2_floorplan.sum: $(TOP)/1_synth.sum $(LANE_LEF) flow/top/setup.tcl flow/top/floorplan.tcl $(COMMON_TCL) FORCE
 	$(stamp)
-$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum $(TOP)/1_synth.v
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum | $(TOP)/1_synth.v
 	$(call run_layout,flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log,NETLIST=$(TOP)/1_synth.v $(TOP_SETTINGS))
 
 $(TOP)/3_pdn.sum: $(TOP)/2_floorplan.sum flow/top/pdn.tcl FORCE
 	$(stamp)
-$(TOP)/3_pdn.odb: $(TOP)/3_pdn.sum $(TOP)/2_floorplan.odb
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.sum | $(TOP)/2_floorplan.odb
 	$(call run_layout,flow/top/pdn.tcl,$(TOP)/logs/3_pdn.log,$(TOP_SETTINGS))
 
 $(TOP)/4_place.sum: $(TOP)/3_pdn.sum $(LANE_FAST_LIB) flow/top/place.tcl FORCE
 	$(stamp)
-$(TOP)/4_place.odb: $(TOP)/4_place.sum $(TOP)/3_pdn.odb
+$(TOP)/4_place.odb: $(TOP)/4_place.sum | $(TOP)/3_pdn.odb
 	$(call run_layout,flow/top/place.tcl,$(TOP)/logs/4_place.log,$(TOP_SETTINGS))
 
 $(TOP)/4_place.checked: $(TOP)/4_place.odb flow/common/check_design.tcl $(TOP_SDC_FILES)
