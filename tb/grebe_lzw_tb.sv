@@ -183,7 +183,7 @@ module grebe_lzw_tb;
   string test_name;
   longint watchdog_cycles;
 
-  // port driver: rst_n, s_axis and m_axis_tready
+  // port driver
   int reset_cycles_left = 16;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
@@ -285,7 +285,7 @@ module grebe_lzw_tb;
     end
   end
 
-  // ring master: a frame driven after one edge enters at the next and leaves one edge later
+  // ring master
   frame_t ring_queue[$];
   int ring_queue_id[$];
   bit ring_queue_in_reset[$];
@@ -378,7 +378,7 @@ module grebe_lzw_tb;
     end
   endtask
 
-  // frames sent back to back, one a ring cycle
+  // frames back to back
   task automatic expect_regs(logic [7:0] offsets[$], logic [31:0] values[$], string what);
     int ids[$];
     frame_t result;
@@ -460,7 +460,8 @@ module grebe_lzw_tb;
     source.report(what);
   endtask
 
-  // beats sent, no packet open and no output for a while: what is left has vanished
+  // A strip still outstanding once the source is idle and m_axis has been
+  // quiet for a while has vanished.
   task automatic wait_quiet(int limit, string what);
     longint deadline;
     longint quiet_since;
@@ -505,7 +506,8 @@ module grebe_lzw_tb;
     end
   endtask
 
-  // aborts caused by ring_rst_n itself may be lost with the flags it resets
+  // Aborts caused by ring_rst_n may be lost with the flags that it resets, so
+  // they are cleared and not compared.
   task automatic clear_aborted();
     for (int lane = 0; lane < num_lanes; lane++) begin
       board.aborted[lane] = 0;
@@ -528,14 +530,15 @@ module grebe_lzw_tb;
     reg_write(REG_ABORTED, value);
   endtask
 
-  // the rasterizer stops a lane: no new packet, unstarted strips taken back
+  // source stops a lane
   function automatic void stop_lane(int lane);
     source.hold[lane] = 1;
     source.withdraw(lane);
     board.mark_candidates(lane);
   endfunction
 
-  // single-byte beats only for short strips, since the port carries one beat a cycle for all lanes
+  // Single-byte beats are kept to short strips, because the port carries one
+  // beat a cycle for all lanes.
   function automatic shape_t pick_shape(int strip, int turn);
     shape_t shapes[5];
     shapes = '{SHAPE_FULL, SHAPE_RANDOM, SHAPE_SPARSE, SHAPE_ZERO_LAST, SHAPE_SINGLE};
@@ -672,7 +675,7 @@ module grebe_lzw_tb;
     end
   endtask
 
-  // the lane with the fewest bytes queued, from a given lane on
+  // least loaded lane
   function automatic int lightest_lane(int from);
     int best;
     int best_bytes;
@@ -724,7 +727,7 @@ module grebe_lzw_tb;
     end
     start_dut(all_lanes());
 
-    // every strip in every shape, spread over the lanes
+    // every strip in every shape
     for (int turn = 0; turn < 5; turn++) begin
       for (int strip = first; strip < first + count; strip++) begin
         queue_plain((strip + turn) % num_lanes, strip, pick_shape(strip, strip + turn));
@@ -732,7 +735,7 @@ module grebe_lzw_tb;
     end
     wait_idle(50000, "short strips");
 
-    // back to back on two lanes, with gaps and a random m_axis_tready
+    // back to back with gaps
     source.gap_percent = 40;
     ready_mode = READY_RANDOM;
     ready_percent = 60;
@@ -790,7 +793,7 @@ module grebe_lzw_tb;
     end
     start_dut(all_lanes());
 
-    // gaps at s_axis and a random m_axis_tready
+    // gaps and random ready
     source.gap_percent = 30;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
@@ -800,7 +803,7 @@ module grebe_lzw_tb;
     wait_idle(50000, "gaps and random ready");
     note("gaps and random ready done");
 
-    // long stretches of m_axis_tready low fill every lane's output
+    // long stretches of ready low
     source.gap_percent = 0;
     ready_mode = READY_BURSTS;
     burst_on_max = 60;
@@ -813,7 +816,7 @@ module grebe_lzw_tb;
     wait_idle(50000, "bursts of ready");
     note("bursts of ready done");
 
-    // a slow band store, and one lane paused now and then
+    // slow band store
     ready_mode = READY_RANDOM;
     ready_percent = 20;
     for (int strip = first; strip < first + count; strip++) begin
@@ -830,7 +833,7 @@ module grebe_lzw_tb;
     check_strips_done("backpressure");
   endtask
 
-  // a strip of one beat with at least one byte
+  // one-beat strip
   function automatic int tiny_strip(int first, int count);
     for (int strip = first; strip < first + count; strip++) begin
       if (store.in_length[strip] > 0 && store.in_length[strip] <= 16) begin
@@ -841,7 +844,7 @@ module grebe_lzw_tb;
     return first;
   endfunction
 
-  // rst_n alone, ring_rst_n alone and lane resets through the ring, each in mid-traffic
+  // resets in mid-traffic
   task automatic run_resets();
     int first;
     int count;
@@ -857,7 +860,7 @@ module grebe_lzw_tb;
     end
     start_dut(all_lanes());
 
-    // rst_n alone, and a strip offered in the first cycle after it
+    // rst_n alone
     for (int lane = 0; lane < num_lanes; lane++) begin
       queue_plain(lane, store.at_least(first, count, 250, lane));
     end
@@ -877,7 +880,7 @@ module grebe_lzw_tb;
     expect_reg(REG_LANE_RESET, 0, all_lanes(), "LANE_RESET after rst_n alone");
     check_strips_done("after rst_n");
 
-    // ring_rst_n alone: the lanes return to isolated and held in reset
+    // ring_rst_n alone
     for (int lane = 0; lane < num_lanes; lane++) begin
       queue_plain(lane, store.at_least(first, count, 250, lane));
       queue_plain(lane, store.at_least(first, count, 250, lane + 3));
@@ -907,7 +910,7 @@ module grebe_lzw_tb;
     end
     wait_idle(20000, "strips after ring_rst_n");
 
-    // lane 3 reset through the ring while its beat stalls at s_axis, with the other lanes' beats behind it
+    // lane reset with a stalled beat
     probe = store.at_least(first, count, 700, 0);
     serial = source.queue_strip(3, probe, SHAPE_FULL, 0, 1);
     wait_cycles(100);
@@ -977,7 +980,7 @@ module grebe_lzw_tb;
     end
     check_strips_done("after the lane 3 reset");
 
-    // lane 2 reset while strips A and B are both inside it
+    // lane reset near a strip boundary
     begin
       int strip_a;
       int strip_b;
@@ -997,7 +1000,7 @@ module grebe_lzw_tb;
       stop_lane(2);
       reg_write(REG_LANE_RESET, 32'h4);
 
-      // the source reads the count once STATUS shows the lane idle
+      // count read once idle
       deadline = cycle + 5000;
       do begin
         wait_cycles(COPY_CYCLES);
@@ -1019,7 +1022,7 @@ module grebe_lzw_tb;
         fail("strip B completed on lane 2 although strip A ahead of it was aborted");
       end
 
-      // the source resends from the first strip that the count does not include
+      // resend uncounted strips
       reg_write(REG_LANE_RESET, 0);
       wait_cycles(SETTLE_CYCLES);
       source.hold[2] = 0;
@@ -1071,7 +1074,7 @@ module grebe_lzw_tb;
     end
     start_dut(all_lanes());
 
-    // isolation while lane 4 has an open packet and m_axis is slow
+    // isolation mid-strip
     ready_mode = READY_RANDOM;
     ready_percent = 40;
     serial = source.queue_strip(4, store.longest(first, count), SHAPE_FULL, 0, 1);
@@ -1104,7 +1107,7 @@ module grebe_lzw_tb;
     end
     release_isolation(32'h10, first, count, "lane 4 released");
 
-    // lanes off: clamps hold every lane output low
+    // lanes off
     reg_write(REG_ISOLATE, all_lanes());
     wait_cycles(SETTLE_CYCLES);
     board.lanes_off = 1;
@@ -1123,7 +1126,7 @@ module grebe_lzw_tb;
     settle_lanes(all_lanes(), "lanes off");
     board.lanes_off = 0;
 
-    // power back: every lane leaves reset only after the hold
+    // power back on
     for (int lane = 0; lane < num_lanes; lane++) begin
       source.hold[lane] = 1;
     end
@@ -1158,11 +1161,14 @@ module grebe_lzw_tb;
     start_dut(all_lanes() & ~(32'd1 << isolated_lane));
     reg_write(REG_DROPPED, 32'hFF);
 
+    // the busy lane pauses in mid-strip, so that its beats hold back no racing beat
     busy = source.queue_strip(busy_lane, store.longest(first, count), SHAPE_FULL);
     while (!board.first_cycle.exists(busy)) begin
       @(posedge clk);
     end
     wait_cycles(30);
+    source.not_before[busy_lane] = cycle + 400;
+    wait_cycles(150);
     id = ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_BIST_START), all_lanes()});
     while (!ring_drive_cycle.exists(id)) begin
       @(posedge clk);
@@ -1170,7 +1176,7 @@ module grebe_lzw_tb;
     // the frame is captured nine clk cycles after it is driven
     for (int lane = 2; lane < busy_lane; lane++) begin
       source.not_before[lane] = ring_drive_cycle[id] + longint'(7 + 10 * (lane - 2) / (busy_lane - 3));
-      race[lane] = source.queue_strip(lane, store.at_least(first, count, 20, lane), SHAPE_SINGLE, 0, 1);
+      race[lane] = source.queue_strip(lane, tiny_strip(first, count), SHAPE_FULL, 0, 1);
     end
     ring_wait_capture(id);
     capture = ring_capture_cycle[id];
@@ -1185,7 +1191,7 @@ module grebe_lzw_tb;
                      isolated_lane, refused, state));
     end
 
-    // a strip for a lane running BIST is dropped whole, and a lane reset stops a run
+    // strip and lane reset during a run
     void'(source.queue_strip(0, store.at_least(first, count, 20, 1), SHAPE_FULL, 0, 0, 1));
     reg_write(REG_LANE_RESET, 32'h2);
     wait_cycles(COPY_CYCLES);
@@ -1196,7 +1202,7 @@ module grebe_lzw_tb;
       fail($sformatf("BIST_STATE reads %08h after lane 1 was reset during its run", state));
     end
 
-    // every run ends within 3,000 cycles of its start
+    // run length
     finished = all_lanes() & ~refused & ~32'h2;
     while (cycle < capture + 3000 + COPY_CYCLES) begin
       @(posedge clk);
@@ -1223,6 +1229,11 @@ module grebe_lzw_tb;
         if (!board.completed_serial[race[lane]]) begin
           fail($sformatf("lane %0d refused the BIST start, but its strip did not complete", lane));
         end
+        // a start takes effect within 4 cycles of its capture, and one more covers the count's rounding
+        if (offset > 5) begin
+          fail($sformatf("lane %0d refused a start on an idle lane, and its first beat came %0d cycles after the start was captured",
+                         lane, offset));
+        end
       end else begin
         note($sformatf("lane %0d ran BIST, first beat %0d cycles after the start was captured", lane, offset));
         if (offset < 0) begin
@@ -1241,7 +1252,7 @@ module grebe_lzw_tb;
     settle_lanes(32'h1, "strip sent during BIST");
     reg_write(REG_BIST_REFUSED, 32'hFF);
 
-    // every lane compresses after BIST
+    // strips after BIST
     reg_write(REG_ISOLATE, 0);
     wait_cycles(SETTLE_CYCLES);
     for (int lane = 0; lane < num_lanes; lane++) begin
@@ -1271,7 +1282,7 @@ module grebe_lzw_tb;
     mask = all_lanes();
     id_value = {ID_MAGIC, ID_VERSION, 8'(num_lanes)};
 
-    // reset values, and offsets in range that hold nothing
+    // reset values
     offsets = '{REG_ISOLATE, REG_LANE_RESET, REG_BIST_START, REG_BIST_STATE, REG_BIST_REFUSED, REG_STATUS, REG_DROPPED,
                 REG_ABORTED, REG_BAD_TID};
     values = '{mask, mask, 0, 0, 0, 0, 0, 0, 0};
@@ -1293,7 +1304,7 @@ module grebe_lzw_tb;
     expect_reg(REG_ISOLATE, mask, 32'hFFFF_FFFF, "ISOLATE after writes next to it");
     expect_reg(REG_LANE_RESET, mask, 32'hFFFF_FFFF, "LANE_RESET after writes next to it");
 
-    // read-only registers ignore writes
+    // read-only registers
     offsets = '{REG_ID, REG_BIST_STATE, REG_STATUS, REG_ABORTED, REG_BIST_FAIL, REG_STRIPS_DONE, REG_BIST_START};
     values = '{id_value, 0, 0, 0, 0, 0, 0};
     offsets.pop_back();
@@ -1305,7 +1316,7 @@ module grebe_lzw_tb;
     values.push_back(0);
     expect_regs(offsets, values, "read-only register after a write");
 
-    // read-write registers keep the lane bits only
+    // read-write registers
     reg_write(REG_ISOLATE, 32'hFFFF_FFA5);
     expect_reg(REG_ISOLATE, 32'hA5 & mask, 32'hFFFF_FFFF, "ISOLATE after a write");
     reg_write(REG_LANE_RESET, 32'hFFFF_FF5A);
@@ -1313,7 +1324,7 @@ module grebe_lzw_tb;
     reg_write(REG_ISOLATE, mask);
     reg_write(REG_LANE_RESET, mask);
 
-    // frames the node must not answer pass unchanged
+    // frames passing by
     outside = '{16'h0000, 16'h00FC, 16'h0200, 16'h0204, 16'h8104, 16'hFFFC};
     foreach (outside[i]) begin
       ring_wait(ring_post('{1'b1, 1'(i % 2), 1'b0, outside[i], 32'h1234_5678 + 32'(i)}), result);
@@ -1323,7 +1334,7 @@ module grebe_lzw_tb;
     ring_wait(ring_post('{1'b0, 1'b1, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h0}), result);
     expect_reg(REG_ISOLATE, mask, 32'hFFFF_FFFF, "ISOLATE after frames that must pass by");
 
-    // frames back to back act in ring order
+    // frames back to back
     ids.push_back(ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h3C}));
     for (int i = 0; i < 5; i++) begin
       ids.push_back(ring_post('{1'b1, 1'b0, 1'b0, RING_BASE + 16'((i % 2 == 0) ? REG_ISOLATE : REG_ID), 32'h0}));
@@ -1340,7 +1351,7 @@ module grebe_lzw_tb;
       end
     end
 
-    // starts on lanes in reset are refused, and the flags clear by writing ones
+    // refused starts
     reg_write(REG_BIST_START, 32'h81);
     wait_cycles(COPY_CYCLES);
     expect_reg(REG_BIST_START, 0, 32'hFFFF_FFFF, "BIST_START after a write");
@@ -1356,7 +1367,7 @@ module grebe_lzw_tb;
     wait_cycles(COPY_CYCLES);
     expect_reg(REG_BIST_REFUSED, 0, 32'hFFFF_FFFF, "BIST_REFUSED after clearing all");
 
-    // beats for lanes in reset set the dropped-beat flags
+    // dropped-beat flags
     void'(source.queue_strip(2, first + 1, SHAPE_FULL, 0, 0, 1));
     void'(source.queue_strip(5, first + 2, SHAPE_FULL, 0, 0, 1));
     wait_quiet(5000, "beats to lanes in reset");
@@ -1374,7 +1385,7 @@ module grebe_lzw_tb;
     void'(board.settle(2));
     void'(board.settle(5));
 
-    // beats whose TID names no lane are counted until a write clears the count
+    // TIDs naming no lane
     for (int tid = num_lanes; tid < TIDS; tid += 3) begin
       queue_plain(tid, first + tid % count, SHAPE_SINGLE);
     end
@@ -1386,7 +1397,7 @@ module grebe_lzw_tb;
     wait_cycles(COPY_CYCLES);
     expect_reg(REG_BAD_TID, 0, 32'hFFFF_FFFF, "BAD_TID after a write");
 
-    // lanes on: completed strips count per lane
+    // completed strips
     reg_write(REG_LANE_RESET, 0);
     reg_write(REG_ISOLATE, 0);
     wait_cycles(SETTLE_CYCLES);
@@ -1399,7 +1410,7 @@ module grebe_lzw_tb;
     wait_cycles(COPY_CYCLES);
     check_strips_done("ring");
 
-    // a strip held open shows in STATUS
+    // open strip in STATUS
     void'(source.queue_strip(num_lanes - 1, store.at_least(first, count, 40, 0), SHAPE_FULL));
     source.beats[num_lanes - 1][1].gap_before = 400;
     wait_cycles(150);
@@ -1413,7 +1424,7 @@ module grebe_lzw_tb;
     check_strips_done("ring");
   endtask
 
-  // each run is a process of its own, which keeps the simulator's build small
+  // Each run is a process of its own, which keeps the simulator's build small.
   string run_names[12] = '{"workload", "repetitive", "full", "widths", "review", "short", "latency", "backpressure",
                            "resets", "isolation", "bist", "ring"};
   int active_run = -1;

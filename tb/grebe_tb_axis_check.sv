@@ -61,7 +61,7 @@ module grebe_tb_axis_check (
     if (!rst_n || !reset_seen) begin
       stalled = 0;
     end else begin
-      // a beat must hold still until it is taken
+      // beat held until taken
       if (stalled) begin
         if (!m_axis_tvalid) begin
           fail($sformatf("m_axis_tvalid fell on TID %0d before the beat was taken", held_tid));

@@ -6,7 +6,7 @@ package grebe_tb_traffic_pkg;
   localparam int FILE_BYTES = 1 << 20;
   localparam int FILE_WORDS = 1 << 14;
 
-  // strips from the case files: input bytes and expected streams
+  // case strips
   class strip_store;
     logic [31:0] file_idx[FILE_WORDS];
     logic [7:0] file_in[FILE_BYTES];
@@ -192,7 +192,7 @@ package grebe_tb_traffic_pkg;
     endfunction
   endclass
 
-  // strips expected on each TID, the m_axis packets and their checks
+  // expected strips and packets
   class scoreboard;
     strip_store store;
     int num_lanes;
@@ -242,7 +242,7 @@ package grebe_tb_traffic_pkg;
       return $sformatf("%s, serial %0d", store.label(strip_of[serial]), serial);
     endfunction
 
-    // another lane has a strip outstanding or a packet open
+    // other lanes busy
     function bit others_busy(int tid);
       for (int other = 0; other < TIDS; other++) begin
         if (other != tid && (expected[other].size() > 0 || packet_open[other])) begin
@@ -295,7 +295,7 @@ package grebe_tb_traffic_pkg;
       end
     endfunction
 
-    // a strip that a reset may have lost
+    // reset candidates
     function void mark_candidates(int lane);
       for (int i = 0; i < expected[lane].size(); i++) begin
         candidate[expected[lane][i]] = 1;
@@ -472,7 +472,7 @@ package grebe_tb_traffic_pkg;
     endfunction
   endclass
 
-  // beats offered at s_axis, one queue for each TID
+  // s_axis source
   class traffic_source;
     strip_store store;
     scoreboard board;
@@ -643,7 +643,7 @@ package grebe_tb_traffic_pkg;
       return serial;
     endfunction
 
-    // the next beat to offer, round robin over the TIDs that may send
+    // next beat, round robin
     function bit next_beat(output beat_t beat, output int tid);
       tid = 0;
       if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
@@ -702,7 +702,7 @@ package grebe_tb_traffic_pkg;
       end
     endfunction
 
-    // hold back the first beat of a strip until some cycles after the beat before it
+    // delay a strip
     function void delay_strip(int tid, int serial, int cycles);
       for (int i = 0; i < beats[tid].size(); i++) begin
         if (beats[tid][i].serial == serial && beats[tid][i].first) begin
