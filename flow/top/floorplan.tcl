@@ -46,18 +46,14 @@ foreach name $lanes {
 }
 cut_rows -halo_width_x $lane_halo -halo_width_y [expr {$lane_channel / 2}]
 
-# regions: the distributor in the west strip, the collector in the east strip, ring and BIST control in the
-# north band
-set lane_boxes [lmap name $lanes { [$block findInst $name] getBBox }]
-set column_west [expr {[ord::dbu_to_microns [[lindex $lane_boxes 0] xMin]] - $lane_halo}]
-set column_east [expr {[ord::dbu_to_microns [[lindex $lane_boxes 0] xMax]] + $lane_halo}]
-set column_north [expr {[ord::dbu_to_microns [[lindex $lane_boxes 0] yMax]] + $lane_channel / 2}]
+# clamp bands beside the column
+set box [[$block findInst [lindex $lanes 0]] getBBox]
+set column_west [expr {[ord::dbu_to_microns [$box xMin]] - $lane_halo}]
+set column_east [expr {[ord::dbu_to_microns [$box xMax]] + $lane_halo}]
 lassign $core_area core_x0 core_y0 core_x1 core_y1
 set region_boxes [dict create \
-  west [list [expr {$core_x0 + $region_margin}] $core_y0 $column_west $column_north] \
-  east [list $column_east $core_y0 [expr {$core_x1 - $region_margin}] $column_north] \
-  north [list [expr {$core_x0 + $region_margin}] $column_north [expr {$core_x1 - $region_margin}] \
-    [expr {$core_y1 - $region_margin}]]]
+  west [list [expr {$column_west - $clamp_band}] $core_y0 $column_west $core_y1] \
+  east [list $column_east $core_y0 [expr {$column_east + $clamp_band}] $core_y1]]
 dict for {side patterns} $regions {
   set region [odb::dbRegion_create $block $side]
   $region setRegionType INCLUSIVE

@@ -23,14 +23,12 @@ set lane_grid 2.160
 # whole rows and the M4 pin tracks of the lane and the top alike.
 set lane_halo 1.080
 
-# Regions: each unit stays on the side of the column where its lane pins or top pins are. A margin along the
-# die edges stays outside every region, since the placer keeps region rows for their members alone and
-# port, repair and clock buffers need rows of their own.
-set region_margin 12.0
+# Regions: the clamps of each lane stay in a band next to its pins, west and east of the column. The other
+# units follow their own pins, since the placer keeps a region's rows for its members alone.
+set clamp_band 6.0
 set regions {
-  west {u_distributor.* g_lane*.u_west_clamp.* g_lane*.u_control.west_* g_lane*.u_control.lane_rst_n*}
-  east {u_collector.* g_lane*.u_east_clamp.* g_lane*.u_control.east_*}
-  north {u_ring.* u_ring_bridge.* u_bist_control.*}
+  west {g_lane*.u_west_clamp.*}
+  east {g_lane*.u_east_clamp.*}
 }
 
 # pins: both streams at the middle of their edges, the ring and test ports north
