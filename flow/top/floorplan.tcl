@@ -65,14 +65,25 @@ dict for {side patterns} $regions {
       if {[string match $pattern [$inst getName]]} { $group addInst $inst; incr members; break }
     }
   }
+  if {$members == 0} { error "floorplan: no cell matches region $side ($patterns)" }
   puts "region $side: $members cells"
 }
 
-# pins: streams at the middle of the west and east edges, ring and test ports on the north edge
+# Pins: streams at the middle of the west and east edges, ring and test ports on the north edge. The top's
+# own chains enter above the west strip and leave above the east strip, where they begin and end.
 set middle [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$middle - 40}]-[expr {$middle + 40}]
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[expr {$middle - 40}]-[expr {$middle + 40}]
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$middle - $port_band}]-[expr {$middle + $port_band}]
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[expr {$middle - $port_band}]-[expr {$middle + $port_band}]
+set chains [llength [get_ports {scan_in[*]}]]
+set own_in [get_ports [list "scan_in\[[expr {$chains - 2}]\]" "scan_in\[[expr {$chains - 1}]\]"]]
+set own_out [get_ports [list "scan_out\[[expr {$chains - 2}]\]" "scan_out\[[expr {$chains - 1}]\]"]]
+set north {}
+foreach port [get_ports $north_pins] {
+  if {$port ni [concat $own_in $own_out]} { lappend north $port }
+}
+set_io_pin_constraint -pin_names $own_in -region top:0-$column_west
+set_io_pin_constraint -pin_names $own_out -region top:$column_east-$die_width
+set_io_pin_constraint -pin_names $north -region top:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # taps

@@ -31,7 +31,8 @@ set regions {
   east {g_lane*.u_east_clamp.*}
 }
 
-# pins: both streams at the middle of their edges, the ring and test ports north
+# pins: both streams within port_band of the middle of their edges, the ring and test ports north
+set port_band 40.0
 set west_pins {clk rst_n s_axis_*}
 set east_pins {m_axis_*}
 set north_pins {ring_clk ring_rst_n ring_in_* ring_out_* scan_*}
