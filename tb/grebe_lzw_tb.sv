@@ -249,6 +249,7 @@ module grebe_lzw_tb;
     if (rst_n && !s_axis_tvalid) begin
       ready_before_change = s_axis_tready;
       s_axis_tid = 4'($urandom);
+      s_axis_tdata = {$urandom, $urandom, $urandom, $urandom};
       s_axis_tkeep = 16'($urandom);
       s_axis_tlast = 1'($urandom);
       fields_changed = 1;
@@ -891,7 +892,9 @@ module grebe_lzw_tb;
     end
     ring_reset_left = 3;
     void'(ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h0}, 1));
-    ring_wait(ring_post('{1'b1, 1'b0, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h0}), result);
+    id = ring_post('{1'b1, 1'b0, 1'b0, RING_BASE + 16'(REG_ISOLATE), 32'h0});
+    void'(ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_DROPPED), 32'hFF}));
+    ring_wait(id, result);
     if (!result.ack || result.data != all_lanes()) begin
       fail($sformatf("ISOLATE read in the first ring cycle after ring_rst_n came back with ack %0b, data %08h", result.ack,
                      result.data));
