@@ -230,6 +230,19 @@ def review_set():
         b"abababab",
         b"aaaaaaaa",
         b"abaabaaab",
+    ] + model_check_strips()
+
+
+def model_check_strips():
+    # strips that replay the model checker's seeded-fault traces on the lane's own hash
+    return [
+        b"adef" * 8,
+        bytes.fromhex("30183400 1c383c1c"),
+        b"abqq",
+        b"xyab",
+        b"ababab",
+        b"qade",
+        bytes(4),
     ]
 
 
@@ -262,7 +275,7 @@ SETS = [
     ("widths", widths_set, "seeds 300 to 322: strips ending at each code width boundary"),
     ("full", full_set, "seeds 400 to 420: dictionary restarts and full dictionaries"),
     ("short", short_set, "seed 505: empty, short and odd strips"),
-    ("review", review_set, "seeds 304, 307 and 606: stale rows, width boundaries, two-byte extensions"),
+    ("review", review_set, "seeds 304, 307 and 606: stale rows, width boundaries, two-byte extensions, model-check traces"),
     ("latency", latency_set, "seed 707: final beats of 1, 2, 15 and 16 bytes"),
     ("mixed", mixed_set, "seed 808: a small general set"),
 ]
@@ -344,7 +357,10 @@ def readme(rows):
         "- ``short``: the empty strip and strips of 1 to 255 bytes, many of odd length.",
         "- ``review``: the cases of the design review. Its first two strips are the same; "
         "run in order on one lane, the second finds the first one's rows in the SRAMs while "
-        "its own inserts go into the same buckets in consecutive steps.",
+        "its own inserts go into the same buckets in consecutive steps. Its last seven strips replay "
+        "the traces that the model checker found for its seeded faults (merge, deferral, "
+        "queue-full claims, restart epochs, a hit through a queued image, two entries of one step in "
+        "one bucket, stale rows after BIST).",
         "- ``latency``: strips of 1 to 48 bytes, so that full 16-byte beats leave 1, 2, 15 "
         "or 16 bytes in the final beat.",
         "- ``mixed``: a small general set for reset and isolation runs.",
