@@ -801,8 +801,34 @@ use, M7 (64 nm pitch, shared with the straps) adds room, and the rest of each
 Model Checking
 ==============
 
-The lookup pipeline and its insert queues are model-checked cycle by cycle, and
-the findings will be recorded here.
+The lookup pipeline and its insert queues were model-checked in Murphi while
+the engine's RTL was being written, with two models at the smallest size at which
+requests collide: two banks of two rows with two-way buckets, two queue slots a
+table, a two-letter alphabet and eight entries, the last of which restarts the
+dictionary. The pipeline model steps edge by edge (e0, e1, e2) through both T1
+copies, T2, the valid bits, both queues and the in-flight entries, and compares
+every lookup with a reference map of the dictionary. The message model states
+the same protocol as messages between the step engine, the queue and one SRAM
+bank with no fixed timing, and an unexpected message is an error. ``make model``
+runs both (about three minutes), and ``make model-faults`` shows each of nine
+seeded faults caught on an error trace.
+
+The models found no fault in the rules above. They showed that every queued or
+in-flight way has its valid bit set, so the compares against the queue and the
+in-flight entries need no valid-bit gate, while the compare against the SRAM
+row does. Way 1 is only taken while way 0 is valid, so only a way-1 entry needs
+a read for modify. The message model needed four rules that the fixed pipeline
+gives for free, because every SRAM operation ends within its step: responses
+carry a restart epoch, a slot is freed only once its write is done, an entry
+that joins a slot under write makes it write again, and the remembered row of a
+looked-up bucket takes the entries made after the lookup. These rules become
+mandatory if latency is ever added behind the SRAM wrapper.
+
+The models leave out the code stream, full size, writes at e0, BIST and reset
+in mid-strip. Stale SRAM rows are replaced by a fixed stale row at each restart
+to keep the state count near one million. Each seeded fault's trace is replayed
+on the lane's own hash by a strip of the ``review`` case set, and the model
+tests and the testbench run those strips.
 
 
 Verification
