@@ -31,16 +31,16 @@ set power_net VDD_LZ
 set ground_net VSS
 set supply_top_layer M6
 
+# power grid: rails on M1 and M2, upright straps on M5 and level straps on M6, which are the lane's pins
+set strap_m5 {-width 0.120 -spacing 0.600 -pitch 10.800 -offset 2.700}
+set strap_m6 {-width 0.288 -spacing 0.960 -pitch 10.800 -offset 2.700}
+
 # placement
 set place_density 0.60
 
 # scan: four chains, stitched in strips of this width
 set scan_chains 4
 set scan_strip 12.0
-
-# power grid: rails on M1 and M2, upright straps on M5 and level straps on M6, which are the lane's pins
-set strap_m5 {-width 0.120 -spacing 0.600 -pitch 10.800 -offset 2.700}
-set strap_m6 {-width 0.288 -spacing 0.960 -pitch 10.800 -offset 2.700}
 
 # checks
 set macro_orientations {R0 MY}
