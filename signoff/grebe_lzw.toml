@@ -18,6 +18,31 @@ sdc = ["constraints/grebe_lzw.lanes_off.sdc"]
 name = "scan_shift"
 sdc = ["constraints/grebe_lzw.scan_shift.sdc"]
 
+# stream budgets in shift mode as in the functional modes
+[[timing.port]]
+name = "s_axis_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# resets and scan ports
+[[timing.port]]
+name = "*"
+input_pct = [0, 4]
+output_pct = [0, 10]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 lib = { slow = "build/flow/views/fakeram_256x64.lib", typical = "build/flow/views/fakeram_256x64.lib", fast = "build/flow/views/fakeram_256x64.lib" }

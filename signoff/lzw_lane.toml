@@ -14,6 +14,14 @@ sdc = ["constraints/lzw_lane.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/lzw_lane.scan_shift.sdc"]
 
+# the top registers both trunks beside the lane pins, so every lane port keeps 70% of the period inside
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 lib = { slow = "build/flow/views/fakeram_256x64.lib", typical = "build/flow/views/fakeram_256x64.lib", fast = "build/flow/views/fakeram_256x64.lib" }
