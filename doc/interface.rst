@@ -5,7 +5,7 @@ Grebe-LZW Interface Specification
 Grebe-LZW (``grebe_lzw``) compresses the strips of a rendered band into TIFF
 LZW. A strip arrives as one packet on a 128-bit AXI4-Stream input, and the
 packet's TID names the lane that compresses it. Each of the NUM_LANES lanes
-(``lzw_lane``, eight in this build) takes one byte a cycle. The packed codes of
+(``lzw_lane``, six in this build) takes one byte a cycle. The packed codes of
 a strip leave as one packet on a 128-bit AXI4-Stream output, with TID set to
 the lane. Control and status are reached over a register ring on its own clock.
 The lanes are placed on the switched rail VDD_LZ, the top on the always-on rail
@@ -366,7 +366,7 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
      - ID
      - RO
      - 0x4C5A0108
-     - [31:16] 0x4C5A, [15:8] version 0x01, [7:0] NUM_LANES (8 here)
+     - [31:16] 0x4C5A, [15:8] version 0x01, [7:0] NUM_LANES (6 here)
    * - 0x04
      - ISOLATE
      - RW

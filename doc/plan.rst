@@ -5,9 +5,10 @@ Grebe-LZW Specification
 Grebe-LZW is the TIFF LZW compressor of a production printer's rendering
 controller. The rasterizer cuts each rendered band into strips, and NUM_LANES
 lanes compress one strip each at a time, one byte a cycle at 900 MHz on any
-data. NUM_LANES is 8. Trial synthesis may set it to 6 or 7, whichever brings
-the placed instance count nearest 191,000, and throughput follows. The design
-is built in ASAP7 with the kit's stock corners (SS 0.63 V 100 C, TT, FF).
+data. NUM_LANES is 6. It may be 6 to 8, whichever brings the placed instances
+nearest 191,000. First synthesis gave 31,553 cells a lane against an estimate
+of 22,000, so six lanes (about 237,000 placed instances) come nearest, and
+throughput follows at six bytes a cycle. The design is built in ASAP7 with the kit's stock corners (SS 0.63 V 100 C, TT, FF).
 
 There are two hardened levels. The lane ``lzw_lane`` is placed NUM_LANES times
 on the rail VDD_LZ, which the board regulator switches off between jobs. The top
@@ -22,15 +23,15 @@ Specification.
    * - Level
      - Rail
      - Contents
-     - Size (estimate)
+     - Size (first synthesis)
    * - ``lzw_lane``
      - VDD_LZ
      - aligner, lookup and bypass, step resolution, packer, BIST, twelve SRAMs
-     - 22,000 instances and twelve 256x64 SRAMs
+     - 31,553 cells and twelve 256x64 SRAMs (planned 22,000)
    * - ``grebe_lzw``
      - VDD
      - distributor, collector, clamps, register ring, lane reset control
-     - 15,000 instances
+     - 13,574 cells with six lanes (planned 15,000)
 
 
 Code Format
@@ -537,7 +538,7 @@ Floorplan
 Lane Floorplan
 --------------
 
-The lane is about 210 x 105 um (derived under Budgets). The twelve SRAMs stand
+The lane is 228.7 x 116.6 um (derived under Budgets). The twelve SRAMs stand
 in two rows of six along the north and south core edges. Each table's four
 banks form one column of two facing pairs, one pair north and one south. In a
 pair the west SRAM is mirrored (MY) and the east one is not (R0), so both pin
@@ -561,9 +562,9 @@ compare, in the middle.
    * - SRAM row (three columns)
      - 153.2 um, centred
    * - logic band between the rows
-     - about 17 um
+     - about 28 um
    * - west and east ends
-     - about 27 um each
+     - about 37 um each
 
 The logic band between the rows runs west to east. The aligner is at the west
 end, lookup and resolution in the middle and in the channels beside every
@@ -595,13 +596,14 @@ routes on M1 to M7, and M8 and M9 carry power.
    * - ring_in_*, ring_out_*, ring_clk, ring_rst_n, scan_*
      - north edge
 
-The first cut is 310 x 960 um: 50 + 210 + 50 um across, and over eight lanes of
-105 um with 5 um channels (875 um) the 60 um north band and 25 um below the
-column. The bumps stand on a 50 um grid that starts 30 um inside each edge, so
-six columns (x = 30 to 280 um) and nineteen rows (y = 30 to 930 um) fit. The four
-columns over the lane column carry VDD_LZ and VSS, and the west and east columns
-and the row in the north band carry VDD and VSS, so each rail has half the bumps
-of its area. The outline is fixed at RTL freeze.
+The first cut for six lanes is 350 x 800 um, rounded up to the 50 um bump
+grid: strips of about 60 um west and east of the 228.7 um lane column, six
+lanes of 116.6 um with channels of 6.48 um, and a north band of about 69 um.
+The bumps stand at (25 + 50i, 25 + 50j) um, so seven columns (x = 25 to 325 um)
+and sixteen rows (y = 25 to 775 um) fit. The five columns over the lane column
+carry VDD_LZ and VSS, and the west and east columns and the north band carry
+VDD and VSS, so each rail has half the bumps of its area. The outline is fixed
+at RTL freeze.
 
 
 Budgets
@@ -621,19 +623,19 @@ Lane Outline
      - Area
    * - twelve SRAMs, 12 x 16.72 x 42.0 um
      - 8,427 um²
-   * - about 6,000 scan flip-flops at 0.36 um² (estimate)
-     - 2,160 um²
-   * - about 16,000 other cells at 0.07 um² on average (estimate)
-     - 1,120 um²
+   * - 6,588 scan flip-flops and 27,164 other cells, as placed
+     - 5,204 um²
    * - cells and macros
-     - 11,707 um²
+     - 13,631 um²
    * - core at 53% utilization
-     - 22,090 um²
+     - 25,964 um²
 
-Two thirds of the flip-flops are valid bits. At two to one, a core of
-22,090 um² is 210 x 105 um. The logic figures are estimates until first
-synthesis, and the outline is corrected from the count at that synthesis,
-never by padding or cutting function.
+Two thirds of the flip-flops are valid bits. The estimate of 3,280 um² of logic
+placed the first netlist at 64% in a 210 x 105 um outline, so the
+outline was corrected from the placed area, never by padding or cutting
+function. At about two to one, a core of 25,964 um² is 226.8 x 114.5 um, and
+the die is 228.7 x 116.6 um. The figures come from the first lane placement,
+which stands at 52.7% with its taps.
 
 Cycle A
 -------
@@ -782,9 +784,9 @@ Output Band
 -----------
 
 Every code covers at least one byte, so a lane writes at most 12 bits a cycle
-while it takes one byte a cycle. Eight lanes then need 96 of m_axis's 128 bits,
-75%. The remaining quarter covers half-filled last beats, closing beats, Clear
-and EOI codes and padding.
+while it takes one byte a cycle. Six lanes then need 72 of m_axis's 128 bits,
+56% (eight would need 75%). The rest covers half-filled last beats, closing
+beats, Clear and EOI codes and padding.
 
 Top Strips
 ----------
@@ -792,7 +794,7 @@ Top Strips
 The west trunk carries one 145-bit beat bus with a valid and a credit return for
 each lane past every point of the column. The east side carries each lane's
 words (74 bits with valid and last) from the lane to the collector, so at most
-four lanes' bundles, about 300 wires, pass any point of a half column. On M5
+three lanes' bundles, about 220 wires, pass any point of a half column. On M5
 alone (48 nm pitch) that is about 15 um of tracks at full use and 30 um at half
 use, M7 (64 nm pitch, shared with the straps) adds room, and the rest of each
 50 um strip holds the registers, clamps and repeaters.

@@ -5,17 +5,17 @@ The top was placed on the placed lane's LEF and slow and fast timing views, firs
 1,050 um) and then, after NUM_LANES was set to 6, with six (350 x 800 um). Setup misses by hundreds of
 picoseconds in both. The causes are in the RTL, and no flow setting closes them.
 
-=========================  ====================  ====================
-Figure (placement, SS)     8 lanes               6 lanes
-=========================  ====================  ====================
-Setup WNS / TNS            -685.8 ps / -156 ns   -451.6 ps / -44.2 ns
-Hold WNS at FF (no repair) +1.6 ps               +5.0 ps
-Global route overflow      0                     0 (2.1% of resources used)
-Cell area                  3,405 um2             2,655 um2
-Cells / instances          21,309 / 30,168       16,779 / 23,713
-Scan flops                 5,124                 4,062
-SLVT share                 4.0%                  3.0%
-=========================  ====================  ====================
+==========================  ====================  ====================
+Figure (placement, SS)      8 lanes               6 lanes
+==========================  ====================  ====================
+Setup WNS / TNS             -685.8 ps / -156 ns   -451.6 ps / -44.2 ns
+Hold WNS at FF (no repair)  +1.6 ps               +5.0 ps
+Global route overflow       0                     0 (2.1% of resources used)
+Cell area                   3,405 um2             2,655 um2
+Cells / instances           21,309 / 30,168       16,779 / 23,713
+Scan flops                  5,124                 4,062
+SLVT share                  4.0%                  3.0%
+==========================  ====================  ====================
 
 Lines from the reports::
 
