@@ -5,12 +5,15 @@ module grebe_collector #(
   input  logic                       rst_n,
   input  logic                       pin_rst_n,
 
-  input  logic [NUM_LANES-1:0]       lane_rst_n,
+  input  logic [NUM_LANES-1:0]       lane_release,
   input  logic [NUM_LANES-1:0]       lane_out_valid,
   output logic [NUM_LANES-1:0]       lane_out_ready,
   input  logic [NUM_LANES-1:0][63:0] lane_out_data,
   input  logic [NUM_LANES-1:0][7:0]  lane_out_keep,
   input  logic [NUM_LANES-1:0]       lane_out_last,
+  input  logic [NUM_LANES-1:0]       lane_sts_busy,
+  input  logic [NUM_LANES-1:0]       lane_bist_done,
+  input  logic [NUM_LANES-1:0][11:0] lane_bist_fail,
 
   output logic                       m_axis_tvalid,
   input  logic                       m_axis_tready,
@@ -20,11 +23,22 @@ module grebe_collector #(
   output logic [3:0]                 m_axis_tid,
   output logic                       m_axis_tuser,
 
+  output logic [NUM_LANES-1:0]       busy,
+  output logic [NUM_LANES-1:0]       bist_done,
+  output logic [NUM_LANES-1:0][11:0] bist_fail,
   output logic [NUM_LANES-1:0]       beats_held,
   input  logic [NUM_LANES-1:0]       aborted_clear,
   output logic [NUM_LANES-1:0]       aborted,
   output logic [NUM_LANES-1:0][15:0] strips_done
 );
+
+  logic                        east_rst_n;
+  logic                        core_rst_n;
+  logic                        output_rst_n;
+  logic                        spare_rst_n;
+  logic [NUM_LANES-1:0]        landing_rst_n;
+  logic [NUM_LANES-1:0]        port_rst_n;
+  logic                        out_valid;
 
   logic [NUM_LANES-1:0]        request;
   logic [NUM_LANES-1:0]        masked_request;
@@ -58,8 +72,21 @@ module grebe_collector #(
   logic                        fire_user;
   logic [3:0]                  fire_tid;
 
+  // Reset copies, from a stage of their own on the east side: arbiter and counts, output registers,
+  // spare, each lane's landing buffer, each lane's output port.
+  always_ff @(posedge clk) begin
+    east_rst_n <= rst_n;
+    core_rst_n <= east_rst_n;
+    output_rst_n <= east_rst_n;
+    spare_rst_n <= east_rst_n;
+    landing_rst_n <= {NUM_LANES{east_rst_n}};
+    port_rst_n <= {NUM_LANES{east_rst_n}};
+  end
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    logic        lane_run;
     logic [1:0]  credit;
+    logic [1:0]  credit_next;
     logic        accept;
     logic        word_valid;
     logic [63:0] word_data;
@@ -82,23 +109,39 @@ module grebe_collector #(
     logic        open;
     logic        abort;
 
-    // two credits cover the landing buffer
-    assign lane_out_ready[lane] = credit != 2'd0 && lane_rst_n[lane];
+    // Two credits cover the landing buffer. out_ready is a register of its own that already holds the
+    // lane's reset, so the lane pin is driven straight from a flip-flop.
     assign accept = lane_out_valid[lane] && lane_out_ready[lane];
+    assign credit_next = lane_run ? credit - {1'b0, accept} + returned : 2'd2;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[lane]) begin
+        lane_run <= 1'b0;
         credit <= 2'd2;
-      end else if (!lane_rst_n[lane]) begin
-        credit <= 2'd2;
+        lane_out_ready[lane] <= 1'b0;
       end else begin
-        credit <= credit - {1'b0, accept} + returned;
+        lane_run <= lane_release[lane];
+        credit <= credit_next;
+        lane_out_ready[lane] <= credit_next != 2'd0 && lane_release[lane];
+      end
+    end
+
+    // lane status, sampled beside the clamps for the BIST control and the ring
+    always_ff @(posedge clk) begin
+      if (!port_rst_n[lane]) begin
+        busy[lane] <= 1'b0;
+        bist_done[lane] <= 1'b0;
+        bist_fail[lane] <= '0;
+      end else begin
+        busy[lane] <= lane_sts_busy[lane];
+        bist_done[lane] <= lane_bist_done[lane];
+        bist_fail[lane] <= lane_bist_fail[lane];
       end
     end
 
     // gather trunk first stage at the lane port
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[lane]) begin
         word_valid <= 1'b0;
         word_data <= '0;
         word_keep <= '0;
@@ -118,23 +161,25 @@ module grebe_collector #(
     assign remain = count - pop_count;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!landing_rst_n[lane]) begin
         reset_seen <= 1'b1;
         count <= '0;
         returned <= '0;
+        beats_held[lane] <= 1'b0;
       end else begin
-        reset_seen <= !lane_rst_n[lane];
+        reset_seen <= !lane_run;
         if (reset_seen) begin
           count <= '0;
         end else begin
           count <= remain + {1'b0, word_valid};
         end
         returned <= pop_count;
+        beats_held[lane] <= word_valid || count != 2'd0 || abort;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!landing_rst_n[lane]) begin
         first_data <= '0;
         first_keep <= '0;
         first_last <= 1'b0;
@@ -161,7 +206,7 @@ module grebe_collector #(
 
     // open packet and the closing beat after a lane reset
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!landing_rst_n[lane]) begin
         open <= 1'b0;
         abort <= 1'b0;
       end else begin
@@ -182,8 +227,6 @@ module grebe_collector #(
     assign offer_keep[lane] = abort ? '0 : {pair ? second_keep : 8'd0, first_keep};
     assign offer_last[lane] = abort || !pair || second_last;
     assign offer_user[lane] = abort;
-
-    assign beats_held[lane] = word_valid || count != 2'd0 || abort;
   end
 
   // round robin among lanes with a beat
@@ -193,7 +236,7 @@ module grebe_collector #(
   assign issue = issue_ready && request != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       priority_mask <= '1;
     end else if (issue) begin
       priority_mask <= ~(grant | (grant - 1'b1));
@@ -217,11 +260,23 @@ module grebe_collector #(
 
   // output skid buffer at the east pins
   assign issue_ready = !spare_valid;
-  assign main_load = !m_axis_tvalid || m_axis_tready;
+  assign main_load = !out_valid || m_axis_tready;
+
+  // The port register drives m_axis_tvalid alone and its twin drives the buffer. Only these two take the
+  // port's rst_n across the die, so that m_axis_tvalid is low after the first edge that samples it low,
+  // and they stay low until the copies of the reset have caught up.
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n || !rst_n || !east_rst_n || !output_rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      out_valid <= 1'b0;
+    end else if (main_load) begin
+      m_axis_tvalid <= spare_valid || issue;
+      out_valid <= spare_valid || issue;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !pin_rst_n) begin
-      m_axis_tvalid <= 1'b0;
+    if (!output_rst_n) begin
       m_axis_tdata <= '0;
       m_axis_tkeep <= '0;
       m_axis_tlast <= 1'b0;
@@ -229,14 +284,12 @@ module grebe_collector #(
       m_axis_tid <= '0;
     end else if (main_load) begin
       if (spare_valid) begin
-        m_axis_tvalid <= 1'b1;
         m_axis_tdata <= spare_data;
         m_axis_tkeep <= spare_keep;
         m_axis_tlast <= spare_last;
         m_axis_tuser <= spare_user;
         m_axis_tid <= spare_tid;
       end else begin
-        m_axis_tvalid <= issue;
         m_axis_tdata <= beat_data;
         m_axis_tkeep <= beat_keep;
         m_axis_tlast <= beat_last;
@@ -248,7 +301,7 @@ module grebe_collector #(
 
   // the spare copies every beat while it is empty, so only its valid waits for m_axis_tready
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!spare_rst_n) begin
       spare_valid <= 1'b0;
       spare_data <= '0;
       spare_keep <= '0;
@@ -269,13 +322,13 @@ module grebe_collector #(
 
   // strip counts and abort flags from the m_axis handshake
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       fire <= 1'b0;
       fire_last <= 1'b0;
       fire_user <= 1'b0;
       fire_tid <= '0;
     end else begin
-      fire <= m_axis_tvalid && m_axis_tready;
+      fire <= out_valid && m_axis_tready;
       fire_last <= m_axis_tlast;
       fire_user <= m_axis_tuser;
       fire_tid <= m_axis_tid;
@@ -288,7 +341,7 @@ module grebe_collector #(
     assign mine = fire && fire_tid == 4'(lane);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!core_rst_n) begin
         strips_done[lane] <= '0;
         aborted[lane] <= 1'b0;
       end else begin

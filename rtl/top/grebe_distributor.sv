@@ -4,7 +4,7 @@ module grebe_distributor #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        pin_rst_n,
+  output logic                        core_rst_n,
 
   input  logic                        s_axis_tvalid,
   output logic                        s_axis_tready,
@@ -13,14 +13,16 @@ module grebe_distributor #(
   input  logic                        s_axis_tlast,
   input  logic [3:0]                  s_axis_tid,
 
-  input  logic [NUM_LANES-1:0]        lane_rst_n,
+  input  logic [NUM_LANES-1:0]        lane_release,
   input  logic [NUM_LANES-1:0]        bist_running,
+  input  logic [NUM_LANES-1:0]        bist_start_pulse,
 
   output logic [NUM_LANES-1:0]        lane_in_valid,
   input  logic [NUM_LANES-1:0]        lane_in_ready,
   output logic [NUM_LANES-1:0][127:0] lane_in_data,
   output logic [NUM_LANES-1:0][15:0]  lane_in_keep,
   output logic [NUM_LANES-1:0]        lane_in_last,
+  output logic [NUM_LANES-1:0]        lane_bist_start,
 
   output logic [NUM_LANES-1:0]        lane_quiet,
   output logic [NUM_LANES-1:0]        beats_held,
@@ -33,33 +35,46 @@ module grebe_distributor #(
 
   localparam logic [2:0] QUIET_GUARD = 3'd7;
 
+  // core_rst_n and the copies below take two stages of rst_n, and s_axis_tready a third
+  localparam logic [4:0] STARTUP_LAST = 5'(STARTUP_CYCLES - 3);
+
+  logic                 head_rst_n;
+  logic                 spare_rst_n;
+  logic                 trunk_rst_n;
+  logic [NUM_LANES-1:0] state_rst_n;
+  logic [NUM_LANES-1:0] port_rst_n;
+
   logic         started;
   logic [4:0]   startup_count;
 
+  logic         ready;
   logic         head_valid;
   logic [127:0] head_data;
   logic [15:0]  head_keep;
   logic         head_last;
-  logic [3:0]   head_tid;
+  logic         head_bad;
 
   logic         spare_valid;
   logic [127:0] spare_data;
   logic [15:0]  spare_keep;
   logic         spare_last;
-  logic [3:0]   spare_tid;
+  logic         spare_bad;
 
   logic         accept;
   logic         head_load;
   logic         head_pop;
   logic         head_drop;
-  logic         head_launch;
-  logic         head_bad_tid;
+  logic         input_bad;
   logic         spare_valid_next;
+  logic         ready_next;
 
-  logic [NUM_LANES-1:0] head_select;
+  logic [NUM_LANES-1:0] input_lane;
+  logic [NUM_LANES-1:0] head_lane;
+  logic [NUM_LANES-1:0] spare_lane;
   logic [NUM_LANES-1:0] spare_select;
-  logic [NUM_LANES-1:0] lane_run;
+  logic [NUM_LANES-1:0] head_run;
   logic [NUM_LANES-1:0] blocked;
+  logic [NUM_LANES-1:0] launch;
   logic [NUM_LANES-1:0] credit;
   logic [NUM_LANES-1:0] discard;
   logic [NUM_LANES-1:0] returned;
@@ -71,11 +86,22 @@ module grebe_distributor #(
   logic [15:0]          trunk_keep;
   logic                 trunk_last;
 
+  // Reset tree. rst_n is registered once here at the west pins, and every other unit takes its own copy
+  // of core_rst_n. Copies here: head, spare and trunk registers, each lane's state, each lane's port.
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+    head_rst_n <= core_rst_n;
+    spare_rst_n <= core_rst_n;
+    trunk_rst_n <= core_rst_n;
+    state_rst_n <= {NUM_LANES{core_rst_n}};
+    port_rst_n <= {NUM_LANES{core_rst_n}};
+  end
+
   // s_axis_tready stays low after reset until released lanes have passed their isolation hold
-  assign started = startup_count == 5'(STARTUP_CYCLES - 1);
+  assign started = startup_count == STARTUP_LAST;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!head_rst_n) begin
       startup_count <= '0;
     end else if (!started) begin
       startup_count <= startup_count + 5'd1;
@@ -83,92 +109,99 @@ module grebe_distributor #(
   end
 
   // input skid buffer at the west pins
-  assign accept = s_axis_tvalid && s_axis_tready;
+  assign accept = s_axis_tvalid && ready;
   assign head_load = !head_valid || head_pop;
   assign spare_valid_next = !head_load && (spare_valid || accept);
+  assign ready_next = started && !spare_valid_next;
 
+  // The port register drives s_axis_tready alone and its twin drives the buffer. Both see the port's
+  // rst_n, so that no beat is taken at an edge that samples it low, and stay low until head_rst_n follows.
   always_ff @(posedge clk) begin
-    if (!rst_n || !pin_rst_n) begin
+    if (!rst_n || !core_rst_n || !head_rst_n) begin
       s_axis_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      s_axis_tready <= started && !spare_valid_next;
+      s_axis_tready <= ready_next;
+      ready <= ready_next;
     end
   end
 
+  // tid decode at the pins, held one-hot with the beat
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      input_lane[lane] = s_axis_tid == 4'(lane);
+    end
+  end
+
+  assign input_bad = s_axis_tid >= 4'(NUM_LANES);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!head_rst_n) begin
       head_valid <= 1'b0;
       head_data <= '0;
       head_keep <= '0;
       head_last <= 1'b0;
-      head_tid <= '0;
+      head_lane <= '0;
+      head_bad <= 1'b0;
     end else if (head_load) begin
       if (spare_valid) begin
         head_valid <= 1'b1;
         head_data <= spare_data;
         head_keep <= spare_keep;
         head_last <= spare_last;
-        head_tid <= spare_tid;
+        head_lane <= spare_lane;
+        head_bad <= spare_bad;
       end else begin
         head_valid <= accept;
         head_data <= s_axis_tdata;
         head_keep <= s_axis_tkeep;
         head_last <= s_axis_tlast;
-        head_tid <= s_axis_tid;
+        head_lane <= accept ? input_lane : '0;
+        head_bad <= accept && input_bad;
       end
     end
   end
 
+  // The spare takes every input beat while it is empty, so its load enable is the register spare_valid
+  // and not the head decision.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!spare_rst_n) begin
       spare_valid <= 1'b0;
       spare_data <= '0;
       spare_keep <= '0;
       spare_last <= 1'b0;
-      spare_tid <= '0;
+      spare_lane <= '0;
+      spare_bad <= 1'b0;
     end else begin
       spare_valid <= spare_valid_next;
-      if (!head_load && accept) begin
+      if (!spare_valid) begin
         spare_data <= s_axis_tdata;
         spare_keep <= s_axis_tkeep;
         spare_last <= s_axis_tlast;
-        spare_tid <= s_axis_tid;
+        spare_lane <= input_lane;
+        spare_bad <= input_bad;
       end
     end
   end
 
-  // tid decode and the head decision
-  always_comb begin
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      head_select[lane] = head_valid && head_tid == 4'(lane);
-      spare_select[lane] = spare_valid && spare_tid == 4'(lane);
-    end
-  end
+  assign spare_select = spare_valid ? spare_lane : '0;
 
-  assign head_bad_tid = head_valid && head_tid >= 4'(NUM_LANES);
-  assign blocked = ~lane_run | bist_running | discard;
-  assign head_drop = head_bad_tid || |(head_select & blocked);
-  assign head_launch = |(head_select & ~blocked & credit);
-  assign head_pop = head_drop || head_launch;
-  assign head_dropped = head_drop ? head_select : '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_run <= '0;
-    end else begin
-      lane_run <= lane_rst_n;
-    end
-  end
+  // head decision
+  assign blocked = ~head_run | bist_running | discard;
+  assign launch = head_lane & ~blocked & credit;
+  assign head_drop = head_bad || |(head_lane & blocked);
+  assign head_pop = head_drop || |launch;
+  assign head_dropped = head_lane & blocked;
 
   // broadcast trunk, first stage
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!trunk_rst_n) begin
       trunk_valid <= '0;
       trunk_data <= '0;
       trunk_keep <= '0;
       trunk_last <= 1'b0;
     end else begin
-      trunk_valid <= head_launch ? head_select : '0;
+      trunk_valid <= launch;
       trunk_data <= head_data;
       trunk_keep <= head_keep;
       trunk_last <= head_last;
@@ -179,25 +212,29 @@ module grebe_distributor #(
     logic       take;
     logic       open;
     logic [2:0] guard;
+    logic       port_run;
     logic       port_valid;
+    logic       port_valid_next;
     logic       port_pop;
 
-    assign take = head_select[lane] && head_pop;
+    assign take = head_lane[lane] && (blocked[lane] || credit[lane]);
 
-    // open packet and drain
+    // lane run copy, open packet and drain
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!state_rst_n[lane]) begin
+        head_run[lane] <= 1'b0;
         open <= 1'b0;
         discard[lane] <= 1'b0;
       end else begin
+        head_run[lane] <= lane_release[lane];
         if (take) begin
           open <= !head_last;
         end
         if (take && head_last) begin
           discard[lane] <= 1'b0;
-        end else if (take && head_drop) begin
+        end else if (take && blocked[lane]) begin
           discard[lane] <= 1'b1;
-        end else if (!lane_run[lane] && open) begin
+        end else if (!head_run[lane] && open) begin
           discard[lane] <= 1'b1;
         end
       end
@@ -205,13 +242,13 @@ module grebe_distributor #(
 
     // one credit, taken while a beat is on its way to the lane port
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!state_rst_n[lane]) begin
         credit[lane] <= 1'b1;
         guard <= '0;
       end else begin
-        if (!lane_run[lane]) begin
+        if (!head_run[lane]) begin
           credit[lane] <= 1'b1;
-        end else if (take && head_launch) begin
+        end else if (launch[lane]) begin
           credit[lane] <= 1'b0;
         end else if (returned[lane]) begin
           credit[lane] <= 1'b1;
@@ -224,57 +261,60 @@ module grebe_distributor #(
       end
     end
 
-    // broadcast trunk, second stage at the lane port
-    assign port_pop = port_valid && lane_in_ready[lane] && lane_rst_n[lane];
+    // Broadcast trunk, second stage at the lane port. in_valid and bist_start are registers of their own
+    // that already hold the lane's reset, so the lane pins are driven straight from flip-flops.
+    assign port_pop = lane_in_valid[lane] && lane_in_ready[lane];
+    assign port_valid_next = port_run && (trunk_valid[lane] || (port_valid && !port_pop));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[lane]) begin
+        port_run <= 1'b0;
         port_valid <= 1'b0;
+        lane_in_valid[lane] <= 1'b0;
         lane_in_data[lane] <= '0;
         lane_in_keep[lane] <= '0;
         lane_in_last[lane] <= 1'b0;
+        lane_bist_start[lane] <= 1'b0;
         returned[lane] <= 1'b0;
       end else begin
-        if (!lane_rst_n[lane]) begin
-          port_valid <= 1'b0;
-        end else if (trunk_valid[lane]) begin
-          port_valid <= 1'b1;
-        end else if (port_pop) begin
-          port_valid <= 1'b0;
-        end
+        port_run <= lane_release[lane];
+        port_valid <= port_valid_next;
+        lane_in_valid[lane] <= port_valid_next && lane_release[lane];
         if (trunk_valid[lane]) begin
           lane_in_data[lane] <= trunk_data;
           lane_in_keep[lane] <= trunk_keep;
           lane_in_last[lane] <= trunk_last;
         end
+        lane_bist_start[lane] <= bist_start_pulse[lane] && lane_release[lane];
         returned[lane] <= port_pop;
       end
     end
 
-    assign lane_in_valid[lane] = port_valid && lane_rst_n[lane];
-    assign trunk_dropped[lane] = !lane_rst_n[lane] && (trunk_valid[lane] || port_valid);
+    assign trunk_dropped[lane] = !port_run && (trunk_valid[lane] || port_valid);
 
+    // status
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!state_rst_n[lane]) begin
         dropped[lane] <= 1'b0;
+        beats_held[lane] <= 1'b0;
       end else begin
         dropped[lane] <= (dropped[lane] && !dropped_clear[lane]) || head_dropped[lane] || trunk_dropped[lane];
+        beats_held[lane] <= !credit[lane] || head_lane[lane] || spare_select[lane];
       end
     end
 
     // the lane's sts_busy must rise within the guard after it takes a beat
-    assign lane_quiet[lane] = credit[lane] && guard == '0 && !open && !head_select[lane] && !spare_select[lane];
-    assign beats_held[lane] = !credit[lane] || head_select[lane] || spare_select[lane];
+    assign lane_quiet[lane] = credit[lane] && guard == '0 && !open && !head_lane[lane] && !spare_select[lane];
     assign packet_open[lane] = open;
   end
 
   // beats whose tid names no lane
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!head_rst_n) begin
       bad_tid_count <= '0;
     end else if (bad_tid_clear) begin
-      bad_tid_count <= {15'd0, head_bad_tid};
-    end else if (head_bad_tid && bad_tid_count != 16'hFFFF) begin
+      bad_tid_count <= {15'd0, head_bad};
+    end else if (head_bad && bad_tid_count != 16'hFFFF) begin
       bad_tid_count <= bad_tid_count + 16'd1;
     end
   end

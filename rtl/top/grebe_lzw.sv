@@ -64,19 +64,20 @@ module grebe_lzw #(
   logic [NUM_LANES-1:0][15:0]  ring_strips_done;
 
   // clk domain
-  logic [NUM_LANES-1:0]        isolation_off;
-  logic [NUM_LANES-1:0]        lane_run;
   logic [NUM_LANES-1:0]        bist_start_request;
   logic [NUM_LANES-1:0]        refused_clear;
   logic [NUM_LANES-1:0]        dropped_clear;
   logic [NUM_LANES-1:0]        aborted_clear;
   logic                        bad_tid_clear;
+  logic [NUM_LANES-1:0]        bist_start_pulse;
   logic [NUM_LANES-1:0]        bist_running;
+  logic [NUM_LANES-1:0]        bist_running_copy;
   logic [NUM_LANES-1:0]        bist_complete;
   logic [NUM_LANES-1:0]        refused;
   logic [NUM_LANES-1:0][11:0]  bist_fail;
-  logic [NUM_LANES-1:0]        lane_busy;
   logic [NUM_LANES-1:0]        busy_seen;
+  logic [NUM_LANES-1:0]        done_seen;
+  logic [NUM_LANES-1:0][11:0]  fail_seen;
   logic [NUM_LANES-1:0]        status_busy;
   logic [NUM_LANES-1:0]        packet_open;
   logic [NUM_LANES-1:0]        dropped;
@@ -88,8 +89,9 @@ module grebe_lzw #(
   logic [NUM_LANES-1:0]        output_beats_held;
 
   // lane ports, clamped where they leave a lane
+  logic [NUM_LANES-1:0]        lane_release;
+  logic [NUM_LANES-1:0]        clamp_release;
   logic [NUM_LANES-1:0]        lane_rst_n;
-  logic [NUM_LANES-1:0]        clamp_enable;
   logic [NUM_LANES-1:0]        in_valid;
   logic [NUM_LANES-1:0]        in_ready;
   logic [NUM_LANES-1:0][127:0] in_data;
@@ -101,14 +103,10 @@ module grebe_lzw #(
   logic [NUM_LANES-1:0][7:0]   out_keep;
   logic [NUM_LANES-1:0]        out_last;
   logic [NUM_LANES-1:0]        bist_start;
+  logic [NUM_LANES-1:0]        sts_busy;
   logic [NUM_LANES-1:0]        bist_done;
   logic [NUM_LANES-1:0][11:0]  lane_bist_fail;
   logic [NUM_LANES-1:0][3:0]   lane_scan_out;
-
-  // rst_n is registered once at the west pins, so the reset tree gets a whole cycle
-  always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
-  end
 
   grebe_ring #(
     .NUM_LANES (NUM_LANES),
@@ -145,14 +143,13 @@ module grebe_lzw #(
     .strips_done    (ring_strips_done)
   );
 
-  // every crossing between ring_clk and clk is in here
+  // The handshakes between ring_clk and clk are in here. ISOLATE and LANE_RESET are levels, and each lane
+  // control synchronizes its own bits.
   grebe_ring_bridge #(
     .NUM_LANES (NUM_LANES)
   ) u_ring_bridge (
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_rst_n),
-    .ring_isolation_off (ring_isolation_off),
-    .ring_lane_run      (ring_lane_run),
     .ring_bist_start    (ring_bist_start),
     .ring_refused_clear (ring_refused_clear),
     .ring_dropped_clear (ring_dropped_clear),
@@ -170,8 +167,6 @@ module grebe_lzw #(
     .ring_strips_done   (ring_strips_done),
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .isolation_off      (isolation_off),
-    .lane_run           (lane_run),
     .bist_start         (bist_start_request),
     .refused_clear      (refused_clear),
     .dropped_clear      (dropped_clear),
@@ -189,32 +184,35 @@ module grebe_lzw #(
     .strips_done        (strips_done)
   );
 
+  // rst_n is registered at the west pins in the distributor, and every other unit copies core_rst_n
   grebe_distributor #(
     .NUM_LANES (NUM_LANES)
   ) u_distributor (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .pin_rst_n     (rst_n),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tkeep  (s_axis_tkeep),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tid    (s_axis_tid),
-    .lane_rst_n    (lane_rst_n),
-    .bist_running  (bist_running),
-    .lane_in_valid (in_valid),
-    .lane_in_ready (in_ready),
-    .lane_in_data  (in_data),
-    .lane_in_keep  (in_keep),
-    .lane_in_last  (in_last),
-    .lane_quiet    (lane_quiet),
-    .beats_held    (input_beats_held),
-    .packet_open   (packet_open),
-    .dropped_clear (dropped_clear),
-    .dropped       (dropped),
-    .bad_tid_clear (bad_tid_clear),
-    .bad_tid_count (bad_tid_count)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .core_rst_n       (core_rst_n),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tkeep     (s_axis_tkeep),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tid       (s_axis_tid),
+    .lane_release     (lane_release),
+    .bist_running     (bist_running_copy),
+    .bist_start_pulse (bist_start_pulse),
+    .lane_in_valid    (in_valid),
+    .lane_in_ready    (in_ready),
+    .lane_in_data     (in_data),
+    .lane_in_keep     (in_keep),
+    .lane_in_last     (in_last),
+    .lane_bist_start  (bist_start),
+    .lane_quiet       (lane_quiet),
+    .beats_held       (input_beats_held),
+    .packet_open      (packet_open),
+    .dropped_clear    (dropped_clear),
+    .dropped          (dropped),
+    .bad_tid_clear    (bad_tid_clear),
+    .bad_tid_count    (bad_tid_count)
   );
 
   grebe_collector #(
@@ -223,12 +221,15 @@ module grebe_lzw #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .pin_rst_n      (rst_n),
-    .lane_rst_n     (lane_rst_n),
+    .lane_release   (lane_release),
     .lane_out_valid (out_valid),
     .lane_out_ready (out_ready),
     .lane_out_data  (out_data),
     .lane_out_keep  (out_keep),
     .lane_out_last  (out_last),
+    .lane_sts_busy  (sts_busy),
+    .lane_bist_done (bist_done),
+    .lane_bist_fail (lane_bist_fail),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
     .m_axis_tdata   (m_axis_tdata),
@@ -236,6 +237,9 @@ module grebe_lzw #(
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tid     (m_axis_tid),
     .m_axis_tuser   (m_axis_tuser),
+    .busy           (busy_seen),
+    .bist_done      (done_seen),
+    .bist_fail      (fail_seen),
     .beats_held     (output_beats_held),
     .aborted_clear  (aborted_clear),
     .aborted        (aborted),
@@ -249,17 +253,17 @@ module grebe_lzw #(
     .rst_n          (core_rst_n),
     .start_request  (bist_start_request),
     .refused_clear  (refused_clear),
-    .lane_rst_n     (lane_rst_n),
+    .lane_release   (lane_release),
     .lane_quiet     (lane_quiet),
-    .lane_busy      (lane_busy),
-    .lane_bist_done (bist_done),
-    .lane_bist_fail (lane_bist_fail),
-    .bist_start     (bist_start),
+    .lane_busy      (busy_seen),
+    .lane_bist_done (done_seen),
+    .lane_bist_fail (fail_seen),
+    .start_pulse    (bist_start_pulse),
     .running        (bist_running),
+    .running_copy   (bist_running_copy),
     .complete       (bist_complete),
     .refused        (refused),
-    .fail           (bist_fail),
-    .busy           (busy_seen)
+    .fail           (bist_fail)
   );
 
   // a lane is busy while the top holds beats for it too
@@ -278,13 +282,13 @@ module grebe_lzw #(
     logic [3:0]  lane_scan;
 
     grebe_lane_control u_control (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .isolation_off (isolation_off[lane]),
-      .lane_run      (lane_run[lane]),
-      .scan_mode     (scan_mode),
-      .lane_rst_n    (lane_rst_n[lane]),
-      .clamp_enable  (clamp_enable[lane])
+      .clk                (clk),
+      .rst_n              (core_rst_n),
+      .ring_isolation_off (ring_isolation_off[lane]),
+      .ring_lane_run      (ring_lane_run[lane]),
+      .lane_release       (lane_release[lane]),
+      .clamp_release      (clamp_release[lane]),
+      .lane_rst_n         (lane_rst_n[lane])
     );
 
     lzw_lane u_lane (
@@ -312,17 +316,21 @@ module grebe_lzw #(
     grebe_clamp #(
       .WIDTH (1)
     ) u_west_clamp (
-      .enable     (clamp_enable[lane]),
-      .lane_value (lane_in_ready),
-      .clamped    (in_ready[lane])
+      .clk           (clk),
+      .clamp_release (clamp_release[lane]),
+      .scan_mode     (scan_mode),
+      .lane_value    (lane_in_ready),
+      .clamped       (in_ready[lane])
     );
 
     grebe_clamp #(
       .WIDTH (92)
     ) u_east_clamp (
-      .enable     (clamp_enable[lane]),
-      .lane_value ({lane_scan, lane_sts_busy, lane_fail, lane_bist_done, lane_out_last, lane_out_keep, lane_out_data, lane_out_valid}),
-      .clamped    ({lane_scan_out[lane], lane_busy[lane], lane_bist_fail[lane], bist_done[lane], out_last[lane], out_keep[lane], out_data[lane], out_valid[lane]})
+      .clk           (clk),
+      .clamp_release (clamp_release[lane]),
+      .scan_mode     (scan_mode),
+      .lane_value    ({lane_scan, lane_sts_busy, lane_fail, lane_bist_done, lane_out_last, lane_out_keep, lane_out_data, lane_out_valid}),
+      .clamped       ({lane_scan_out[lane], sts_busy[lane], lane_bist_fail[lane], bist_done[lane], out_last[lane], out_keep[lane], out_data[lane], out_valid[lane]})
     );
 
     assign scan_out[4*lane +: 4] = lane_scan_out[lane];

@@ -3,8 +3,6 @@ module grebe_ring_bridge #(
 ) (
   input  logic                       ring_clk,
   input  logic                       ring_rst_n,
-  input  logic [NUM_LANES-1:0]       ring_isolation_off,
-  input  logic [NUM_LANES-1:0]       ring_lane_run,
   input  logic [NUM_LANES-1:0]       ring_bist_start,
   input  logic [NUM_LANES-1:0]       ring_refused_clear,
   input  logic [NUM_LANES-1:0]       ring_dropped_clear,
@@ -23,8 +21,6 @@ module grebe_ring_bridge #(
 
   input  logic                       clk,
   input  logic                       rst_n,
-  output logic [NUM_LANES-1:0]       isolation_off,
-  output logic [NUM_LANES-1:0]       lane_run,
   output logic [NUM_LANES-1:0]       bist_start,
   output logic [NUM_LANES-1:0]       refused_clear,
   output logic [NUM_LANES-1:0]       dropped_clear,
@@ -58,6 +54,7 @@ module grebe_ring_bridge #(
   logic                     ring_launch;
   logic                     ring_discard;
 
+  logic                     clk_rst_n;
   logic [COMMAND_WIDTH-1:0] clk_command;
   logic [STATUS_WIDTH-1:0]  clk_status;
   logic [STATUS_WIDTH-1:0]  clk_status_new;
@@ -67,29 +64,15 @@ module grebe_ring_bridge #(
   logic                     clk_apply;
   logic                     clk_sample;
 
-  // levels into clk
-  lzw_sync #(
-    .WIDTH (NUM_LANES)
-  ) u_isolation_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (ring_isolation_off),
-    .q     (isolation_off)
-  );
-
-  lzw_sync #(
-    .WIDTH (NUM_LANES)
-  ) u_run_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (ring_lane_run),
-    .q     (lane_run)
-  );
+  // reset copy of the clk side
+  always_ff @(posedge clk) begin
+    clk_rst_n <= rst_n;
+  end
 
   // request and acknowledge toggles
   lzw_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (clk_rst_n),
     .d     (ring_request),
     .q     (clk_request)
   );
@@ -167,7 +150,7 @@ module grebe_ring_bridge #(
 
   // the clk side takes the command, applies it for one cycle, then samples the status and answers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clk_rst_n) begin
       clk_settle <= '0;
       clk_acknowledge <= 1'b0;
       clk_command <= '0;
