@@ -43,7 +43,8 @@ module grebe_ring_bridge #(
 
   logic [COMMAND_WIDTH-1:0] ring_command_new;
   logic [COMMAND_WIDTH-1:0] ring_command_pending;
-  logic [COMMAND_WIDTH-1:0] ring_command;
+  logic [COMMAND_WIDTH-1:0] ring_command_toggle;
+  logic                     ring_command_open;
   logic [STATUS_WIDTH-1:0]  ring_status_clear;
   logic [STATUS_WIDTH-1:0]  ring_status;
   logic                     ring_clear_any;
@@ -55,13 +56,16 @@ module grebe_ring_bridge #(
   logic                     ring_discard;
 
   logic                     clk_rst_n;
-  logic [COMMAND_WIDTH-1:0] clk_command;
+  logic [COMMAND_WIDTH-1:0] clk_command_toggle;
+  logic [COMMAND_WIDTH-1:0] clk_command_seen;
+  logic                     clk_command_open;
+  logic                     clk_command_take;
   logic [STATUS_WIDTH-1:0]  clk_status;
   logic [STATUS_WIDTH-1:0]  clk_status_new;
   logic                     clk_request;
   logic                     clk_acknowledge;
   logic [1:0]               clk_settle;
-  logic                     clk_apply;
+  logic                     clk_wait;
   logic                     clk_sample;
 
   // reset copy of the clk side
@@ -69,7 +73,7 @@ module grebe_ring_bridge #(
     clk_rst_n <= rst_n;
   end
 
-  // request and acknowledge toggles
+  // status request and acknowledge toggles
   lzw_sync u_request_sync (
     .clk   (clk),
     .rst_n (clk_rst_n),
@@ -84,41 +88,72 @@ module grebe_ring_bridge #(
     .q     (ring_acknowledge)
   );
 
-  // commands written while a request is open go with the next one
+  // command toggles, one for each bit, and the level that lets clk take them
+  lzw_sync #(
+    .WIDTH (COMMAND_WIDTH)
+  ) u_command_sync (
+    .clk   (clk),
+    .rst_n (clk_rst_n),
+    .d     (ring_command_toggle),
+    .q     (clk_command_toggle)
+  );
+
+  lzw_sync u_open_sync (
+    .clk   (clk),
+    .rst_n (clk_rst_n),
+    .d     (ring_command_open),
+    .q     (clk_command_open)
+  );
+
   assign ring_command_new = {ring_bad_tid_clear, ring_aborted_clear, ring_dropped_clear, ring_refused_clear, ring_bist_start};
   assign ring_clear_any = ring_bad_tid_clear || |ring_aborted_clear || |ring_dropped_clear || |ring_refused_clear;
   assign ring_settled = ring_settle == 2'd3;
   assign ring_launch = ring_settled && ring_acknowledge == ring_request;
 
-  // a request that is answered across a reset of either side is taken as done, and its command is lost
+  // Every command bit flips its own toggle at the edge that captures the write, so it reaches clk through
+  // a synchronizer whatever the status handshake is doing. After ring_rst_n the toggles are cleared only
+  // once the closed channel has reached clk, and reopened a cycle before commands written meanwhile are
+  // sent, so that a reset never looks like a command. The toggles keep their value while ring_rst_n is low.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_settle <= '0;
-      ring_request <= 1'b0;
-      ring_command <= '0;
+      ring_command_open <= 1'b0;
       ring_command_pending <= '0;
-      ring_discard <= 1'b0;
     end else if (!ring_settled) begin
       ring_settle <= ring_settle + 2'd1;
-      ring_request <= ring_acknowledge;
       ring_command_pending <= ring_command_pending | ring_command_new;
+      if (ring_settle == 2'd0) begin
+        ring_command_toggle <= '0;
+      end
+      if (ring_settle == 2'd2) begin
+        ring_command_open <= 1'b1;
+      end
+    end else begin
+      ring_command_toggle <= ring_command_toggle ^ (ring_command_pending | ring_command_new);
+      ring_command_pending <= '0;
+    end
+  end
+
+  // A request that is answered across a reset of either side is taken as done. The answer to a request
+  // sent before, or at the edge of, a clear is not taken, since its status may predate the clear.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_request <= 1'b0;
+      ring_discard <= 1'b0;
+    end else if (!ring_settled) begin
+      ring_request <= ring_acknowledge;
       if (ring_clear_any) begin
         ring_discard <= 1'b1;
       end
     end else if (ring_launch) begin
       ring_request <= !ring_request;
-      ring_command <= ring_command_pending | ring_command_new;
-      ring_command_pending <= '0;
-      ring_discard <= 1'b0;
-    end else begin
-      ring_command_pending <= ring_command_pending | ring_command_new;
-      if (ring_clear_any) begin
-        ring_discard <= 1'b1;
-      end
+      ring_discard <= ring_clear_any;
+    end else if (ring_clear_any) begin
+      ring_discard <= 1'b1;
     end
   end
 
-  // a clear shows at once, and the answer to a request sent before it is not taken
+  // a clear shows at once in the copies
   assign ring_status_clear = {{(28 * NUM_LANES){1'b0}},
                               {16{ring_bad_tid_clear}},
                               ring_aborted_clear,
@@ -148,24 +183,37 @@ module grebe_ring_bridge #(
           ring_bist_complete,
           ring_bist_running} = ring_status;
 
-  // the clk side takes the command, applies it for one cycle, then samples the status and answers
+  // each change of a toggle is a one-cycle command, taken only while the channel is open
+  always_ff @(posedge clk) begin
+    if (!clk_rst_n) begin
+      clk_command_seen <= '0;
+      clk_command_take <= 1'b0;
+    end else begin
+      clk_command_seen <= clk_command_toggle;
+      clk_command_take <= clk_command_open && clk_settle == 2'd3;
+    end
+  end
+
+  assign {bad_tid_clear, aborted_clear, dropped_clear, refused_clear, bist_start} =
+      clk_command_take ? clk_command_toggle ^ clk_command_seen : '0;
+
+  // The clk side samples the status two cycles after a request arrives, by when a clear captured at the
+  // same ring edge has been applied, and then answers.
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
       clk_settle <= '0;
       clk_acknowledge <= 1'b0;
-      clk_command <= '0;
-      clk_apply <= 1'b0;
+      clk_wait <= 1'b0;
       clk_sample <= 1'b0;
       clk_status <= '0;
     end else if (clk_settle != 2'd3) begin
       clk_settle <= clk_settle + 2'd1;
       clk_acknowledge <= clk_request;
     end else begin
-      clk_apply <= 1'b0;
-      clk_sample <= clk_apply;
-      if (clk_request != clk_acknowledge && !clk_apply && !clk_sample) begin
-        clk_command <= ring_command;
-        clk_apply <= 1'b1;
+      clk_wait <= 1'b0;
+      clk_sample <= clk_wait;
+      if (clk_request != clk_acknowledge && !clk_wait && !clk_sample) begin
+        clk_wait <= 1'b1;
       end
       if (clk_sample) begin
         clk_status <= clk_status_new;
@@ -173,8 +221,6 @@ module grebe_ring_bridge #(
       end
     end
   end
-
-  assign {bad_tid_clear, aborted_clear, dropped_clear, refused_clear, bist_start} = clk_apply ? clk_command : '0;
 
   assign clk_status_new = {strips_done,
                            bist_fail,
