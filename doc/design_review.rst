@@ -50,8 +50,9 @@ and flow runs are recorded under runs/.
        valid bit set and returned a code of an earlier dictionary.
      - Entries for one bucket merge into one slot's row image, and every read of
        that bucket takes the queued ways in place of the SRAM's.
-     - full run, strips following earlier strips on one lane. tests/model
-       test_stale_rows_never_change_the_stream (preloaded rows) and
+     - review run, the same strip twice in order on one lane, the second
+       meeting the first one's rows; full run, strips following earlier strips
+       on one lane. tests/model test_stale_rows_never_change_the_stream and
        test_table_faults_are_caught. Model check that every valid way holds the
        entry that set it
    * - R4
@@ -87,7 +88,9 @@ and flow runs are recorded under runs/.
        the lanes' scan outputs read 0 and no flush could pass.
      - scan_mode, static and high through shift and capture, opens every clamp.
        scan_mode rises only while VDD_LZ is on.
-     - scan flush through every chain, lane chains through the clamps
+     - not yet covered: the chains are stitched in placement, and the scan
+       flush simulation is not written yet. The isolation run checks that an
+       isolated lane's scan_out reads 0 in functional mode
    * - R8
      - medium
      - The strip 0x00 to 0xFD ends with the counter at 511, and EOI went out at
@@ -104,7 +107,7 @@ and flow runs are recorded under runs/.
        the OR of two codes.
      - Row 4 enters (parent of w, last of w, b0) in T2 where the parent is
        known, and the way select gives way 0 priority.
-     - short run, strip "ababaaba". tests/model
+     - review run, strip "ababaaba" and its neighbours. tests/model
        test_two_byte_extension_after_row_four and
        test_greedy_where_nothing_dropped
    * - R10
@@ -113,7 +116,8 @@ and flow runs are recorded under runs/.
        2.5 mW at 900 MHz), so each SRAM counted about 4 mW instead of 1.5 mW.
      - The flow derives a run-time copy of the SRAM view without power groups
        and names it at both levels. The lane must show 18 mW of macro power.
-     - lane power in runs/
+     - not yet covered: no power run yet. The SRAM view without power groups is
+       derived by the flow (runs/ record 01)
    * - R11
      - medium
      - The IR split of 0.6% in the lane and 1.8% in the top failed, because the
@@ -121,7 +125,7 @@ and flow runs are recorded under runs/.
        while a lane needs about 0.2%.
      - Split 0.3% in the lane and 2.1% in the top, with each bump fed as several
        points across its pad.
-     - lane and top IR in runs/
+     - not yet covered: no IR run yet
    * - R12
      - medium
      - A goal of 0.99 bytes a cycle passed a lane that stalls one cycle in 128.
@@ -135,21 +139,23 @@ and flow runs are recorded under runs/.
      - None. The ceiling is twice each estimate on purpose, since synthesis
        settings alone move the count by half. Size is held by the count at first
        synthesis, recorded with NUM_LANES.
-     - first synthesis in runs/
+     - first synthesis record in runs/
    * - R14
      - medium
      - s_axis_tready computed from s_axis_tid had 176 ps between the two 450 ps
        port budgets.
      - s_axis_tready is registered in a skid buffer and does not depend on the
        beat presented.
-     - placed timing of the s_axis ports in runs/
+     - every testbench run checks that s_axis_tready does not follow a beat
+       that is not offered. Placed timing of the s_axis ports is not yet
+       recorded on its own
    * - R15
      - low
      - The plan said that an early SRAM clock takes margin from the read stage,
        where it takes it from cycle B.
      - Text corrected. Cycle B has about 0.3 ns for the 25 to 60 ps of SRAM
        clock lead that hold at FF needs.
-     - routed timing of cycle B in runs/
+     - not yet covered: no routed run yet
    * - S1
      - high
      - A lane was reset with one beat of its strip in the skid buffer and the
