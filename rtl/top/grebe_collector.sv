@@ -27,8 +27,7 @@ module grebe_collector #(
   output logic [NUM_LANES-1:0]       bist_done,
   output logic [NUM_LANES-1:0][11:0] bist_fail,
   output logic [NUM_LANES-1:0]       beats_held,
-  input  logic [NUM_LANES-1:0]       aborted_clear,
-  output logic [NUM_LANES-1:0]       aborted,
+  output logic [NUM_LANES-1:0]       abort_event,
   output logic [NUM_LANES-1:0][15:0] strips_done
 );
 
@@ -38,6 +37,8 @@ module grebe_collector #(
   logic                        spare_rst_n;
   logic [NUM_LANES-1:0]        landing_rst_n;
   logic [NUM_LANES-1:0]        port_rst_n;
+  logic                        pin_rst_sample;
+  logic                        valid_port;
   logic                        out_valid;
 
   logic [NUM_LANES-1:0]        request;
@@ -262,18 +263,24 @@ module grebe_collector #(
   assign issue_ready = !spare_valid;
   assign main_load = !out_valid || m_axis_tready;
 
-  // The port register drives m_axis_tvalid alone and its twin drives the buffer. Only these two take the
-  // port's rst_n across the die, so that m_axis_tvalid is low after the first edge that samples it low,
-  // and they stay low until the copies of the reset have caught up.
+  // The east side samples the port's rst_n in a register of its own, and m_axis_tvalid is gated with it,
+  // so that m_axis_tvalid is low after the first edge that samples rst_n low and only this register's
+  // input crosses the die unregistered. valid_port drives the port alone and its twin drives the buffer.
   always_ff @(posedge clk) begin
-    if (!pin_rst_n || !rst_n || !east_rst_n || !output_rst_n) begin
-      m_axis_tvalid <= 1'b0;
+    pin_rst_sample <= pin_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !east_rst_n || !output_rst_n) begin
+      valid_port <= 1'b0;
       out_valid <= 1'b0;
     end else if (main_load) begin
-      m_axis_tvalid <= spare_valid || issue;
+      valid_port <= spare_valid || issue;
       out_valid <= spare_valid || issue;
     end
   end
+
+  assign m_axis_tvalid = valid_port && pin_rst_sample;
 
   always_ff @(posedge clk) begin
     if (!output_rst_n) begin
@@ -320,7 +327,7 @@ module grebe_collector #(
     end
   end
 
-  // strip counts and abort flags from the m_axis handshake
+  // strip counts and abort events from the m_axis handshake
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       fire <= 1'b0;
@@ -343,12 +350,12 @@ module grebe_collector #(
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         strips_done[lane] <= '0;
-        aborted[lane] <= 1'b0;
+        abort_event[lane] <= 1'b0;
       end else begin
         if (mine && fire_last && !fire_user) begin
           strips_done[lane] <= strips_done[lane] + 16'd1;
         end
-        aborted[lane] <= (aborted[lane] && !aborted_clear[lane]) || (mine && fire_user);
+        abort_event[lane] <= mine && fire_user;
       end
     end
   end

@@ -14,8 +14,11 @@ module grebe_distributor #(
   input  logic [3:0]                  s_axis_tid,
 
   input  logic [NUM_LANES-1:0]        lane_release,
-  input  logic [NUM_LANES-1:0]        bist_running,
-  input  logic [NUM_LANES-1:0]        bist_start_pulse,
+  input  logic [NUM_LANES-1:0]        lane_busy,
+  input  logic [NUM_LANES-1:0]        bist_request,
+  input  logic [NUM_LANES-1:0]        bist_finish,
+  output logic [NUM_LANES-1:0]        bist_started,
+  output logic [NUM_LANES-1:0]        bist_refused,
 
   output logic [NUM_LANES-1:0]        lane_in_valid,
   input  logic [NUM_LANES-1:0]        lane_in_ready,
@@ -24,13 +27,10 @@ module grebe_distributor #(
   output logic [NUM_LANES-1:0]        lane_in_last,
   output logic [NUM_LANES-1:0]        lane_bist_start,
 
-  output logic [NUM_LANES-1:0]        lane_quiet,
   output logic [NUM_LANES-1:0]        beats_held,
   output logic [NUM_LANES-1:0]        packet_open,
-  input  logic [NUM_LANES-1:0]        dropped_clear,
-  output logic [NUM_LANES-1:0]        dropped,
-  input  logic                        bad_tid_clear,
-  output logic [15:0]                 bad_tid_count
+  output logic [NUM_LANES-1:0]        drop,
+  output logic                        bad_tid
 );
 
   localparam logic [2:0] QUIET_GUARD = 3'd7;
@@ -73,6 +73,7 @@ module grebe_distributor #(
   logic [NUM_LANES-1:0] spare_lane;
   logic [NUM_LANES-1:0] spare_select;
   logic [NUM_LANES-1:0] head_run;
+  logic [NUM_LANES-1:0] bist_running;
   logic [NUM_LANES-1:0] blocked;
   logic [NUM_LANES-1:0] launch;
   logic [NUM_LANES-1:0] credit;
@@ -216,6 +217,10 @@ module grebe_distributor #(
     logic       port_valid;
     logic       port_valid_next;
     logic       port_pop;
+    logic       quiet;
+    logic       honour;
+    logic       run_late;
+    logic       busy;
 
     assign take = head_lane[lane] && (blocked[lane] || credit[lane]);
 
@@ -262,7 +267,8 @@ module grebe_distributor #(
     end
 
     // Broadcast trunk, second stage at the lane port. in_valid and bist_start are registers of their own
-    // that already hold the lane's reset, so the lane pins are driven straight from flip-flops.
+    // that already hold the lane's reset, so the lane pins are driven straight from flip-flops. An honoured
+    // BIST start reaches the pin in the same cycle as it blocks the lane's beats.
     assign port_pop = lane_in_valid[lane] && lane_in_ready[lane];
     assign port_valid_next = port_run && (trunk_valid[lane] || (port_valid && !port_pop));
 
@@ -276,6 +282,7 @@ module grebe_distributor #(
         lane_in_last[lane] <= 1'b0;
         lane_bist_start[lane] <= 1'b0;
         returned[lane] <= 1'b0;
+        trunk_dropped[lane] <= 1'b0;
       end else begin
         port_run <= lane_release[lane];
         port_valid <= port_valid_next;
@@ -285,38 +292,55 @@ module grebe_distributor #(
           lane_in_keep[lane] <= trunk_keep;
           lane_in_last[lane] <= trunk_last;
         end
-        lane_bist_start[lane] <= bist_start_pulse[lane] && lane_release[lane];
+        lane_bist_start[lane] <= honour && lane_release[lane];
         returned[lane] <= port_pop;
+        trunk_dropped[lane] <= !port_run && (trunk_valid[lane] || port_valid);
       end
     end
 
-    assign trunk_dropped[lane] = !port_run && (trunk_valid[lane] || port_valid);
-
-    // status
+    // status, and drop events for the ring's flags
     always_ff @(posedge clk) begin
       if (!state_rst_n[lane]) begin
-        dropped[lane] <= 1'b0;
+        drop[lane] <= 1'b0;
         beats_held[lane] <= 1'b0;
       end else begin
-        dropped[lane] <= (dropped[lane] && !dropped_clear[lane]) || head_dropped[lane] || trunk_dropped[lane];
+        drop[lane] <= head_dropped[lane] || trunk_dropped[lane];
         beats_held[lane] <= !credit[lane] || head_lane[lane] || spare_select[lane];
       end
     end
 
-    // the lane's sts_busy must rise within the guard after it takes a beat
-    assign lane_quiet[lane] = credit[lane] && guard == '0 && !open && !head_lane[lane] && !spare_select[lane];
     assign packet_open[lane] = open;
-  end
 
-  // beats whose tid names no lane
-  always_ff @(posedge clk) begin
-    if (!head_rst_n) begin
-      bad_tid_count <= '0;
-    end else if (bad_tid_clear) begin
-      bad_tid_count <= {15'd0, head_bad};
-    end else if (head_bad && bad_tid_count != 16'hFFFF) begin
-      bad_tid_count <= bad_tid_count + 16'd1;
+    // BIST start, judged here against every beat of the lane in the skid buffer, trunk and port. lane_busy
+    // arrives registered from the east strip and is registered again, and the lane's sts_busy must rise
+    // within the guard after it takes a beat.
+    assign quiet = credit[lane] && guard == '0 && !open && !head_lane[lane] && !spare_select[lane];
+    assign honour = bist_request[lane] && run_late && quiet && !busy && !bist_running[lane];
+
+    always_ff @(posedge clk) begin
+      if (!state_rst_n[lane]) begin
+        run_late <= 1'b0;
+        busy <= 1'b0;
+        bist_running[lane] <= 1'b0;
+        bist_started[lane] <= 1'b0;
+        bist_refused[lane] <= 1'b0;
+      end else begin
+        run_late <= head_run[lane];
+        busy <= lane_busy[lane];
+        bist_started[lane] <= honour;
+        bist_refused[lane] <= bist_request[lane] && !honour;
+        if (!run_late) begin
+          bist_running[lane] <= 1'b0;
+        end else if (honour) begin
+          bist_running[lane] <= 1'b1;
+        end else if (bist_finish[lane]) begin
+          bist_running[lane] <= 1'b0;
+        end
+      end
     end
   end
+
+  // a beat whose tid names no lane is dropped at the head, one a cycle, and counted by the ring
+  assign bad_tid = head_bad;
 
 endmodule

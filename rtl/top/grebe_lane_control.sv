@@ -51,13 +51,9 @@ module grebe_lane_control (
   assign clamp_release = control_rst_n && isolation_off && hold_done;
   assign lane_release = clamp_release && lane_run;
 
-  // the clamps open and the lane leaves reset on the same edge
+  // the clamps open and the lane leaves reset on the same edge, and lane_release is low in reset
   always_ff @(posedge clk) begin
-    if (!control_rst_n) begin
-      lane_rst_n <= 1'b0;
-    end else begin
-      lane_rst_n <= lane_release;
-    end
+    lane_rst_n <= lane_release;
   end
 
 endmodule

@@ -65,26 +65,21 @@ module grebe_lzw #(
 
   // clk domain
   logic [NUM_LANES-1:0]        bist_start_request;
-  logic [NUM_LANES-1:0]        refused_clear;
-  logic [NUM_LANES-1:0]        dropped_clear;
-  logic [NUM_LANES-1:0]        aborted_clear;
-  logic                        bad_tid_clear;
-  logic [NUM_LANES-1:0]        bist_start_pulse;
+  logic [NUM_LANES-1:0]        bist_started;
+  logic [NUM_LANES-1:0]        bist_refusal;
+  logic [NUM_LANES-1:0]        bist_finish;
   logic [NUM_LANES-1:0]        bist_running;
-  logic [NUM_LANES-1:0]        bist_running_copy;
   logic [NUM_LANES-1:0]        bist_complete;
-  logic [NUM_LANES-1:0]        refused;
   logic [NUM_LANES-1:0][11:0]  bist_fail;
   logic [NUM_LANES-1:0]        busy_seen;
   logic [NUM_LANES-1:0]        done_seen;
   logic [NUM_LANES-1:0][11:0]  fail_seen;
   logic [NUM_LANES-1:0]        status_busy;
   logic [NUM_LANES-1:0]        packet_open;
-  logic [NUM_LANES-1:0]        dropped;
-  logic [NUM_LANES-1:0]        aborted;
-  logic [15:0]                 bad_tid_count;
+  logic [NUM_LANES-1:0]        drop;
+  logic [NUM_LANES-1:0]        abort;
+  logic                        bad_tid;
   logic [NUM_LANES-1:0][15:0]  strips_done;
-  logic [NUM_LANES-1:0]        lane_quiet;
   logic [NUM_LANES-1:0]        input_beats_held;
   logic [NUM_LANES-1:0]        output_beats_held;
 
@@ -143,8 +138,8 @@ module grebe_lzw #(
     .strips_done    (ring_strips_done)
   );
 
-  // The handshakes between ring_clk and clk are in here. ISOLATE and LANE_RESET are levels, and each lane
-  // control synchronizes its own bits.
+  // The handshakes between ring_clk and clk, and the flags and count that the ring clears, are in here.
+  // ISOLATE and LANE_RESET are levels, and each lane control synchronizes its own bits.
   grebe_ring_bridge #(
     .NUM_LANES (NUM_LANES)
   ) u_ring_bridge (
@@ -168,18 +163,14 @@ module grebe_lzw #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .bist_start         (bist_start_request),
-    .refused_clear      (refused_clear),
-    .dropped_clear      (dropped_clear),
-    .aborted_clear      (aborted_clear),
-    .bad_tid_clear      (bad_tid_clear),
+    .refusal            (bist_refusal),
+    .drop               (drop),
+    .abort              (abort),
+    .bad_tid            (bad_tid),
     .bist_running       (bist_running),
     .bist_complete      (bist_complete),
-    .refused            (refused),
     .busy               (status_busy),
     .packet_open        (packet_open),
-    .dropped            (dropped),
-    .aborted            (aborted),
-    .bad_tid_count      (bad_tid_count),
     .bist_fail          (bist_fail),
     .strips_done        (strips_done)
   );
@@ -198,21 +189,21 @@ module grebe_lzw #(
     .s_axis_tlast     (s_axis_tlast),
     .s_axis_tid       (s_axis_tid),
     .lane_release     (lane_release),
-    .bist_running     (bist_running_copy),
-    .bist_start_pulse (bist_start_pulse),
+    .lane_busy        (busy_seen),
+    .bist_request     (bist_start_request),
+    .bist_finish      (bist_finish),
+    .bist_started     (bist_started),
+    .bist_refused     (bist_refusal),
     .lane_in_valid    (in_valid),
     .lane_in_ready    (in_ready),
     .lane_in_data     (in_data),
     .lane_in_keep     (in_keep),
     .lane_in_last     (in_last),
     .lane_bist_start  (bist_start),
-    .lane_quiet       (lane_quiet),
     .beats_held       (input_beats_held),
     .packet_open      (packet_open),
-    .dropped_clear    (dropped_clear),
-    .dropped          (dropped),
-    .bad_tid_clear    (bad_tid_clear),
-    .bad_tid_count    (bad_tid_count)
+    .drop             (drop),
+    .bad_tid          (bad_tid)
   );
 
   grebe_collector #(
@@ -241,8 +232,7 @@ module grebe_lzw #(
     .bist_done      (done_seen),
     .bist_fail      (fail_seen),
     .beats_held     (output_beats_held),
-    .aborted_clear  (aborted_clear),
-    .aborted        (aborted),
+    .abort_event    (abort),
     .strips_done    (strips_done)
   );
 
@@ -251,18 +241,13 @@ module grebe_lzw #(
   ) u_bist_control (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .start_request  (bist_start_request),
-    .refused_clear  (refused_clear),
+    .started        (bist_started),
     .lane_release   (lane_release),
-    .lane_quiet     (lane_quiet),
-    .lane_busy      (busy_seen),
     .lane_bist_done (done_seen),
     .lane_bist_fail (fail_seen),
-    .start_pulse    (bist_start_pulse),
+    .finish         (bist_finish),
     .running        (bist_running),
-    .running_copy   (bist_running_copy),
     .complete       (bist_complete),
-    .refused        (refused),
     .fail           (bist_fail)
   );
 

@@ -22,18 +22,14 @@ module grebe_ring_bridge #(
   input  logic                       clk,
   input  logic                       rst_n,
   output logic [NUM_LANES-1:0]       bist_start,
-  output logic [NUM_LANES-1:0]       refused_clear,
-  output logic [NUM_LANES-1:0]       dropped_clear,
-  output logic [NUM_LANES-1:0]       aborted_clear,
-  output logic                       bad_tid_clear,
+  input  logic [NUM_LANES-1:0]       refusal,
+  input  logic [NUM_LANES-1:0]       drop,
+  input  logic [NUM_LANES-1:0]       abort,
+  input  logic                       bad_tid,
   input  logic [NUM_LANES-1:0]       bist_running,
   input  logic [NUM_LANES-1:0]       bist_complete,
-  input  logic [NUM_LANES-1:0]       refused,
   input  logic [NUM_LANES-1:0]       busy,
   input  logic [NUM_LANES-1:0]       packet_open,
-  input  logic [NUM_LANES-1:0]       dropped,
-  input  logic [NUM_LANES-1:0]       aborted,
-  input  logic [15:0]                bad_tid_count,
   input  logic [NUM_LANES-1:0][11:0] bist_fail,
   input  logic [NUM_LANES-1:0][15:0] strips_done
 );
@@ -62,6 +58,14 @@ module grebe_ring_bridge #(
   logic                     clk_command_take;
   logic [STATUS_WIDTH-1:0]  clk_status;
   logic [STATUS_WIDTH-1:0]  clk_status_new;
+  logic [NUM_LANES-1:0]     refused_clear;
+  logic [NUM_LANES-1:0]     dropped_clear;
+  logic [NUM_LANES-1:0]     aborted_clear;
+  logic                     bad_tid_clear;
+  logic [NUM_LANES-1:0]     refused;
+  logic [NUM_LANES-1:0]     dropped;
+  logic [NUM_LANES-1:0]     aborted;
+  logic [15:0]              bad_tid_count;
   logic                     clk_request;
   logic                     clk_acknowledge;
   logic [1:0]               clk_settle;
@@ -196,6 +200,26 @@ module grebe_ring_bridge #(
 
   assign {bad_tid_clear, aborted_clear, dropped_clear, refused_clear, bist_start} =
       clk_command_take ? clk_command_toggle ^ clk_command_seen : '0;
+
+  // Flags and the count that the ring clears, set by events from the units. A clear and an event on the
+  // same edge leave the flag set and the count at the new events.
+  always_ff @(posedge clk) begin
+    if (!clk_rst_n) begin
+      refused <= '0;
+      dropped <= '0;
+      aborted <= '0;
+      bad_tid_count <= '0;
+    end else begin
+      refused <= (refused & ~refused_clear) | refusal;
+      dropped <= (dropped & ~dropped_clear) | drop;
+      aborted <= (aborted & ~aborted_clear) | abort;
+      if (bad_tid_clear) begin
+        bad_tid_count <= {15'd0, bad_tid};
+      end else if (bad_tid && bad_tid_count != 16'hFFFF) begin
+        bad_tid_count <= bad_tid_count + 16'd1;
+      end
+    end
+  end
 
   // The clk side samples the status two cycles after a request arrives, by when a clear captured at the
   // same ring edge has been applied, and then answers.
