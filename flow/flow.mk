@@ -95,12 +95,53 @@ $(LANE)/views/lzw_lane_%.lib: $(LANE)/4_place.odb flow/lane/abstract.tcl
 	$(call run_layout,flow/lane/abstract.tcl,$(LANE)/logs/5_views_$*.log,VIEW_CORNER=$(VIEW_CORNER_$*) $(LANE_SETTINGS))
 $(LANE)/views/lzw_lane.lef: $(LANE)/views/lzw_lane_ss.lib
 
+# clock tree, routing and finish, each from the database of the stage before
+$(LANE)/5_cts.sum: $(LANE)/4_place.sum flow/lane/cts.tcl flow/common/sram_clock.tcl FORCE
+	$(stamp)
+$(LANE)/5_cts.odb: $(LANE)/5_cts.sum | $(LANE)/4_place.checked
+	$(call run_layout,flow/lane/cts.tcl,$(LANE)/logs/5_cts.log,$(LANE_SETTINGS))
+
+$(LANE)/6_route.sum: $(LANE)/5_cts.sum flow/lane/route.tcl FORCE
+	$(stamp)
+$(LANE)/6_route.odb: $(LANE)/6_route.sum | $(LANE)/5_cts.odb
+	$(call run_layout,flow/lane/route.tcl,$(LANE)/logs/6_route.log,$(LANE_SETTINGS))
+
+$(LANE)/7_finish.sum: $(LANE)/6_route.sum flow/lane/finish.tcl FORCE
+	$(stamp)
+$(LANE)/final.odb: $(LANE)/7_finish.sum | $(LANE)/6_route.odb
+	$(call run_layout,flow/lane/finish.tcl,$(LANE)/logs/7_finish.log,$(LANE_SETTINGS))
+
+# GDS: the final DEF with the kit's cell layouts as instances, on the platform's layer map. The SRAM has no
+# drawn layout and stays an empty cell.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(LANE)/final.gds: $(LANE)/final.odb flow/common/stream_gds.py
+	@echo "stream: $@"
+	@STREAM_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_LEFS='$(TECH_LEF) $(KIT_LEFS)' STREAM_CELL_GDS='$(CELL_GDS)' \
+	STREAM_DEF=$(LANE)/final.def STREAM_DESIGN=lzw_lane STREAM_OUT=$@.new STREAM_BLACK_BOXES='^fakeram_256x64$$' \
+	timeout 900 python3 flow/common/stream_gds.py > $(LANE)/logs/7_stream.log 2>&1 || { tail $(LANE)/logs/7_stream.log; exit 1; }
+	@mv $@.new $@
+
+# hand-off views of the routed lane: timing views from the extracted layout, each corner in a session of its
+# own, the abstract, and the final netlist, parasitics and constraints
+ROUTED_VIEWS := $(LANE)/routed_views
+$(ROUTED_VIEWS)/lzw_lane_%.lib: $(LANE)/final.odb flow/lane/views.tcl
+	$(call run_layout,flow/lane/views.tcl,$(LANE)/logs/8_views_$*.log,VIEW_CORNER=$(VIEW_CORNER_$*) VIEWS_DIR=$(ROUTED_VIEWS) $(LANE_SETTINGS))
+$(ROUTED_VIEWS)/lzw_lane.lef: $(ROUTED_VIEWS)/lzw_lane_ss.lib
+$(addprefix $(ROUTED_VIEWS)/lzw_lane.,v spef sdc): $(ROUTED_VIEWS)/lzw_lane.%: $(LANE)/final.odb
+	@mkdir -p $(@D)
+	cp $(LANE)/final.$* $@
+
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-views lane-equivalence lane-early
+.PHONY: lane-cts lane-route lane-finish lane-routed-views
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-place: $(LANE)/4_place.checked
 lane-views: $(addprefix $(LANE)/views/lzw_lane,.lef _ss.lib _tt.lib _ff.lib)
+lane-cts: $(LANE)/5_cts.odb
+lane-route: $(LANE)/6_route.odb
+lane-finish: $(LANE)/final.gds
+lane-routed-views: $(addprefix $(ROUTED_VIEWS)/lzw_lane,.lef _ss.lib _tt.lib _ff.lib .v .spef .sdc) $(LANE)/final.gds
 
 lane-equivalence: $(LANE)/4_place.odb
 	$(call run_equivalence,lzw_lane,$(LANE)/4_place.v,$(LANE)/equivalence,$(LANE)/synth/stages,$(LANE_RTL))
