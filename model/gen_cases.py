@@ -253,6 +253,12 @@ def latency_set():
     return strips
 
 
+def held_set():
+    rng = random.Random(909)
+    longer = [rng.randbytes(length) for length in (42, 44, 46, 48, 51, 53, 55, 57, 59, 61, 63, 65)]
+    return longer + [rng.randbytes(length) for length in (1, 3, 5)]
+
+
 def mixed_set():
     rng = random.Random(808)
     return [
@@ -278,6 +284,7 @@ SETS = [
     ("review", review_set, "seeds 304, 307 and 606: stale rows, width boundaries, two-byte extensions, model-check traces"),
     ("latency", latency_set, "seed 707: final beats of 1, 2, 15 and 16 bytes"),
     ("mixed", mixed_set, "seed 808: a small general set"),
+    ("held", held_set, "seed 909: streams of one word and of 50 to 76 bytes"),
 ]
 
 
@@ -364,6 +371,9 @@ def readme(rows):
         "- ``latency``: strips of 1 to 48 bytes, so that full 16-byte beats leave 1, 2, 15 "
         "or 16 bytes in the final beat.",
         "- ``mixed``: a small general set for reset and isolation runs.",
+        "- ``held``: random strips whose streams fill one word, or 50 to 76 bytes, which is more "
+        "than the top's collector holds for one lane while m_axis is stopped, so that the lane "
+        "still holds codes when its input is done.",
         "",
         "Regenerate the sets with ``python3 model/gen_cases.py``.",
         "",
