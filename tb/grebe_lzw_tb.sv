@@ -12,6 +12,8 @@ module grebe_lzw_tb;
   localparam int SETTLE_CYCLES = 30;
   localparam int COPY_CYCLES = 90;
   localparam int QUIET_CYCLES = 100;
+  localparam int HELD_LONG = 12;
+  localparam int HELD_STRIPS = 15;
 
   typedef enum int {
     READY_ALWAYS,
@@ -721,6 +723,8 @@ module grebe_lzw_tb;
   task automatic run_short();
     int first;
     int count;
+    int behind[3];
+    behind = '{16, 31, 33};
 
     store.load(case_dir, "short", first, count);
     if (count == 0) begin
@@ -747,6 +751,15 @@ module grebe_lzw_tb;
     wait_idle(50000, "short strips back to back");
     source.gap_percent = 0;
     ready_mode = READY_ALWAYS;
+
+    // empty strip behind full beats
+    foreach (behind[k]) begin
+      for (int lane = 0; lane < num_lanes; lane++) begin
+        queue_plain(lane, store.of_length(first, count, behind[k]), SHAPE_FULL);
+        queue_plain(lane, store.of_length(first, count, 0), SHAPE_FULL);
+      end
+      wait_idle(5000, "empty strips behind full beats");
+    end
     check_strips_done("short");
   endtask
 
@@ -787,12 +800,36 @@ module grebe_lzw_tb;
   task automatic run_backpressure();
     int first;
     int count;
+    int held_first;
+    int held_count;
 
     store.load(case_dir, "mixed", first, count);
-    if (count == 0) begin
+    store.load(case_dir, "held", held_first, held_count);
+    if (count == 0 || held_count < HELD_STRIPS) begin
       return;
     end
     start_dut(all_lanes());
+
+    // One lane fills the output stage while m_axis is stopped, so every other
+    // lane lands a one-word strip with its next strip's first word behind it.
+    for (int filler = 0; filler < 2; filler++) begin
+      ready_mode = READY_NEVER;
+      queue_plain(filler, held_first + HELD_LONG - 1, SHAPE_FULL);
+      wait_cycles(100);
+      for (int lane = 0; lane < num_lanes; lane++) begin
+        if (lane != filler) begin
+          queue_plain(lane, held_first + HELD_LONG + lane % 3, SHAPE_FULL);
+          queue_plain(lane, held_first + lane, SHAPE_FULL);
+        end
+      end
+      while (!source.idle()) begin
+        @(posedge clk);
+      end
+      wait_cycles(150);
+      ready_mode = READY_ALWAYS;
+      wait_idle(5000, "one-word strips behind a stopped m_axis");
+    end
+    note("one-word strips done");
 
     // gaps and random ready
     source.gap_percent = 30;
@@ -817,7 +854,7 @@ module grebe_lzw_tb;
     wait_idle(50000, "bursts of ready");
     note("bursts of ready done");
 
-    // slow band store
+    // slow band store and bad TIDs
     ready_mode = READY_RANDOM;
     ready_percent = 20;
     for (int strip = first; strip < first + count; strip++) begin
@@ -825,12 +862,18 @@ module grebe_lzw_tb;
         queue_plain((strip + 5) % num_lanes, strip, pick_shape(strip, strip + 1));
       end
     end
+    for (int tid = num_lanes; tid < TIDS; tid++) begin
+      queue_plain(tid, held_first + tid % HELD_LONG, SHAPE_SPARSE);
+      source.not_before[tid] = cycle + longint'(150 * (tid - num_lanes + 1));
+    end
     for (int turn = 0; turn < 10 && !(source.idle() && board.idle()); turn++) begin
       source.not_before[$urandom_range(num_lanes - 1)] = cycle + longint'($urandom_range(50, 300));
       wait_cycles(200);
     end
     wait_idle(50000, "slow band store");
     ready_mode = READY_ALWAYS;
+    wait_cycles(COPY_CYCLES);
+    expect_reg(REG_BAD_TID, source.bad_tid_beats, 32'hFFFF_FFFF, "BAD_TID after beats among waiting ones");
     check_strips_done("backpressure");
   endtask
 
@@ -1039,6 +1082,39 @@ module grebe_lzw_tb;
     end
     check_aborted("end of resets");
     check_strips_done("end of resets");
+
+    // rst_n at one edge, packets open
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      queue_plain(lane, store.at_least(first, count, 250, lane));
+    end
+    begin
+      longint deadline;
+      bit all_open;
+      deadline = cycle + 3000;
+      all_open = 0;
+      while (!all_open && cycle < deadline) begin
+        @(posedge clk);
+        all_open = 1;
+        for (int lane = 0; lane < num_lanes; lane++) begin
+          all_open &= board.packet_open[lane];
+        end
+      end
+      if (!all_open) begin
+        fail("the lanes never had their packets open at once on m_axis");
+      end
+    end
+    reset_cycles_left = 1;
+    @(negedge rst_n);
+    source.abandon();
+    board.abandon();
+    ready_mode = READY_ALWAYS;
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      queue_plain(lane, store.at_least(first, count, 100, lane + 1), SHAPE_RANDOM);
+    end
+    wait_idle(20000, "after rst_n at one edge");
+    check_strips_done("after rst_n at one edge");
   endtask
 
   // Isolation releases: a strip accepted within 8 cycles of the capturing
@@ -1153,9 +1229,12 @@ module grebe_lzw_tb;
     logic [31:0] refused;
     logic [31:0] dropped;
     logic [31:0] finished;
+    int held_first;
+    int held_count;
 
     store.load(case_dir, "mixed", first, count);
-    if (count == 0) begin
+    store.load(case_dir, "held", held_first, held_count);
+    if (count == 0 || held_count < HELD_STRIPS) begin
       return;
     end
     read_id();
@@ -1263,6 +1342,71 @@ module grebe_lzw_tb;
     end
     wait_idle(10000, "strips after BIST");
     check_strips_done("bist");
+
+    held_starts(held_first);
+    bist_every_lane(held_first);
+    check_strips_done("bist on every lane");
+  endtask
+
+  // Starts on lanes whose strips are in while m_axis is stopped. Every stream
+  // is longer than the top holds for one lane, so each lane still holds codes
+  // and must refuse.
+  task automatic held_starts(int held_first);
+    logic [31:0] refused;
+    logic [31:0] state;
+    for (int round = 0; round < 6; round++) begin
+      ready_mode = READY_NEVER;
+      for (int lane = 0; lane < num_lanes; lane++) begin
+        queue_plain(lane, held_first + (lane + 2 * round) % HELD_LONG, SHAPE_FULL);
+      end
+      while (!source.idle()) begin
+        @(posedge clk);
+      end
+      wait_cycles(150);
+      reg_write(REG_BIST_START, all_lanes());
+      wait_cycles(COPY_CYCLES);
+      reg_read(REG_BIST_REFUSED, refused);
+      reg_read(REG_BIST_STATE, state);
+      if (refused != all_lanes() || state[7:0] != 8'd0) begin
+        fail($sformatf("starts on lanes holding codes behind a stopped m_axis: BIST_REFUSED reads %02h, BIST_STATE %08h",
+                       refused, state));
+      end
+      reg_write(REG_BIST_REFUSED, all_lanes());
+      ready_mode = READY_ALWAYS;
+      wait_idle(5000, "strips held behind a stopped m_axis");
+    end
+  endtask
+
+  // a run on every lane
+  task automatic bist_every_lane(int held_first);
+    logic [31:0] refused;
+    logic [31:0] state;
+    int id;
+    longint capture;
+    id = ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_BIST_START), all_lanes()});
+    ring_wait_capture(id);
+    capture = ring_capture_cycle[id];
+    wait_cycles(COPY_CYCLES);
+    reg_read(REG_BIST_REFUSED, refused);
+    reg_read(REG_BIST_STATE, state);
+    if (refused != 32'd0 || state[7:0] != all_lanes() || state[15:8] != 8'd0) begin
+      fail($sformatf("starts on every idle lane: BIST_REFUSED reads %02h, BIST_STATE %08h during the runs", refused,
+                     state));
+    end
+    while (cycle < capture + 3000 + COPY_CYCLES) begin
+      @(posedge clk);
+    end
+    reg_read(REG_BIST_STATE, state);
+    if (state[7:0] != 8'd0 || state[15:8] != all_lanes()) begin
+      fail($sformatf("BIST_STATE reads %08h 3,000 cycles after a start on every lane", state));
+    end
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      expect_reg(REG_BIST_FAIL + 8'(4 * lane), 0, 32'hFFFF_FFFF, "BIST fail bits after a run on every lane");
+    end
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      queue_plain(lane, held_first + HELD_LONG - 1 - lane, SHAPE_RANDOM);
+    end
+    wait_idle(10000, "strips after BIST on every lane");
   endtask
 
   task automatic run_ring();
@@ -1355,38 +1499,40 @@ module grebe_lzw_tb;
     end
 
     // refused starts
-    reg_write(REG_BIST_START, 32'h81);
+    reg_write(REG_BIST_START, 32'hFF);
     wait_cycles(COPY_CYCLES);
     expect_reg(REG_BIST_START, 0, 32'hFFFF_FFFF, "BIST_START after a write");
-    expect_reg(REG_BIST_REFUSED, 32'h81 & mask, 32'hFFFF_FFFF, "BIST starts on lanes in reset");
+    expect_reg(REG_BIST_REFUSED, mask, 32'hFFFF_FFFF, "BIST starts on lanes in reset");
     expect_reg(REG_BIST_STATE, 0, 32'hFFFF_FFFF, "BIST_STATE after refused starts");
     reg_write(REG_BIST_REFUSED, 32'h0);
     wait_cycles(COPY_CYCLES);
-    expect_reg(REG_BIST_REFUSED, 32'h81 & mask, 32'hFFFF_FFFF, "BIST_REFUSED after writing 0");
-    reg_write(REG_BIST_REFUSED, 32'h1);
+    expect_reg(REG_BIST_REFUSED, mask, 32'hFFFF_FFFF, "BIST_REFUSED after writing 0");
+    reg_write(REG_BIST_REFUSED, 32'h15);
     wait_cycles(COPY_CYCLES);
-    expect_reg(REG_BIST_REFUSED, 32'h80 & mask, 32'hFFFF_FFFF, "BIST_REFUSED after clearing bit 0");
+    expect_reg(REG_BIST_REFUSED, 32'hEA & mask, 32'hFFFF_FFFF, "BIST_REFUSED after clearing bits 0, 2 and 4");
     reg_write(REG_BIST_REFUSED, 32'hFFFF_FFFF);
     wait_cycles(COPY_CYCLES);
     expect_reg(REG_BIST_REFUSED, 0, 32'hFFFF_FFFF, "BIST_REFUSED after clearing all");
 
     // dropped-beat flags
-    void'(source.queue_strip(2, first + 1, SHAPE_FULL, 0, 0, 1));
-    void'(source.queue_strip(5, first + 2, SHAPE_FULL, 0, 0, 1));
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      void'(source.queue_strip(lane, first + 1 + lane % 2, SHAPE_FULL, 0, 0, 1));
+    end
     wait_quiet(5000, "beats to lanes in reset");
     wait_cycles(COPY_CYCLES);
-    expect_reg(REG_DROPPED, 32'h24, 32'hFFFF_FFFF, "DROPPED after beats to lanes 2 and 5 in reset");
+    expect_reg(REG_DROPPED, mask, 32'hFFFF_FFFF, "DROPPED after beats to every lane in reset");
     reg_write(REG_DROPPED, 32'h0);
     wait_cycles(COPY_CYCLES);
-    expect_reg(REG_DROPPED, 32'h24, 32'hFFFF_FFFF, "DROPPED after writing 0");
-    reg_write(REG_DROPPED, 32'h4);
+    expect_reg(REG_DROPPED, mask, 32'hFFFF_FFFF, "DROPPED after writing 0");
+    reg_write(REG_DROPPED, 32'h15);
     wait_cycles(COPY_CYCLES);
-    expect_reg(REG_DROPPED, 32'h20, 32'hFFFF_FFFF, "DROPPED after clearing bit 2");
-    reg_write(REG_DROPPED, 32'h20);
+    expect_reg(REG_DROPPED, 32'hEA & mask, 32'hFFFF_FFFF, "DROPPED after clearing bits 0, 2 and 4");
+    reg_write(REG_DROPPED, 32'hEA);
     wait_cycles(COPY_CYCLES);
-    expect_reg(REG_DROPPED, 32'h0, 32'hFFFF_FFFF, "DROPPED after clearing bit 5");
-    void'(board.settle(2));
-    void'(board.settle(5));
+    expect_reg(REG_DROPPED, 32'h0, 32'hFFFF_FFFF, "DROPPED after clearing the other bits");
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      void'(board.settle(lane));
+    end
 
     // TIDs naming no lane
     for (int tid = num_lanes; tid < TIDS; tid += 3) begin

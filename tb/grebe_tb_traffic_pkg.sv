@@ -98,6 +98,17 @@ package grebe_tb_traffic_pkg;
       return best;
     endfunction
 
+    // the first strip of the given size, else the longest
+    function int of_length(int first, int count, int bytes);
+      for (int strip = first; strip < first + count; strip++) begin
+        if (in_length[strip] == bytes) begin
+          return strip;
+        end
+      end
+      fail($sformatf("the case has no strip of %0d bytes", bytes));
+      return longest(first, count);
+    endfunction
+
     // the strip of at least the given size after skipping some, else the longest
     function int at_least(int first, int count, int bytes, int skip);
       int seen;
