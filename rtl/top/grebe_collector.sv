@@ -73,8 +73,7 @@ module grebe_collector #(
   logic                        fire_user;
   logic [3:0]                  fire_tid;
 
-  // Reset copies, from a stage of their own on the east side: arbiter and counts, output registers,
-  // spare, each lane's landing buffer, each lane's output port.
+  // reset copies, from a stage of their own on the east side
   always_ff @(posedge clk) begin
     east_rst_n <= rst_n;
     core_rst_n <= east_rst_n;
@@ -127,7 +126,7 @@ module grebe_collector #(
       end
     end
 
-    // lane status, sampled beside the clamps for the BIST control and the ring
+    // lane status, sampled beside the clamps
     always_ff @(posedge clk) begin
       if (!port_rst_n[lane]) begin
         busy[lane] <= 1'b0;

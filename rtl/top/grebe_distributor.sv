@@ -35,7 +35,7 @@ module grebe_distributor #(
 
   localparam logic [2:0] QUIET_GUARD = 3'd7;
 
-  // core_rst_n and the copies below take two stages of rst_n, and s_axis_tready a third
+  // head_rst_n is two registers behind rst_n and s_axis_tready one more, so the count stops three short
   localparam logic [4:0] STARTUP_LAST = 5'(STARTUP_CYCLES - 3);
 
   logic                 head_rst_n;
@@ -87,8 +87,7 @@ module grebe_distributor #(
   logic [15:0]          trunk_keep;
   logic                 trunk_last;
 
-  // Reset tree. rst_n is registered once here at the west pins, and every other unit takes its own copy
-  // of core_rst_n. Copies here: head, spare and trunk registers, each lane's state, each lane's port.
+  // reset tree: rst_n sampled at the west pins, one copy for each group of loads
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
     head_rst_n <= core_rst_n;
@@ -163,8 +162,7 @@ module grebe_distributor #(
     end
   end
 
-  // The spare takes every input beat while it is empty, so its load enable is the register spare_valid
-  // and not the head decision.
+  // the spare takes every beat while empty, so its load enable is a register and not the head decision
   always_ff @(posedge clk) begin
     if (!spare_rst_n) begin
       spare_valid <= 1'b0;
@@ -311,9 +309,8 @@ module grebe_distributor #(
 
     assign packet_open[lane] = open;
 
-    // BIST start, judged here against every beat of the lane in the skid buffer, trunk and port. lane_busy
-    // arrives registered from the east strip and is registered again, and the lane's sts_busy must rise
-    // within the guard after it takes a beat.
+    // BIST start, judged against every beat of the lane still in the top. The lane's sts_busy must rise
+    // within the guard after it takes a beat, and reaches here through two registers.
     assign quiet = credit[lane] && guard == '0 && !open && !head_lane[lane] && !spare_select[lane];
     assign honour = bist_request[lane] && run_late && quiet && !busy && !bist_running[lane];
 
@@ -340,7 +337,7 @@ module grebe_distributor #(
     end
   end
 
-  // a beat whose tid names no lane is dropped at the head, one a cycle, and counted by the ring
+  // a beat whose tid names no lane is dropped at the head, one a cycle, and counted in the bridge
   assign bad_tid = head_bad;
 
 endmodule

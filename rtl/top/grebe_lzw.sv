@@ -175,7 +175,7 @@ module grebe_lzw #(
     .strips_done        (strips_done)
   );
 
-  // rst_n is registered at the west pins in the distributor, and every other unit copies core_rst_n
+  // rst_n is sampled at the west pins in the distributor, and every other unit copies core_rst_n
   grebe_distributor #(
     .NUM_LANES (NUM_LANES)
   ) u_distributor (
