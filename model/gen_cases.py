@@ -26,6 +26,15 @@ def runs(rng, length, longest):
     return bytes(data[:length])
 
 
+def echoes(rng, base_length, length):
+    base = rng.randbytes(base_length)
+    text = bytearray(base)
+    while len(text) < length:
+        start = rng.randrange(base_length)
+        text += base[start:start + rng.randint(3, 40)]
+    return bytes(text[:length])
+
+
 def periodic(block, length):
     return (block * (length // len(block) + 1))[:length]
 
@@ -259,6 +268,17 @@ def held_set():
     return longer + [rng.randbytes(length) for length in (1, 3, 5)]
 
 
+def queue_set():
+    strips = []
+    for seed in (1112, 1036, 1031, 1381):
+        rng = random.Random(seed)
+        if seed % 2 == 0:
+            strips.append(echoes(rng, rng.randint(128, 600), rng.randint(800, 3000)))
+        else:
+            strips.append(words(rng, rng.randint(800, 2500)))
+    return strips
+
+
 def mixed_set():
     rng = random.Random(808)
     return [
@@ -285,6 +305,7 @@ SETS = [
     ("latency", latency_set, "seed 707: final beats of 1, 2, 15 and 16 bytes"),
     ("mixed", mixed_set, "seed 808: a small general set"),
     ("held", held_set, "seed 909: streams of one word and of 50 to 76 bytes"),
+    ("queue", queue_set, "seeds 1031 to 1381: echoes of a random block and word text, in order on one lane"),
 ]
 
 
@@ -374,6 +395,11 @@ def readme(rows):
         "- ``held``: random strips whose streams fill one word, or 50 to 76 bytes, which is more "
         "than the top's collector holds for one lane while m_axis is stopped, so that the lane "
         "still holds codes when its input is done.",
+        "- ``queue``: pieces of a random block repeated at random, and word text, sent in order "
+        "on one lane. In these strips lookups hit entries that wait in the insert queues, reads for "
+        "modify meet valid ways, and queue slots are still taken when the next strip restarts the "
+        "dictionary, so a slot that is read, written, matched or freed at the wrong step changes "
+        "the stream.",
         "",
         "Regenerate the sets with ``python3 model/gen_cases.py``.",
         "",
