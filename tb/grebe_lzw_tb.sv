@@ -13,6 +13,7 @@ module grebe_lzw_tb;
   localparam int COPY_CYCLES = 90;
   localparam int QUIET_CYCLES = 100;
   localparam int HELD_LONG = 12;
+  localparam int BIST_SHORTEST = 2560;
   localparam int HELD_STRIPS = 15;
 
   typedef enum int {
@@ -720,6 +721,21 @@ module grebe_lzw_tb;
     check_strips_done(name);
   endtask
 
+  // Every strip of a case in order on lanes 0 and 1, so that each strip meets
+  // the SRAM rows and queue slots that the strip before it left behind.
+  task automatic run_in_order(string name);
+    int first;
+    int count;
+
+    store.load(case_dir, name, first, count);
+    for (int strip = first; strip < first + count; strip++) begin
+      queue_plain(0, strip, SHAPE_FULL);
+      queue_plain(1, strip, SHAPE_RANDOM);
+    end
+    wait_idle(100000, name);
+    check_strips_done(name);
+  endtask
+
   task automatic run_short();
     int first;
     int count;
@@ -1393,6 +1409,15 @@ module grebe_lzw_tb;
       fail($sformatf("starts on every idle lane: BIST_REFUSED reads %02h, BIST_STATE %08h during the runs", refused,
                      state));
     end
+    // ten operations on each of 256 rows, one a cycle, take 2,560 cycles at least
+    while (cycle < capture + BIST_SHORTEST - 160) begin
+      @(posedge clk);
+    end
+    reg_read(REG_BIST_STATE, state);
+    if (state[7:0] != all_lanes() || state[15:8] != 8'd0) begin
+      fail($sformatf("BIST_STATE reads %08h %0d cycles after a start on every lane, before March C- can end", state,
+                     BIST_SHORTEST - 160));
+    end
     while (cycle < capture + 3000 + COPY_CYCLES) begin
       @(posedge clk);
     end
@@ -1611,6 +1636,7 @@ module grebe_lzw_tb;
     wait (active_run == 4);
     watchdog_cycles = 100000;
     run_cases("review", 2);
+    run_in_order("queue");
     run_finished = 1;
   end
 
