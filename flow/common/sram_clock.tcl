@@ -38,41 +38,65 @@ proc ungated_tree {port buffers} {
   return $outputs
 }
 
-# Joins a pin to the tree net within reach on which it arrives closest to the target at the fast corner,
-# each net tried with the pin's own load and wire. The reach doubles until some tree buffer lies within it.
-proc join_tree_net {iterm target reach tree} {
+# A buffer of its own for a clock pin, on a new net, placed later by join_tree_net
+proc own_clock_buffer {iterm master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
   if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# Feeds a clock pin's own buffer from the tree net within reach on which the pin arrives closest to the target
+# at the fast corner. The buffer stands beside the tree buffer that drives that net, so the tree net takes one
+# short branch and the long wire to the pin is the new buffer's load. The reach doubles until some tree buffer
+# lies within it.
+proc join_tree_net {buffer iterm target reach tree} {
   lassign [iterm_center $iterm] x y
-  set nets {}
-  while {![llength $nets]} {
+  set outputs {}
+  while {![llength $outputs]} {
     foreach output $tree {
       lassign [iterm_center $output] bx by
-      if {abs($bx - $x) + abs($by - $y) <= $reach && [$output getNet] ni $nets} { lappend nets [$output getNet] }
+      if {abs($bx - $x) + abs($by - $y) <= $reach} { lappend outputs $output }
     }
     set reach [expr {2 * $reach}]
   }
+  set input [$buffer findITerm A]
   set best ""
-  foreach net $nets {
-    $iterm connect $net
+  foreach output $outputs {
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect [$output getNet]
+    $buffer setLocation {*}[[$output getInst] getLocation]
+    $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set miss [expr {abs([clock_arrival [iterm_name $iterm] fast] - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
-    $iterm disconnect
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $output] }
   }
-  $iterm connect [lindex $best 1]
+  set output [lindex $best 1]
+  $input disconnect
+  $input connect [$output getNet]
+  $buffer setLocation {*}[[$output getInst] getLocation]
 }
 
 # lead of each SRAM clock pin on the flip-flops' mean arrival, at the slow and fast corners
 proc report_sram_lead {pins clock} {
   set means {}
   foreach corner {slow fast} { dict set means $corner [mean_clock_arrival $clock $corner] }
-  set lines [list [format "%-48s %-28s %10s %10s" SRAM net "lead slow" "lead fast"]]
+  set lines [list [format "%-48s %-28s %10s %10s" SRAM "tree net" "lead slow" "lead fast"]]
   foreach pin $pins {
     set leads {}
     foreach corner {slow fast} {
       lappend leads [format %.1f [expr {[dict get $means $corner] - [clock_arrival [iterm_name $pin] $corner]}]]
     }
-    lappend lines [format "%-48s %-28s %10s %10s" [[$pin getInst] getName] [[$pin getNet] getName] {*}$leads]
+    set source [[$pin getNet] getName]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+      set source [[[[$driver getInst] findITerm A] getNet] getName]
+    }
+    lappend lines [format "%-48s %-28s %10s %10s" [[$pin getInst] getName] $source {*}$leads]
   }
   lappend lines "flip-flop mean arrival: slow [format %.1f [dict get $means slow]] ps, fast [format %.1f [dict get $means fast]] ps"
   join $lines \n

@@ -36,14 +36,17 @@ source [file join $flow_dir common sram_clock.tcl]
 # the flip-flops' mean at the fast corner, where the SRAM's 50 ps hold binds. The lead costs cycle B at the
 # slow corner, which has the margin for it.
 set sram_lead 40.0
-set sram_reach 60.0
+set sram_reach 40.0
 set tree [ungated_tree clk $clock_buffers]
-foreach pass {1 2} {
-  set mean_fast [mean_clock_arrival clk fast]
-  foreach pin $sram_clock_pins {
-    join_tree_net $pin [expr {$mean_fast - $sram_lead}] $sram_reach $tree
-  }
+set sram_buffers {}
+foreach pin $sram_clock_pins {
+  lappend sram_buffers [own_clock_buffer $pin BUFx6f_ASAP7_75t_L sram_clock_[llength $sram_buffers]]
 }
+set mean_fast [mean_clock_arrival clk fast]
+foreach pin $sram_clock_pins buffer $sram_buffers {
+  join_tree_net $buffer $pin [expr {$mean_fast - $sram_lead}] $sram_reach $tree
+}
+global_connect
 estimate_parasitics -placement
 puts [report_sram_lead $sram_clock_pins clk]
 
@@ -53,6 +56,9 @@ set_propagated_clock [all_clocks]
 
 # Shift paths into SE get hold repair too: scan_en is left free here, and the scan mode times shift alone.
 unset_case_analysis [get_ports scan_en]
+
+# port buffers, scan_en among them now that it is free
+buffer_ports
 estimate_parasitics -placement
 
 # repair at both corners
