@@ -221,6 +221,8 @@ $(LANE)/pictures/4_place.png: $(LANE)/4_place.odb flow/common/picture.tcl
 	$(call draw_picture,$(LANE)/4_place.def,$@,M1 M2 M3 M4 M5 M6,false,,0.08,$(SRAM_LEF))
 $(LANE)/pictures/4_place_congestion.png: $(LANE)/4_place.odb flow/common/picture.tcl
 	$(call draw_picture,$(LANE)/4_place.def,$@,M4,false,Estimated Congestion (RUDY),0.08,$(SRAM_LEF))
+$(LANE)/pictures/6_route.png: $(LANE)/6_route.odb flow/common/picture.tcl
+	$(call draw_picture,$(LANE)/6_route.def,$@,M2 M3 M4 M5 M6,true,,0.2,$(SRAM_LEF))
 $(TOP)/pictures/3_pdn.png: $(TOP)/3_pdn.odb flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/3_pdn.def,$@,M7 M8 M9,true,,0.5,$(LANE_LEF))
 $(TOP)/pictures/4_place.png: $(TOP)/4_place.odb flow/common/picture.tcl
@@ -229,7 +231,7 @@ $(TOP)/pictures/4_place_congestion.png: $(TOP)/4_place.odb flow/common/picture.t
 	$(call draw_picture,$(TOP)/4_place.def,$@,M4,false,Estimated Congestion (RUDY),0.4,$(LANE_LEF))
 
 .PHONY: lane-pictures top-pictures
-lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png)
+lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)
 top-pictures: $(addprefix $(TOP)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png)
 
 .PHONY: print-%
