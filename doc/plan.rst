@@ -393,13 +393,15 @@ Clamps and Lane Control
 
 Every lane output passes a clamp in the top, an AND with the clamp enable. The
 clamps are kit AND cells instantiated in ``grebe_clamp`` and kept through
-synthesis, so that a netlist check can find every one. Clamps hold valid, ready, status, data and the
-lane's scan outputs low. The top also holds the lane's in_valid, out_ready and
+synthesis, so that a netlist check can find every one. Clamps hold valid, ready,
+status, data and the lane's scan outputs low. The top also holds the lane's in_valid, out_ready and
 bist_start low while the lane is isolated or in reset, so that no handshake
 happens on one side only.
 
-For each lane, ``grebe_lane_control`` drives the lane's rst_n and the clamp
-enable from registers. The lane is held in reset while rst_n, its LANE_RESET bit
+For each lane, ``grebe_lane_control`` computes the lane's reset and clamp
+release, and every consumer registers its own copy beside its loads: the lane's
+rst_n pin, the distributor, the collector and each clamp, which holds its own
+enable register next to its AND cells. The lane is held in reset while rst_n, its LANE_RESET bit
 or its ISOLATE bit is asserted. When isolation is released, and after rst_n, the
 reset and the closed clamps are held for 16 more cycles, because the lane's
 flip-flops power up in an unknown state and its synchronous reset needs clock
@@ -413,15 +415,21 @@ Register Ring and BIST Control
 The ring node runs on ring_clk, answers its own address range and passes every
 frame on one cycle later. Its registers and their rules are given in the
 Interface Specification (Register Ring and Register Map). The ring's write
-effects cross into clk through two-flop synchronizers (levels) and toggle
-handshakes (pulses), and clk-domain state returns through handshakes into
-ring-domain copies, so every frame is answered in one ring_clk cycle.
+effects cross into clk through two-flop synchronizers: ISOLATE and LANE_RESET as
+levels, and every BIST start and every clear as a toggle of its own bit, which
+takes effect two to three clk cycles after the ring edge that captured it.
+Status and the flags and counts that the ring clears are kept in the bridge
+(``grebe_ring_bridge``), set by registered events from the units, and reach
+ring-domain copies through a handshake, so every frame is answered in one
+ring_clk cycle.
 
-The BIST controller decides idleness in the top. A lane is idle when it is not
-isolated, not in reset, has no strip open at s_axis, no beat in the skid buffer
-or trunk, its sts_busy is low and no run is in progress. An honoured start
-pulses the lane's bist_start and blocks the lane's beats in the same cycle. A
-refused start sets BIST_REFUSED.
+The distributor decides idleness, because it holds the state that a start
+must be judged against. A lane is idle when it is not isolated, not in reset,
+has no strip open at s_axis, no beat in the skid buffer, trunk or lane port, its
+sts_busy (registered twice on its way from the east strip) is low and no run is
+in progress. An honoured start pulses the lane's bist_start and blocks the
+lane's beats in the same cycle. A refused start sets BIST_REFUSED. The BIST
+control keeps each run's state and captures done and the fail bits.
 
 Decisions on Lane Resets and BIST
 ---------------------------------
