@@ -46,14 +46,17 @@ foreach name $lanes {
 }
 cut_rows -halo_width_x $lane_halo -halo_width_y [expr {$lane_channel / 2}]
 
-# clamp bands beside the column
+# clamp bands beside the column, skid control beside the west pins
 set box [[$block findInst [lindex $lanes 0]] getBBox]
 set column_west [expr {[ord::dbu_to_microns [$box xMin]] - $lane_halo}]
 set column_east [expr {[ord::dbu_to_microns [$box xMax]] + $lane_halo}]
 lassign $core_area core_x0 core_y0 core_x1 core_y1
+lassign $skid_box skid_width skid_below skid_above
+set middle [expr {$die_height / 2}]
 set region_boxes [dict create \
   west [list [expr {$column_west - $clamp_band}] $core_y0 $column_west $core_y1] \
-  east [list $column_east $core_y0 [expr {$column_east + $clamp_band}] $core_y1]]
+  east [list $column_east $core_y0 [expr {$column_east + $clamp_band}] $core_y1] \
+  skid [list $core_x0 [expr {$middle + $skid_below}] [expr {$core_x0 + $skid_width}] [expr {$middle + $skid_above}]]]
 dict for {side patterns} $regions {
   set region [odb::dbRegion_create $block $side]
   $region setRegionType INCLUSIVE
@@ -71,7 +74,6 @@ dict for {side patterns} $regions {
 
 # Pins: streams at the middle of the west and east edges, ring and test ports on the north edge. The top's
 # own chains enter above the west strip and leave above the east strip, where they begin and end.
-set middle [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$middle - $port_band}]-[expr {$middle + $port_band}]
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[expr {$middle - $port_band}]-[expr {$middle + $port_band}]
 set chains [llength [get_ports {scan_in[*]}]]

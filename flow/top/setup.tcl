@@ -29,7 +29,22 @@ set clamp_band 6.0
 set regions {
   west {g_lane*.u_west_clamp.*}
   east {g_lane*.u_east_clamp.*}
+  skid {
+    u_distributor.head_lane* u_distributor.head_bad* u_distributor.head_last* u_distributor.head_valid*
+    u_distributor.spare_valid* u_distributor.spare_lane* u_distributor.spare_bad* u_distributor.spare_last*
+    u_distributor.ready* u_distributor.s_axis_tready* u_distributor.credit* u_distributor.discard*
+    u_distributor.head_run* u_distributor.g_lane*.open* u_distributor.g_lane*.guard*
+    u_distributor.g_lane*.run_late* u_distributor.g_lane*.busy* u_distributor.bist_*
+    u_distributor.trunk_valid* u_distributor.startup_count* u_distributor.core_rst_n*
+    u_distributor.head_rst_n* u_distributor.spare_rst_n* u_distributor.state_rst_n*
+    u_distributor.drop* u_distributor.beats_held*
+  }
 }
+
+# The skid buffer's control registers answer the stream pins within the 450 ps port budget, so they are
+# fenced in a box beside the west pins. Left free, the placer pulls them to the east strip with their
+# east-side readers, and every s_axis path then crosses the lane column.
+set skid_box {28.0 -30.0 60.0}
 
 # pins: both streams within port_band of the middle of their edges, the ring and test ports north
 set port_band 40.0
