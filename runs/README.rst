@@ -14,6 +14,7 @@ Run                             Level  Stage      WNS (ps)    TNS (ns)   Hold FF
 03 top, 6 lanes                 top    placement  -451.6      -44.2      +5.0       0         2,655 um2   59.3%         16,779/23,713     3.0%
 04 top, scan outputs timed      top    placement  -720.1      -124.7     +1.7       0         2,647 um2   59.3%         16,781/23,715     3.1%
 05 top, clamp bands, chains     top    placement  -467.1      -97.9      +1.5       0         2,657 um2   59.3%         16,788/23,722     3.4%
+06 top, reset tree, skid fence
 ==============================  =====  =========  ==========  =========  =========  ========  ==========  ============  ================  =====
 
 Hold is estimated at FF with ideal clocks and no hold repair. The top rests on the placed lane's abstract,
