@@ -268,6 +268,27 @@ def held_set():
     return longer + [rng.randbytes(length) for length in (1, 3, 5)]
 
 
+# Byte pairs found by a search on the model that steers each step towards T2 entries that read for modify in
+# one bank, so that the T2 insert queue runs full and an entry that joins a queued slot decides whether a
+# later entry is dropped.
+T2_QUEUE_STEPS = (
+    "6365384464686463143c756d0a6fc511756f6475616e91ae616e206941d86d632068ef396473956a6c2e732c35ef6563"
+    "ff66752c652061631fac746c2c726420c8f3696169756f69d86d6161696464757468ef0b63736e6d6364742c6f726c73"
+    "56c96f759cc77568a6926e20be4b64646d6d4f16722c7374f7a869756d68732c742c68206d656f696c6f746e616e6d6d"
+    "0a0a756d6d2c647541f36f616f74d16a6d73e23e736c70866c2e6f73ea726365f8bd732e73746c69652026af7568646f"
+    "6372736496ed6168206d7473b21b756d6364d234752c6120e18b206f7574a72a2065636f7372697461750a6ec98b726f"
+    "726f72646f64752c682e636d74640a6f656e6e64636f0a6164730a6e2c617472206c6875e6216c63746e6e641d95732c"
+    "f331642e656deb346d6c6163"
+)
+
+
+def t2_queue_case():
+    rng = random.Random(6)
+    text = words(rng, 1200 + 2 * rng.randint(0, 300))
+    text += bytes.fromhex("".join(T2_QUEUE_STEPS))
+    return text + text[1666:1891] * 2
+
+
 def queue_set():
     strips = []
     for seed in (1112, 1036, 1031, 1381):
@@ -276,6 +297,7 @@ def queue_set():
             strips.append(echoes(rng, rng.randint(128, 600), rng.randint(800, 3000)))
         else:
             strips.append(words(rng, rng.randint(800, 2500)))
+    strips.append(t2_queue_case())
     return strips
 
 
@@ -305,7 +327,7 @@ SETS = [
     ("latency", latency_set, "seed 707: final beats of 1, 2, 15 and 16 bytes"),
     ("mixed", mixed_set, "seed 808: a small general set"),
     ("held", held_set, "seed 909: streams of one word and of 50 to 76 bytes"),
-    ("queue", queue_set, "seeds 1031 to 1381: echoes of a random block and word text, in order on one lane"),
+    ("queue", queue_set, "seeds 6 and 1031 to 1381: echoes of a random block, word text and a full T2 queue, in order on one lane"),
 ]
 
 
@@ -399,7 +421,8 @@ def readme(rows):
         "on one lane. In these strips lookups hit entries that wait in the insert queues, reads for "
         "modify meet valid ways, and queue slots are still taken when the next strip restarts the "
         "dictionary, so a slot that is read, written, matched or freed at the wrong step changes "
-        "the stream.",
+        "the stream. The last strip adds byte pairs that fill the T2 insert queue with reads for "
+        "modify in one bank, then repeats a stretch of itself.",
         "",
         "Regenerate the sets with ``python3 model/gen_cases.py``.",
         "",
