@@ -26,9 +26,11 @@ step() {
   fi
 }
 
+jobs=$(nproc)
+
 signoff_ok() {
   # signoff prints its verdict last; PASS, OPEN and PARTIAL exit 0
-  signoff run "$@"
+  signoff run -j "$jobs" "$@"
 }
 
 step model-tests python3 -m pytest -q tests/model
