@@ -2,21 +2,24 @@ Runs
 ====
 
 Each row is a run that decided something; its record has the cause, the fix and the report lines.
-No run has reached detailed routing yet, so there is no DRC count.
+DRC counts the router's violations at the end of detailed routing, and overflow the tracks over the global
+router's capacity, with the tracks over its 25% capacity cut in brackets.
 
-==============================  =====  =========  ==========  =========  =========  ========  ==========  ============  ================  =====
-Run                             Level  Stage      WNS (ps)    TNS (ns)   Hold FF    Overflow  Cell area   Utilization   Cells/instances   SLVT
-==============================  =====  =========  ==========  =========  =========  ========  ==========  ============  ================  =====
-01 lane at 210 x 105 um         lane   placement  +49.2       0          -10.4      0         5,227 um2   63.8%         34,105/35,649     1.7%
-01 lane at 228.7 x 116.6 um     lane   placement  +103.5      0          -11.9      0         5,204 um2   52.7%         33,752/35,513     1.2%
-02 lane with end caps           lane   placement  +50.3       0          -12.0      0         5,255 um2   53.2%         34,262/38,517     1.2%
-03 top, 8 lanes                 top    placement  -685.8      -156.0     +1.6       0         3,405 um2   60.1%         21,309/30,168     4.0%
-03 top, 6 lanes                 top    placement  -451.6      -44.2      +5.0       0         2,655 um2   59.3%         16,779/23,713     3.0%
-04 top, scan outputs timed      top    placement  -720.1      -124.7     +1.7       0         2,647 um2   59.3%         16,781/23,715     3.1%
-05 top, clamp bands, chains     top    placement  -467.1      -97.9      +1.5       0         2,657 um2   59.3%         16,788/23,722     3.4%
-06 top, reset tree, skid fence
-==============================  =====  =========  ==========  =========  =========  ========  ==========  ============  ================  =====
+===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
+Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Overflow  DRC    Cell area  Utilization  Cells/instances  SLVT
+===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
+01 lane at 210 x 105 um      lane   placement  +49.2     0         -10.4    0                5,227 um2  63.8%        34,105/35,649    1.7%
+01 lane at 228.7 x 116.6 um  lane   placement  +103.5    0         -11.9    0                5,204 um2  52.7%        33,752/35,513    1.2%
+02 lane with end caps        lane   placement  +50.3     0         -12.0    0                5,255 um2  53.2%        34,262/38,517    1.2%
+03 top, 8 lanes              top    placement  -685.8    -156.0    +1.6     0                3,405 um2  60.1%        21,309/30,168    4.0%
+03 top, 6 lanes              top    placement  -451.6    -44.2     +5.0     0                2,655 um2  59.3%        16,779/23,713    3.0%
+04 top, scan outputs timed   top    placement  -720.1    -124.7    +1.7     0                2,647 um2  59.3%        16,781/23,715    3.1%
+05 top, clamp bands, chains  top    placement  -467.1    -97.9     +1.5     0                2,657 um2  59.3%        16,788/23,722    3.4%
+06 lane, SRAMs on tree nets  lane   route      +89.7     0         +11.1    0 (3)     0      5,567 um2  54.1%        36,762/38,523    0.5%
+06 lane, own SRAM buffers    lane   route      +58.9     0         +14.0    0 (4)     0      5,526 um2  53.9%        36,531/38,292    1.0%
+===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
-Hold is estimated at FF with ideal clocks and no hold repair. The top rests on the placed lane's abstract,
-and every figure on the typical-only SRAM view with its 10% derate, so all are estimates. Utilization at the
-top counts the lanes as macros and has no target.
+At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
+extracted wires with the clock tree propagated and hold repaired, and their utilization leaves out the
+fillers. The top rests on the placed lane's abstract, and every figure on the typical-only SRAM view with
+its 10% derate, so all are estimates. Utilization at the top counts the lanes as macros and has no target.
