@@ -198,7 +198,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.checked
 
-top-early: $(TOP)/4_place.checked
+top-early: $(TOP)/4_place.checked $(LANE)/views/lzw_lane_tt.lib
 	signoff run signoff/grebe_lzw.toml --early $(TOP)/4_place.def --out $(TOP)/early
 
 # floorplan and scan targets of both placed levels
