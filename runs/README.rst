@@ -17,6 +17,7 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 05 top, clamp bands, chains  top    placement  -467.1    -97.9     +1.5     0                2,657 um2  59.3%        16,788/23,722    3.4%
 06 lane, SRAMs on tree nets  lane   route      +89.7     0         +11.1    0 (3)     0      5,567 um2  54.1%        36,762/38,523    0.5%
 06 lane, own SRAM buffers    lane   route      +58.9     0         +14.0    0 (4)     0      5,526 um2  53.9%        36,531/38,292    1.0%
+08 top, reset tree, fence
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on

@@ -33,4 +33,4 @@ The worst path is now a lane control's reset copy::
                                  60.73   slack (MET)
 
 Clocks are ideal, hold is not repaired, and the lanes are timed by the placed lane's abstract on the
-typical-only SRAM view, so every figure is an estimate. Picture: 06_top_skid_fence_place.png.
+typical-only SRAM view, so every figure is an estimate. Picture: 08_top_skid_fence_place.png.
