@@ -116,8 +116,8 @@ and flow runs are recorded under runs/.
        2.5 mW at 900 MHz), so each SRAM counted about 4 mW instead of 1.5 mW.
      - The flow derives a run-time copy of the SRAM view without power groups
        and names it at both levels. The lane must show 18 mW of macro power.
-     - not yet covered: no power run yet. The SRAM view without power groups is
-       derived by the flow (runs/ record 01)
+     - lane power in the first lane sign-off (runs/ record 07): 18.8 mW for
+       the twelve SRAMs, of which 18 mW is the configured 1.5 mW each
    * - R11
      - medium
      - The IR split of 0.6% in the lane and 1.8% in the top failed, because the
@@ -125,7 +125,8 @@ and flow runs are recorded under runs/.
        while a lane needs about 0.2%.
      - Split 0.3% in the lane and 2.1% in the top, with each bump fed as several
        points across its pad.
-     - not yet covered: no IR run yet
+     - lane IR in the first lane sign-off (runs/ record 07): 0.77% on VDD_LZ
+       against the 0.3% share, open. The top's IR is not yet run
    * - R12
      - medium
      - A goal of 0.99 bytes a cycle passed a lane that stalls one cycle in 128.
@@ -155,7 +156,8 @@ and flow runs are recorded under runs/.
        where it takes it from cycle B.
      - Text corrected. Cycle B has about 0.3 ns for the 25 to 60 ps of SRAM
        clock lead that hold at FF needs.
-     - not yet covered: no routed run yet
+     - routed lane timing (runs/ records 06 and 07): setup +68.3 ps at SS
+       with the SRAMs clocked early
    * - S1
      - high
      - A lane was reset with one beat of its strip in the skid buffer and the
