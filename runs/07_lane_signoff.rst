@@ -43,8 +43,23 @@ The worst setup path runs from in_keep[3] into the aligner's byte count, and the
 t1b index into a T1 valid bit's scan input. The drop is spread over the logic band between the SRAM rows and
 the channels between facing SRAMs, 2 to 5 mV from the M6 straps; the worst point is in the t1b pin channel.
 The lane grid feeds its M1 and M2 rails through 0.12 um M5 straps at a 10.8 um pitch, so most of the drop
-lies in the rails between straps. The lane's share of the IR budget is 0.3%, and a denser or wider M5 grid
-is needed to reach it; both items and the missing record stand in the pending list.
+lies in the rails between straps. The lane's share of the IR budget is 0.3%.
+
+Two trials changed only the pitch of the M5 straps in the lane settings, rebuilt the lane from synthesis in a
+scratch copy and ran the power and IR checks alone. They were not kept, because the grid belongs to the
+placement stages on which the top's views rest.
+
+====================  ==========  ==========  =========  ===========================================
+M5 strap pitch        VDD_LZ      VSS         Setup SS   Worst point
+====================  ==========  ==========  =========  ===========================================
+10.8 um (kept)        0.77%       0.78%       +58.9 ps   logic in the t1b pin channel
+5.4 um                0.48%       0.47%       +81.9 ps   tree buffer clkbuf_2_2__f_clk
+3.6 um                0.35%       0.32%       +69.8 ps   tree buffer and SRAM clock buffer side by side
+====================  ==========  ==========  =========  ===========================================
+
+Both trials routed with no violation. At 3.6 um the drop left over the limit sits where large clock buffers
+stand together, so the grid needs denser M5 straps and one more measure, wider straps or clock buffers kept
+apart. Both IR items and the missing record stand in the pending list.
 
 The SRAM power is the 1.5 mW of each SRAM that the configuration adds (18 mW), plus 0.8 mW of switching on
 the read-data nets that the SRAMs drive, which the power report books to them.
