@@ -28,7 +28,7 @@ Routed lane, extracted, SS and FF             SRAMs on tree nets     own SRAM bu
 Setup WNS / TNS (SS)                          +89.7 ps / 0           +58.9 ps / 0
 Hold WNS (FF)                                 +11.1 ps               +14.0 ps
 Flip-flop mean clock arrival (SS / FF)        287.5 / 165.0 ps       266.2 / 156.9 ps
-Port register furthest from the mean (SS)     63.9 ps                see record 07
+Port register furthest from the mean (SS)     63.9 ps                7.7 ps
 Global route over the derated capacity        3 tracks               4 tracks
 Router violations                             0                      0
 Cell area                                     5,567 um2              5,526 um2

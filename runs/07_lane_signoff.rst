@@ -30,7 +30,7 @@ Figure                             Sign-off            Limit
 Setup slack, func SS               +68.3 ps            0
 Hold slack, func FF                +13.2 ps            0
 Setup slack, scan_shift SS         +6.29 ns            0
-Port register skew (SS)            15.1 ps             55.6 ps
+Port register skew, func SS        7.7 ps              55.6 ps
 Clock slew at registers (TT)       31.1 ps             60 ps
 Router violations, DRC markers     0, 0                0
 Power at the workload              26.0 mW             none
