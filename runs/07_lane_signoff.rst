@@ -1,5 +1,5 @@
 First sign-off of the routed lane
-================================
+=================================
 
 The whole sign-off ran once on the routed lane of record 06 (final DEF and GDS of the kept flow, eight jobs,
 35 minutes). Every check of function, logic, timing, routing and the decks passed; the static IR drop failed
