@@ -64,5 +64,6 @@ apart. Both IR items and the missing record stand in the pending list.
 The SRAM power is the 1.5 mW of each SRAM that the configuration adds (18 mW), plus 0.8 mW of switching on
 the read-data nets that the SRAMs drive, which the power report books to them.
 Paths through the SRAMs rest on the typical-only view with its 10% derate and are estimates. The drc deck
-ran on a sample of windows. No run with --record has been made, so the figures are not yet held to a
-recorded row.
+ran on a sample of windows. A second whole run on the same database, with --record, wrote runs/signoff.csv. It
+repeated every figure above and failed only because the pending row for the missing record no longer
+had anything under it, so that row was removed; with it gone, only the IR drop stays open.
