@@ -17,8 +17,8 @@ model-tests:
 	python3 -m pytest -q tests/model
 
 function:
-	signoff run signoff/lzw_lane.toml --only lock,design,bench,mutants --out build/function/lzw_lane
-	signoff run signoff/grebe_lzw.toml --only lock,design,bench,mutants --out build/function/grebe_lzw
+	signoff run signoff/lzw_lane.toml --only lock,design,bench,coverage,mutants --out build/function/lzw_lane
+	signoff run signoff/grebe_lzw.toml --only lock,design,bench,coverage,mutants --out build/function/grebe_lzw
 
 clean:
 	rm -rf build/*
