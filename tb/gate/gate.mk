@@ -1,0 +1,118 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+GATE := build/sims
+GATE_LOGS := $(GATE)/logs
+GATE_TIME_LIMIT ?= 900
+SIM_THREADS ?= 4
+export SIM_THREADS SIMULATOR
+
+# netlists: the top's routed netlist once it exists, else its placed one
+GATE_TOP_NETLIST ?= $(firstword $(wildcard build/top/final.v) build/top/4_place.v)
+GATE_LANE_NETLIST ?= build/lane/final.v
+GATE_STDCELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+gate_simulate := $(TOOLS_DIR)/simulate.sh
+gate_netlist := python3 tb/gate/netlist.py
+
+# run-time files
+GATE_CELLS := $(GATE)/cells/asap7_cells.v
+GATE_TOP := $(GATE)/netlists/top.v
+GATE_LANE := $(GATE)/netlists/lane.v
+GATE_CORE := $(GATE)/lzw_lane_core.sv
+
+# sources
+GATE_SRAM_MODEL := tb/models/fakeram_256x64.v
+GATE_RTL_COMMON := rtl/common/lzw_pkg.sv $(filter-out rtl/common/lzw_pkg.sv,$(wildcard rtl/common/*.sv))
+GATE_RTL_LANE := $(wildcard rtl/lane/*.sv)
+GATE_RTL_TOP := $(wildcard rtl/top/*.sv)
+GATE_BENCH := tb/grebe_tb_pkg.sv tb/gate/gate_supply_pkg.sv tb/gate/gate_top_tb.sv
+GATE_SWITCHED_LANE := $(filter-out rtl/lane/lzw_lane.sv,$(GATE_RTL_LANE)) $(GATE_CORE) tb/gate/lzw_lane_switched.sv
+GATE_SCAN_BENCH := tb/gate/gate_scan_shifter.sv
+
+# file lists of the runs
+GATE_RTL_FILES := $(GATE_CELLS) $(GATE_SRAM_MODEL) $(GATE_RTL_COMMON) $(GATE_RTL_LANE) $(GATE_RTL_TOP) $(GATE_BENCH)
+GATE_RTL_OFF_FILES := $(GATE_CELLS) $(GATE_SRAM_MODEL) $(GATE_RTL_COMMON) $(GATE_SWITCHED_LANE) $(GATE_RTL_TOP) $(GATE_BENCH)
+GATE_NETLIST_FILES := $(GATE_CELLS) $(GATE_SRAM_MODEL) $(GATE_LANE) $(GATE_TOP) $(GATE_BENCH)
+GATE_NETLIST_OFF_FILES := $(GATE_CELLS) $(GATE_SRAM_MODEL) $(GATE_RTL_COMMON) $(GATE_SWITCHED_LANE) $(GATE_TOP) $(GATE_BENCH)
+GATE_BIST_FILES := $(GATE_CELLS) $(GATE_SRAM_MODEL) $(GATE_LANE) $(GATE_RTL_COMMON) $(GATE_RTL_TOP) $(GATE_BENCH)
+GATE_LANE_SCAN_FILES := $(GATE_CELLS) $(GATE_SRAM_MODEL) $(GATE_LANE) $(GATE_SCAN_BENCH) tb/gate/scan_flush_lane_tb.sv
+GATE_TOP_SCAN_FILES := $(GATE_CELLS) $(GATE_SRAM_MODEL) $(GATE_LANE) $(GATE_TOP) $(GATE_SCAN_BENCH) tb/gate/scan_flush_top_tb.sv
+
+# write a file list: $(1) list, $(2) files
+gate_file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# a run on a bad input must fail with the bench's message: $(1) list, $(2) bench, $(3) log, $(4) message,
+# $(5) arguments
+define gate_expect_failure
+	@if $(gate_simulate) $(1) $(2) $(3) $(GATE_TIME_LIMIT) $(5) > /dev/null; then \
+	  echo "$(3): passed on a bad input"; exit 1; fi
+	@grep -q -e '$(4)' $(3) || { echo "$(3): failed without '$(4)'"; tail -5 $(3); exit 1; }
+	@echo "$(3): failed as expected, $$(grep -m1 -e '$(4)' $(3))"
+endef
+
+.PHONY: sim-gates sim-reset-known sim-lanes-off sim-bist-gates sim-scan-flush sim-faults gate-inputs
+
+sim-gates: sim-reset-known sim-lanes-off sim-bist-gates sim-scan-flush
+
+# The netlists are copied on every run, because the layout may rewrite them at any time.
+gate-inputs:
+	@mkdir -p $(GATE)/netlists
+	@test -f $(GATE_TOP_NETLIST) || { echo "no top netlist $(GATE_TOP_NETLIST)"; exit 1; }
+	@test -f $(GATE_LANE_NETLIST) || { echo "no lane netlist $(GATE_LANE_NETLIST)"; exit 1; }
+	python3 tb/gate/cell_models.py $(GATE_STDCELL_MODELS) $(GATE_CELLS)
+	$(gate_netlist) strip $(GATE_LANE_NETLIST) $(GATE_LANE)
+	$(gate_netlist) strip $(GATE_TOP_NETLIST) $(GATE_TOP)
+	sed -E 's/^module lzw_lane\b/module lzw_lane_core/' rtl/lane/lzw_lane.sv > $(GATE_CORE)
+
+sim-reset-known: gate-inputs
+	@$(call gate_file_list,$(GATE)/rtl.f,$(GATE_RTL_FILES))
+	@$(gate_simulate) $(GATE)/rtl.f gate_top_tb $(GATE_LOGS)/reset_known_rtl.log $(GATE_TIME_LIMIT) +test=reset_known
+	@$(call gate_file_list,$(GATE)/netlist.f,$(GATE_NETLIST_FILES))
+	@$(gate_simulate) $(GATE)/netlist.f gate_top_tb $(GATE_LOGS)/reset_known_netlist.log $(GATE_TIME_LIMIT) +test=reset_known
+
+sim-lanes-off: gate-inputs
+	@$(call gate_file_list,$(GATE)/rtl_off.f,$(GATE_RTL_OFF_FILES))
+	@$(gate_simulate) $(GATE)/rtl_off.f gate_top_tb $(GATE_LOGS)/lanes_off_rtl.log $(GATE_TIME_LIMIT) +test=lanes_off
+	@$(call gate_file_list,$(GATE)/netlist_off.f,$(GATE_NETLIST_OFF_FILES))
+	@$(gate_simulate) $(GATE)/netlist_off.f gate_top_tb $(GATE_LOGS)/lanes_off_netlist.log $(GATE_TIME_LIMIT) +test=lanes_off
+
+sim-bist-gates: gate-inputs
+	@$(call gate_file_list,$(GATE)/bist.f,$(GATE_BIST_FILES))
+	@$(gate_simulate) $(GATE)/bist.f gate_top_tb $(GATE_LOGS)/bist_gates.log $(GATE_TIME_LIMIT) +test=bist
+
+sim-scan-flush: gate-inputs
+	$(gate_netlist) chains --top lzw_lane --cells $(GATE_CELLS) --output $(GATE)/chains_lane.hex $(GATE_LANE)
+	@$(call gate_file_list,$(GATE)/lane_scan.f,$(GATE_LANE_SCAN_FILES))
+	@$(gate_simulate) $(GATE)/lane_scan.f scan_flush_lane_tb $(GATE_LOGS)/scan_lane.log $(GATE_TIME_LIMIT) \
+	  +chains=$(GATE)/chains_lane.hex
+	$(gate_netlist) chains --top grebe_lzw --cells $(GATE_CELLS) --output $(GATE)/chains_top.hex $(GATE_TOP) $(GATE_LANE)
+	@$(call gate_file_list,$(GATE)/top_scan.f,$(GATE_TOP_SCAN_FILES))
+	@$(gate_simulate) $(GATE)/top_scan.f scan_flush_top_tb $(GATE_LOGS)/scan_top.log $(GATE_TIME_LIMIT) \
+	  +chains=$(GATE)/chains_top.hex
+
+# each check on its bad input, which it must reject
+GATE_FAULTS := $(GATE)/faults
+GATE_SCAN_FAULT_FLOP ?= u_packer.store_count*
+
+sim-faults: gate-inputs
+	@mkdir -p $(GATE_FAULTS)
+	@$(call gate_file_list,$(GATE_FAULTS)/lanes_off.f,$(GATE_RTL_OFF_FILES))
+	$(call gate_expect_failure,$(GATE_FAULTS)/lanes_off.f,gate_top_tb,$(GATE_FAULTS)/lanes_off.log,is unknown,+test=lanes_off +fault=scan_mode)
+
+	@$(call gate_file_list,$(GATE_FAULTS)/bist.f,$(subst $(GATE_SRAM_MODEL),tests/cases/gate/fakeram_256x64_stuck_bit.v,$(GATE_BIST_FILES)))
+	$(call gate_expect_failure,$(GATE_FAULTS)/bist.f,gate_top_tb,$(GATE_FAULTS)/bist.log,lane 2: BIST_FAIL reads 00000200,+test=bist)
+
+	patch -s -o - rtl/top/grebe_distributor.sv tests/cases/gate/startup_count_without_reset.patch \
+	  > $(GATE_FAULTS)/grebe_distributor.sv
+	@$(call gate_file_list,$(GATE_FAULTS)/reset_known.f,$(subst rtl/top/grebe_distributor.sv,$(GATE_FAULTS)/grebe_distributor.sv,$(GATE_RTL_FILES)))
+	$(call gate_expect_failure,$(GATE_FAULTS)/reset_known.f,gate_top_tb,$(GATE_FAULTS)/reset_known.log,s_axis_tready is unknown,+test=reset_known)
+
+	$(gate_netlist) break $(GATE_LANE) $(GATE_FAULTS)/lane_si.v --instance '$(GATE_SCAN_FAULT_FLOP)' --pin SI --net "1'b0"
+	@if $(gate_netlist) chains --top lzw_lane --cells $(GATE_CELLS) --output $(GATE_FAULTS)/chains_si.hex $(GATE_FAULTS)/lane_si.v \
+	  > $(GATE_FAULTS)/chains_si.log; then echo "chains: a broken chain was counted"; exit 1; fi
+	@echo "$(GATE_FAULTS)/chains_si.log: failed as expected, $$(grep -m1 broken $(GATE_FAULTS)/chains_si.log)"
+	$(gate_netlist) break $(GATE_LANE) $(GATE_FAULTS)/lane_se.v --instance '$(GATE_SCAN_FAULT_FLOP)' --pin SE --net "1'b0"
+	$(gate_netlist) chains --top lzw_lane --cells $(GATE_CELLS) --output $(GATE_FAULTS)/chains_se.hex $(GATE_FAULTS)/lane_se.v > /dev/null
+	@$(call gate_file_list,$(GATE_FAULTS)/scan.f,$(subst $(GATE_LANE),$(GATE_FAULTS)/lane_se.v,$(GATE_LANE_SCAN_FILES)))
+	$(call gate_expect_failure,$(GATE_FAULTS)/scan.f,scan_flush_lane_tb,$(GATE_FAULTS)/scan.log,wrong bits,+chains=$(GATE_FAULTS)/chains_se.hex)
