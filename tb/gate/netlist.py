@@ -150,6 +150,30 @@ class Tracer:
             return {"rd_out"}
         raise KeyError(f"no model or netlist for cell {cell}")
 
+    # The clamp's data input is the one that comes from a lane output through buffers alone. The placer may
+    # swap the two inputs of an AND cell, so the pin name does not tell.
+    def clamp_input(self, module, name, pins):
+        found = []
+        for pin in ("A", "B"):
+            net = pins[pin][0]
+            for _ in range(64):
+                driver = module.driver.get(net)
+                if driver is None:
+                    break
+                if driver[0] == "assign":
+                    net = driver[1]
+                    continue
+                cell = module.instances[driver[1]][0]
+                if cell in self.modules:
+                    found.append(pins[pin][0])
+                    break
+                if not cell.startswith(("BUF", "HB")):
+                    break
+                net = module.instances[driver[1]][1]["A"][0]
+        if len(found) != 1:
+            raise ValueError(f"{module.name}: AND cell {name} on the chain is not a lane clamp")
+        return found[0]
+
     # walks back from net to start_net and returns (flops, inversions)
     def trace(self, module, net, start_net, clamps, blocks):
         flops = inversions = 0
@@ -188,9 +212,9 @@ class Tracer:
             elif kind.startswith("INV"):
                 inversions += 1
                 net = pins["A"][0]
-            elif kind.startswith("AND2") and "clamp" in name:
+            elif kind.startswith("AND2"):
                 clamps.append(name)
-                net = pins["A"][0]
+                net = self.clamp_input(module, name, pins)
             else:
                 raise ValueError(f"{module.name}: chain meets {cell} {name} at {net}")
         return flops, inversions
@@ -221,6 +245,7 @@ def command_chains(args):
     top = modules[args.top]
     outputs = top.port_bits("scan_out")
     words = []
+    renamed = []
     failed = False
     for index, port_bit in enumerate(reversed(outputs)):
         clamps = []
@@ -240,9 +265,12 @@ def command_chains(args):
             print(f"chain {index}: no scan flop between scan_in[{index}] and scan_out[{index}]")
             failed = True
             continue
+        renamed += [name for name in clamps if "clamp" not in name]
         words.append((flops << 1) | (inversions & 1))
         through = f", through {blocks[0]} and clamp {clamps[0]}" if clamps else ""
         print(f"chain {index}: {flops} flops, {'inverting' if inversions & 1 else 'not inverting'}{through}")
+    if renamed:
+        print(f"note: {len(renamed)} clamp cells on the chains have lost the clamp's instance name: {' '.join(renamed)}")
     if failed:
         sys.exit(1)
     with open(args.output, "w") as target:
