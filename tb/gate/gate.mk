@@ -80,6 +80,8 @@ sim-lanes-off: gate-inputs
 sim-bist-gates: gate-inputs
 	@$(call gate_file_list,$(GATE)/bist.f,$(GATE_BIST_FILES))
 	@$(gate_simulate) $(GATE)/bist.f gate_top_tb $(GATE_LOGS)/bist_gates.log $(GATE_TIME_LIMIT) +test=bist
+	@$(call gate_file_list,$(GATE)/netlist.f,$(GATE_NETLIST_FILES))
+	@$(gate_simulate) $(GATE)/netlist.f gate_top_tb $(GATE_LOGS)/bist_netlists.log $(GATE_TIME_LIMIT) +test=bist
 
 sim-scan-flush: gate-inputs
 	$(gate_netlist) chains --top lzw_lane --cells $(GATE_CELLS) --output $(GATE)/chains_lane.hex $(GATE_LANE)
