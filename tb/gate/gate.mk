@@ -96,11 +96,15 @@ sim-scan-flush: gate-inputs
 # each check on its bad input, which it must reject
 GATE_FAULTS := $(GATE)/faults
 GATE_SCAN_FAULT_FLOP ?= u_packer.store_count*
+GATE_CLAMP_FAULT ?= g_lane?2?.u_east_clamp.g_bit?87?.u_and
 
 sim-faults: gate-inputs
 	@mkdir -p $(GATE_FAULTS)
 	@$(call gate_file_list,$(GATE_FAULTS)/lanes_off.f,$(GATE_RTL_OFF_FILES))
 	$(call gate_expect_failure,$(GATE_FAULTS)/lanes_off.f,gate_top_tb,$(GATE_FAULTS)/lanes_off.log,is unknown,+test=lanes_off +fault=scan_mode)
+	$(gate_netlist) break $(GATE_TOP) $(GATE_FAULTS)/top_clamp.v --instance '$(GATE_CLAMP_FAULT)' --pin B --net "1'b1"
+	@$(call gate_file_list,$(GATE_FAULTS)/clamp.f,$(subst $(GATE_TOP),$(GATE_FAULTS)/top_clamp.v,$(GATE_NETLIST_OFF_FILES)))
+	$(call gate_expect_failure,$(GATE_FAULTS)/clamp.f,gate_top_tb,$(GATE_FAULTS)/clamp.log,is unknown,+test=lanes_off)
 
 	@$(call gate_file_list,$(GATE_FAULTS)/bist.f,$(subst $(GATE_SRAM_MODEL),tests/cases/gate/fakeram_256x64_stuck_bit.v,$(GATE_BIST_FILES)))
 	$(call gate_expect_failure,$(GATE_FAULTS)/bist.f,gate_top_tb,$(GATE_FAULTS)/bist.log,lane 2: BIST_FAIL reads 00000200,+test=bist)
