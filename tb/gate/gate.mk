@@ -51,39 +51,51 @@ define gate_expect_failure
 	@echo "$(3): failed as expected, $$(grep -m1 -e '$(4)' $(3))"
 endef
 
-.PHONY: sim-gates sim-reset-known sim-lanes-off sim-bist-gates sim-scan-flush sim-faults gate-inputs
+.PHONY: sim-gates sim-rtl-known sim-reset-known sim-reset-known-rtl sim-reset-known-netlist sim-lanes-off \
+  sim-lanes-off-rtl sim-lanes-off-netlist sim-bist-gates sim-scan-flush sim-faults gate-models gate-netlists
 
 sim-gates: sim-reset-known sim-lanes-off sim-bist-gates sim-scan-flush
+sim-reset-known: sim-reset-known-rtl sim-reset-known-netlist
+sim-lanes-off: sim-lanes-off-rtl sim-lanes-off-netlist
+
+# the runs that need no netlist
+sim-rtl-known: sim-reset-known-rtl sim-lanes-off-rtl
+
+gate-models:
+	python3 tb/gate/cell_models.py $(GATE_STDCELL_MODELS) $(GATE_CELLS)
+	sed -E 's/^module lzw_lane\b/module lzw_lane_core/' rtl/lane/lzw_lane.sv > $(GATE_CORE)
 
 # The netlists are copied on every run, because the layout may rewrite them at any time.
-gate-inputs:
+gate-netlists: gate-models
 	@mkdir -p $(GATE)/netlists
 	@test -f $(GATE_TOP_NETLIST) || { echo "no top netlist $(GATE_TOP_NETLIST)"; exit 1; }
 	@test -f $(GATE_LANE_NETLIST) || { echo "no lane netlist $(GATE_LANE_NETLIST)"; exit 1; }
-	python3 tb/gate/cell_models.py $(GATE_STDCELL_MODELS) $(GATE_CELLS)
 	$(gate_netlist) strip $(GATE_LANE_NETLIST) $(GATE_LANE)
 	$(gate_netlist) strip $(GATE_TOP_NETLIST) $(GATE_TOP)
-	sed -E 's/^module lzw_lane\b/module lzw_lane_core/' rtl/lane/lzw_lane.sv > $(GATE_CORE)
 
-sim-reset-known: gate-inputs
+sim-reset-known-rtl: gate-models
 	@$(call gate_file_list,$(GATE)/rtl.f,$(GATE_RTL_FILES))
 	@$(gate_simulate) $(GATE)/rtl.f gate_top_tb $(GATE_LOGS)/reset_known_rtl.log $(GATE_TIME_LIMIT) +test=reset_known
+
+sim-reset-known-netlist: gate-netlists
 	@$(call gate_file_list,$(GATE)/netlist.f,$(GATE_NETLIST_FILES))
 	@$(gate_simulate) $(GATE)/netlist.f gate_top_tb $(GATE_LOGS)/reset_known_netlist.log $(GATE_TIME_LIMIT) +test=reset_known
 
-sim-lanes-off: gate-inputs
+sim-lanes-off-rtl: gate-models
 	@$(call gate_file_list,$(GATE)/rtl_off.f,$(GATE_RTL_OFF_FILES))
 	@$(gate_simulate) $(GATE)/rtl_off.f gate_top_tb $(GATE_LOGS)/lanes_off_rtl.log $(GATE_TIME_LIMIT) +test=lanes_off
+
+sim-lanes-off-netlist: gate-netlists
 	@$(call gate_file_list,$(GATE)/netlist_off.f,$(GATE_NETLIST_OFF_FILES))
 	@$(gate_simulate) $(GATE)/netlist_off.f gate_top_tb $(GATE_LOGS)/lanes_off_netlist.log $(GATE_TIME_LIMIT) +test=lanes_off
 
-sim-bist-gates: gate-inputs
+sim-bist-gates: gate-netlists
 	@$(call gate_file_list,$(GATE)/bist.f,$(GATE_BIST_FILES))
 	@$(gate_simulate) $(GATE)/bist.f gate_top_tb $(GATE_LOGS)/bist_gates.log $(GATE_TIME_LIMIT) +test=bist
-	@$(call gate_file_list,$(GATE)/netlist.f,$(GATE_NETLIST_FILES))
-	@$(gate_simulate) $(GATE)/netlist.f gate_top_tb $(GATE_LOGS)/bist_netlists.log $(GATE_TIME_LIMIT) +test=bist
+	@$(call gate_file_list,$(GATE)/bist_netlists.f,$(GATE_NETLIST_FILES))
+	@$(gate_simulate) $(GATE)/bist_netlists.f gate_top_tb $(GATE_LOGS)/bist_netlists.log $(GATE_TIME_LIMIT) +test=bist
 
-sim-scan-flush: gate-inputs
+sim-scan-flush: gate-netlists
 	$(gate_netlist) chains --top lzw_lane --cells $(GATE_CELLS) --output $(GATE)/chains_lane.hex $(GATE_LANE)
 	@$(call gate_file_list,$(GATE)/lane_scan.f,$(GATE_LANE_SCAN_FILES))
 	@$(gate_simulate) $(GATE)/lane_scan.f scan_flush_lane_tb $(GATE_LOGS)/scan_lane.log $(GATE_TIME_LIMIT) \
@@ -98,7 +110,7 @@ GATE_FAULTS := $(GATE)/faults
 GATE_SCAN_FAULT_FLOP ?= u_packer.store_count*
 GATE_CLAMP_FAULT ?= g_lane?2?.u_east_clamp.g_bit?87?.u_and
 
-sim-faults: gate-inputs
+sim-faults: gate-netlists
 	@mkdir -p $(GATE_FAULTS)
 	@$(call gate_file_list,$(GATE_FAULTS)/lanes_off.f,$(GATE_RTL_OFF_FILES))
 	$(call gate_expect_failure,$(GATE_FAULTS)/lanes_off.f,gate_top_tb,$(GATE_FAULTS)/lanes_off.log,is unknown,+test=lanes_off +fault=scan_mode)
