@@ -121,14 +121,14 @@ module gate_top_tb;
     if (watch != WATCH_NONE) begin
       if ($isunknown(s_axis_tready)) unknown("s_axis_tready", 128'(s_axis_tready));
       if ($isunknown(m_axis_tvalid)) unknown("m_axis_tvalid", 128'(m_axis_tvalid));
+      if ($isunknown(m_axis_tlast)) unknown("m_axis_tlast", 128'(m_axis_tlast));
+      if ($isunknown(m_axis_tuser)) unknown("m_axis_tuser", 128'(m_axis_tuser));
+      if ($isunknown(m_axis_tid)) unknown("m_axis_tid", 128'(m_axis_tid));
+      if ($isunknown(m_axis_tkeep)) unknown("m_axis_tkeep", 128'(m_axis_tkeep));
       if (watch == WATCH_ALL || m_axis_tvalid === 1'b1) begin
-        if ($isunknown(m_axis_tlast)) unknown("m_axis_tlast", 128'(m_axis_tlast));
-        if ($isunknown(m_axis_tuser)) unknown("m_axis_tuser", 128'(m_axis_tuser));
-        if ($isunknown(m_axis_tid)) unknown("m_axis_tid", 128'(m_axis_tid));
-        if ($isunknown(m_axis_tkeep)) unknown("m_axis_tkeep", 128'(m_axis_tkeep));
+        if ($isunknown(m_axis_tdata)) unknown("m_axis_tdata", m_axis_tdata);
       end
       if (watch == WATCH_ALL) begin
-        if ($isunknown(m_axis_tdata)) unknown("m_axis_tdata", m_axis_tdata);
         if ($isunknown(scan_out)) unknown("scan_out", 128'(scan_out));
       end
     end
@@ -137,8 +137,8 @@ module gate_top_tb;
   always @(negedge ring_clk) begin
     if (watch != WATCH_NONE) begin
       if ($isunknown(ring_out_valid)) unknown("ring_out_valid", 128'(ring_out_valid));
+      if ($isunknown({ring_out_write, ring_out_ack})) unknown("ring_out_write/ack", 128'({ring_out_write, ring_out_ack}));
       if (watch == WATCH_ALL || ring_out_valid === 1'b1) begin
-        if ($isunknown({ring_out_write, ring_out_ack})) unknown("ring_out_write/ack", 128'({ring_out_write, ring_out_ack}));
         if ($isunknown(ring_out_addr)) unknown("ring_out_addr", 128'(ring_out_addr));
         if ($isunknown(ring_out_data)) unknown("ring_out_data", 128'(ring_out_data));
       end
