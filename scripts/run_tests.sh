@@ -36,6 +36,7 @@ signoff_ok() {
 step model-tests python3 -m pytest -q tests/model
 step lane-function signoff_ok signoff/lzw_lane.toml --only lock,design,bench,coverage,mutants --out build/test/signoff-lane
 step top-function signoff_ok signoff/grebe_lzw.toml --only lock,design,bench,coverage,mutants --out build/test/signoff-top
+step four-state make sim-rtl-known
 step lane-place make lane-place
 step lane-equivalence make lane-equivalence
 step lane-early make lane-early
