@@ -51,8 +51,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m9
 
-# grid over the lanes: M7 straps land on the lanes' M6 pins, and the M9 straps under the bumps carry VDD_LZ
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -halo [lrepeat 4 0]
+# Grid over the lanes: M7 straps land on the lanes' M6 pins, and the M9 straps under the bumps carry VDD_LZ.
+# Each lane's grid reaches halfway into the channels, so the core grid draws no VDD there.
+set channel_halo [expr {$lane_channel / 2}]
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -halo [list 0 $channel_halo 0 $channel_halo]
 add_pdn_stripe -grid lanes -layer M7 -nets [list $lane_power_net $ground_net] {*}$strap_m7 -offset 2.700
 foreach x $columns {
   if {$x < $lane_x0 || $x > $lane_x1} continue
@@ -64,6 +66,29 @@ add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch $cut_pitch_m7
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch $cut_pitch_m9
 
 pdngen
+
+# The grid ends each lane's M9 straps at the last M8 strap inside the lane, which leaves gaps of 20 um at the
+# channels, under some of the bumps. Each strap over the column is joined into one from its lowest to its
+# highest piece, and the ground straps reach up through the north band as well.
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach net [list $lane_power_net $ground_net] {
+  set pieces {}
+  set swires [[$block findNet $net] getSWires]
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      dict lappend pieces [$box xMin] [list [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  dict for {x0 boxes} $pieces {
+    if {[llength $boxes] < 2} continue
+    set x1 [lindex $boxes 0 0]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+    odb::dbSBox_create [lindex $swires 0] $m9 $x0 $y0 $x1 $y1 STRIPE
+  }
+}
+
 foreach net [list $power_net $lane_power_net $ground_net] { check_power_grid -net $net }
 
 write_db $results/3_pdn.odb
