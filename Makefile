@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 include tb/gate/gate.mk
 
 .PHONY: place test cases model-tests function clean
