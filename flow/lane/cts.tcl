@@ -50,6 +50,10 @@ global_connect
 estimate_parasitics -placement
 puts [report_sram_lead $sram_clock_pins clk]
 
+# Clock buffers keep 20 sites clear on each side, because side by side on one rail they set the lane's
+# worst static drop.
+set_placement_padding -instances [get_cells {clkbuf_* sram_clock_*_buffer}] -left 20 -right 20
+
 # constraints again, so that the port delays take the tree's mean arrival
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -32,7 +32,7 @@ set ground_net VSS
 set supply_top_layer M6
 
 # power grid: rails on M1 and M2, upright straps on M5 and level straps on M6, which are the lane's pins
-set strap_m5 {-width 0.120 -spacing 0.600 -pitch 10.800 -offset 2.700}
+set strap_m5 {-width 0.120 -spacing 0.600 -pitch 2.700 -offset 0.675}
 set strap_m6 {-width 0.288 -spacing 0.960 -pitch 10.800 -offset 2.700}
 
 # placement
