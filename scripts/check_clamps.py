@@ -242,7 +242,7 @@ def check_outputs(check, netlist, lane):
                 for load, pin in netlist.loads(current):
                     master = netlist.masters.get(load, "output port")
                     gate = CLAMP_GATE.match(load)
-                    if gate and gate.group(1) == index and pin == "A" and master.startswith("AND2"):
+                    if gate and gate.group(1) == index and pin in ("A", "B") and master.startswith("AND2"):
                         reached.append(load)
                     elif master.startswith(("BUF", "HB")) and pin == "A" and (load, "Y") in netlist.net_of:
                         chain.append(load)
@@ -260,43 +260,51 @@ def check_outputs(check, netlist, lane):
     return lanes
 
 
+def sources_of(netlist, lefs, lane_names, net):
+    # registers, ports and lane pins behind a net, through combinational cells
+    front = [net]
+    seen = set()
+    sources = set()
+    while front:
+        net = front.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for driver, pin in netlist.drivers(net):
+            master = netlist.masters.get(driver, "input port")
+            if driver in lane_names:
+                sources.add(f"{driver}/{pin}")
+            elif driver == "":
+                sources.add(pin)
+            elif lefs.get(master, {}).get("class", "").startswith("CORE") and \
+                    not master.startswith(("SDF", "DFF", "ASYNC", "DHL", "DLL", "ICG")):
+                front += [netlist.net_of.get((driver, input_pin))
+                          for input_pin, info in lefs[master]["pins"].items() if info["direction"] == "INPUT"]
+            else:
+                sources.add(driver)
+    return sources
+
+
 def check_enables(check, netlist, lanes, lefs):
-    # Each clamp gate's enable must come from its own clamp register and never from a lane, or an unknown
-    # lane value could open the clamp while the lane is off.
+    # Each clamp gate takes its lane's value on one input and, on the other, an enable that must come from
+    # its own clamp register and never from a lane, or an unknown lane value could open the clamp while the
+    # lane is off. Repair may swap the two inputs of a gate.
     faults = []
     gates = 0
     lane_names = set(lanes)
-    for name, master in netlist.masters.items():
+    for name in netlist.masters:
         gate = CLAMP_GATE.match(name)
         if not gate:
             continue
         gates += 1
         enable = CLAMP_ENABLE.format(lane=gate.group(1), side=gate.group(2))
-        front = [netlist.net_of.get((name, "B"))]
-        seen = set()
-        sources = set()
-        while front:
-            net = front.pop()
-            if net is None or net in seen:
-                continue
-            seen.add(net)
-            for driver, pin in netlist.drivers(net):
-                driver_master = netlist.masters.get(driver, "input port")
-                if driver in lane_names:
-                    sources.add(f"{driver}/{pin}")
-                elif driver == "":
-                    sources.add(pin)
-                elif lefs.get(driver_master, {}).get("class", "").startswith("CORE") and \
-                        not driver_master.startswith(("SDF", "DFF", "ASYNC", "DHL", "DLL", "ICG")):
-                    front += [netlist.net_of.get((driver, input_pin))
-                              for input_pin, info in lefs[driver_master]["pins"].items()
-                              if info["direction"] == "INPUT"]
-                else:
-                    sources.add(driver)
-        from_lanes = sorted(source for source in sources if source.split("/")[0] in lane_names)
-        if from_lanes:
-            faults.append(f"enable of {name} depends on {from_lanes[0]}")
-        if not any(source.startswith(enable) for source in sources):
+        inputs = {pin: sources_of(netlist, lefs, lane_names, netlist.net_of.get((name, pin))) for pin in ("A", "B")}
+        from_lanes = {pin: sorted(source for source in sources if source.split("/")[0] in lane_names)
+                      for pin, sources in inputs.items()}
+        enables = [pin for pin in inputs if not from_lanes[pin]]
+        if not enables:
+            faults.append(f"both inputs of {name} depend on lanes, {from_lanes['A'][0]} and {from_lanes['B'][0]}")
+        elif not any(source.startswith(enable) for source in inputs[enables[0]]):
             faults.append(f"enable of {name} does not come from {enable}")
     if not gates:
         faults.append("no clamp gate found")
