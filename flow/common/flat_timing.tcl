@@ -50,28 +50,6 @@ if {[dict size $empty] || ![llength $lanes] || [llength [lsort -unique $lane_cel
   error "the netlists do not link: [llength $lanes] lane instances with [lsort -unique $lane_cells] cells"
 }
 
-# Port budgets count from the mean clock arrival at the top's own registers, as the top's sign-off measures
-# them with the lanes as blocks, so the lanes' registers are kept from the constraints while they are read.
-if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
-rename all_registers all_registers_with_lanes
-proc all_registers {args} {
-  lmap pin [all_registers_with_lanes {*}$args] {
-    if {[string match {g_lane\[*\].u_lane/*} [get_full_name $pin]]} continue
-    set pin
-  }
-}
-read_sdc $sdc
-rename all_registers {}
-rename all_registers_with_lanes all_registers
-if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
-
-# The lane's constraints give the typical-only SRAM view 10% at every corner, and the lanes' SRAMs are timed
-# here too.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
-
 # parasitics: the lane's file once for each copy, then the top's
 foreach lane $lanes { read_spef -path $lane $lane_spef }
 if {$top_spef ne "none"} { read_spef $top_spef }
@@ -98,6 +76,29 @@ if {$unannotated_lane} { error "$unannotated_lane lane drivers with loads have n
 if {$top_spef ne "none" && $unannotated_top} {
   error "$unannotated_top top drivers with loads have no parasitics in $top_spef"
 }
+
+# Port budgets count from the mean clock arrival at the top's own registers, as the top's sign-off measures
+# them with the lanes as blocks, so the lanes' registers are kept from the constraints while they are read.
+# That arrival needs the extracted wires, so the constraints come after the parasitics.
+if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
+rename all_registers all_registers_with_lanes
+proc all_registers {args} {
+  lmap pin [all_registers_with_lanes {*}$args] {
+    if {[string match {g_lane\[*\].u_lane/*} [get_full_name $pin]]} continue
+    set pin
+  }
+}
+read_sdc $sdc
+rename all_registers {}
+rename all_registers_with_lanes all_registers
+if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+
+# The lane's constraints give the typical-only SRAM view 10% at every corner, and the lanes' SRAMs are timed
+# here too.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # every mode times every endpoint, the lanes inside included
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
