@@ -88,8 +88,9 @@ and flow runs are recorded under runs/.
        the lanes' scan outputs read 0 and no flush could pass.
      - scan_mode, static and high through shift and capture, opens every clamp.
        scan_mode rises only while VDD_LZ is on.
-     - not yet covered: the chains are stitched in placement, and the scan
-       flush simulation is not written yet. The isolation run checks that an
+     - scan flush run on the netlists (make sim-scan-flush): every one of
+       the 26 chains, lane chains through their east clamps, shifts its
+       pattern out after its traced length. The isolation run checks that an
        isolated lane's scan_out reads 0 in functional mode
    * - R8
      - medium
@@ -185,8 +186,10 @@ and flow runs are recorded under runs/.
      - A lane is held in reset while isolated and for 16 cycles after, with its
        clamps closed, and isolation counts as a lane reset in the distributor
        and the collector.
-     - isolation run, release with LANE_RESET clear. A lane coming back in a
-       random state is not yet covered
+     - isolation run, release with LANE_RESET clear. Four-state lanes-off run
+       (make sim-lanes-off): the lanes come back with every register and SRAM
+       unknown and compress bit-exact after release, and no unknown reaches a
+       top output while they are off
    * - S4
      - medium
      - A BIST start honoured a cycle after the first beat of a strip was
