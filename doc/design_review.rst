@@ -187,9 +187,10 @@ and flow runs are recorded under runs/.
        clamps closed, and isolation counts as a lane reset in the distributor
        and the collector.
      - isolation run, release with LANE_RESET clear. Four-state lanes-off run
-       (make sim-lanes-off): the lanes come back with every register and SRAM
-       unknown and compress bit-exact after release, and no unknown reaches a
-       top output while they are off
+       (make sim-lanes-off): every lane input is unknown while the rail is off,
+       so the lanes come back with their registers unknown, and they compress
+       bit-exact after release. No unknown reaches a top output while they are
+       off
    * - S4
      - medium
      - A BIST start honoured a cycle after the first beat of a strip was
