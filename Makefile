@@ -5,12 +5,15 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include tb/gate/gate.mk
 
-.PHONY: place test cases model-tests function clean
+.PHONY: place test signoff cases model-tests function clean
 
 place: lane-place top-place
 
 test:
 	scripts/run_tests.sh
+
+signoff:
+	scripts/run_signoff.sh
 
 cases:
 	python3 model/gen_cases.py
