@@ -149,16 +149,19 @@ lane-equivalence: $(LANE)/4_place.odb
 lane-early: $(LANE)/4_place.checked
 	signoff run signoff/lzw_lane.toml --early $(LANE)/4_place.def --out $(LANE)/early
 
-# top, on the lane's abstract: the lanes are placed blocks with a LEF and slow and fast timing views
+# Top, on the routed lane's views: the lanes are hardened blocks with a LEF, a GDS and timing views from their
+# extracted layout. The top's clock tree is balanced to the lane's own insertion delay, which only these give.
 TOP := $(BUILD)/top
 TOP_RTL = rtl/common/lzw_pkg.sv $(filter-out rtl/common/lzw_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
 TOP_SDC := constraints/grebe_lzw.func.sdc
 TOP_MODES := func lanes_off scan_shift
 TOP_SDC_ALL := $(foreach mode,$(TOP_MODES),constraints/grebe_lzw.$(mode).sdc)
 TOP_SDC_FILES := $(wildcard constraints/grebe_lzw.*.sdc)
-LANE_LEF := $(LANE)/views/lzw_lane.lef
-LANE_SLOW_LIB := $(LANE)/views/lzw_lane_ss.lib
-LANE_FAST_LIB := $(LANE)/views/lzw_lane_ff.lib
+LANE_LEF := $(ROUTED_VIEWS)/lzw_lane.lef
+LANE_SLOW_LIB := $(ROUTED_VIEWS)/lzw_lane_ss.lib
+LANE_FAST_LIB := $(ROUTED_VIEWS)/lzw_lane_ff.lib
+LANE_TYPICAL_LIB := $(ROUTED_VIEWS)/lzw_lane_tt.lib
+LANE_GDS := $(LANE)/final.gds
 NUM_LANES ?=
 TOP_PARAMETERS := $(if $(NUM_LANES),NUM_LANES=$(NUM_LANES))
 TOP_SETTINGS = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP) ADDITIONAL_LEFS='$(SRAM_LEF) $(LANE_LEF)' \
@@ -192,13 +195,41 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sum | $(TOP)/3_pdn.odb
 $(TOP)/4_place.checked: $(TOP)/4_place.odb flow/common/check_design.tcl $(TOP_SDC_FILES)
 	$(call check_placed,top,$(TOP),$(TOP_SDC_ALL),$(TOP_SETTINGS))
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-early
+# clock tree, routing and finish, each from the database of the stage before
+$(TOP)/5_cts.sum: $(TOP)/4_place.sum flow/top/cts.tcl flow/top/lane_clock.tcl flow/common/sram_clock.tcl FORCE
+	$(stamp)
+$(TOP)/5_cts.odb: $(TOP)/5_cts.sum | $(TOP)/4_place.checked
+	$(call run_layout,flow/top/cts.tcl,$(TOP)/logs/5_cts.log,$(TOP_SETTINGS))
+
+$(TOP)/6_route.sum: $(TOP)/5_cts.sum flow/top/route.tcl FORCE
+	$(stamp)
+$(TOP)/6_route.odb: $(TOP)/6_route.sum | $(TOP)/5_cts.odb
+	$(call run_layout,flow/top/route.tcl,$(TOP)/logs/6_route.log,$(TOP_SETTINGS))
+
+$(TOP)/7_finish.sum: $(TOP)/6_route.sum flow/top/finish.tcl FORCE
+	$(stamp)
+$(TOP)/final.odb: $(TOP)/7_finish.sum | $(TOP)/6_route.odb
+	$(call run_layout,flow/top/finish.tcl,$(TOP)/logs/7_finish.log,$(TOP_SETTINGS))
+
+# GDS: the top's final DEF streamed as the lane's is, with each lane instance taking the lane's own GDS
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE_GDS) flow/common/stream_gds.py
+	@echo "stream: $@"
+	@STREAM_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_LEFS='$(TECH_LEF) $(KIT_LEFS) $(LANE_LEF)' \
+	STREAM_CELL_GDS='$(CELL_GDS)' STREAM_BLOCK_GDS='$(LANE_GDS)' \
+	STREAM_DEF=$(TOP)/final.def STREAM_DESIGN=grebe_lzw STREAM_OUT=$@.new STREAM_BLACK_BOXES='^fakeram_256x64$$' \
+	timeout 1800 python3 flow/common/stream_gds.py > $(TOP)/logs/7_stream.log 2>&1 || { tail $(TOP)/logs/7_stream.log; exit 1; }
+	@mv $@.new $@
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-early top-cts top-route top-finish
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.checked
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/6_route.odb
+top-finish: $(TOP)/final.gds
 
-top-early: $(TOP)/4_place.checked $(LANE)/views/lzw_lane_tt.lib
+top-early: $(TOP)/4_place.checked $(LANE_TYPICAL_LIB)
 	signoff run signoff/grebe_lzw.toml --early $(TOP)/4_place.def --out $(TOP)/early
 
 # floorplan and scan targets of both placed levels
@@ -229,10 +260,12 @@ $(TOP)/pictures/4_place.png: $(TOP)/4_place.odb flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/4_place.def,$@,M1 M2 M3 M4 M5 M6 M7,false,,0.2,$(LANE_LEF))
 $(TOP)/pictures/4_place_congestion.png: $(TOP)/4_place.odb flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/4_place.def,$@,M4,false,Estimated Congestion (RUDY),0.4,$(LANE_LEF))
+$(TOP)/pictures/6_route.png: $(TOP)/6_route.odb flow/common/picture.tcl
+	$(call draw_picture,$(TOP)/6_route.def,$@,M2 M3 M4 M5 M6 M7 M9,true,,0.8,$(LANE_LEF))
 
 .PHONY: lane-pictures top-pictures
 lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)
-top-pictures: $(addprefix $(TOP)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png)
+top-pictures: $(addprefix $(TOP)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)
 
 .PHONY: print-%
 print-%:

@@ -70,5 +70,24 @@ set place_density 0.55
 # scan: one chain on each clock
 set synchronizer_first_stage *_sync.meta*
 
+# clock trees: BUFx12 roots and a skew bound, as in the lane
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+
+# repair margins in ps, after the tree and on global routes
+set cts_setup_margin 20
+set route_setup_margin 10
+set hold_margin 15
+
+# slew margin in percent, for the long wires across the lane column that no buffer can split
+set slew_margin 20
+
+# global route: the platform's capacity cut on every routing layer
+set route_adjustment 0.25
+
+# fill: length of filler kept beside the cells at each end of an empty stretch of row
+set fill_keep 1.08
+
 # checks
 set macro_orientations {R0}
