@@ -261,7 +261,7 @@ $(TOP)/pictures/4_place.png: $(TOP)/4_place.odb flow/common/picture.tcl
 $(TOP)/pictures/4_place_congestion.png: $(TOP)/4_place.odb flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/4_place.def,$@,M4,false,Estimated Congestion (RUDY),0.4,$(LANE_LEF))
 $(TOP)/pictures/6_route.png: $(TOP)/6_route.odb flow/common/picture.tcl
-	$(call draw_picture,$(TOP)/6_route.def,$@,M2 M3 M4 M5 M6 M7 M9,true,,0.8,$(LANE_LEF))
+	$(call draw_picture,$(TOP)/6_route.def,$@,M2 M3 M4 M5 M6 M7 M9,true,,1.2,$(LANE_LEF))
 
 .PHONY: lane-pictures top-pictures
 lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)

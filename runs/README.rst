@@ -17,10 +17,12 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 05 top, clamp bands, chains  top    placement  -467.1    -97.9     +1.5     0                2,657 um2  59.3%        16,788/23,722    3.4%
 06 lane, SRAMs on tree nets  lane   route      +89.7     0         +11.1    0 (3)     0      5,567 um2  54.1%        36,762/38,523    0.5%
 06 lane, own SRAM buffers    lane   route      +58.9     0         +14.0    0 (4)     0      5,526 um2  53.9%        36,531/38,292    1.0%
-08 top, reset tree, fence
+08 top, reset tree, fence    top    placement  +60.7     0         +1.3     0                2,841 um2  59.3%        18,223/25,157    1.9%
+10 top on routed lane views  top    route      +75.0     0         +15.0    0 (0)     0      3,094 um2  59.4%        20,875/27,809    2.6%
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
 extracted wires with the clock tree propagated and hold repaired, and their utilization leaves out the
-fillers. The top rests on the placed lane's abstract, and every figure on the typical-only SRAM view with
-its 10% derate, so all are estimates. Utilization at the top counts the lanes as macros and has no target.
+fillers. The top rests on the placed lane's abstract up to record 08 and on the routed lane's views from
+record 10, and every figure on the typical-only SRAM view with its 10% derate, so all are estimates.
+Utilization at the top counts the lanes as macros and has no target.
