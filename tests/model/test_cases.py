@@ -15,7 +15,9 @@ def values(text, header):
 
 
 def test_committed_cases_are_current(generated):
-    assert sorted(os.listdir(gen_cases.CASES)) == sorted(generated)
+    # sub-folders hold hand-written inputs of other checks
+    files = [name for name in os.listdir(gen_cases.CASES) if os.path.isfile(os.path.join(gen_cases.CASES, name))]
+    assert sorted(files) == sorted(generated)
     for name, text in generated.items():
         with open(os.path.join(gen_cases.CASES, name)) as committed:
             assert committed.read() == text, f"{name} differs from python3 model/gen_cases.py"
