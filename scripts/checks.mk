@@ -82,5 +82,5 @@ IR_NETS_top := VDD VDD_LZ VSS
 ir-maps:
 	@failed=0; \
 	$(foreach level,$(IR_LEVELS),python3 scripts/ir_map.py --ir-dir $(IR_RUN_$(level))/ir --nets $(IR_NETS_$(level)) \
-	  --level $(level) --out $(CHECKS)/ir || failed=1;) \
+	  --upf upf/grebe_lzw.upf --level $(level) --out $(CHECKS)/ir || failed=1;) \
 	exit $$failed

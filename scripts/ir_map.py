@@ -2,6 +2,7 @@
 import argparse
 import csv
 import os
+import re
 import struct
 import sys
 import zlib
@@ -13,12 +14,11 @@ MAP_PIXELS = 400
 BAR_WIDTH = 16
 MARGIN = 8
 TEXT_SCALE = 2
+SPARSE_TERMINALS = 1000
+MARKER_PIXELS = 7
 EMPTY = (236, 236, 236)
 INK = (20, 20, 20)
 WHITE = (255, 255, 255)
-
-# A net whose highest voltage is under this is a ground net, whose sources sit at its lowest voltage.
-GROUND_BELOW_V = 0.1
 
 # viridis, from no drop to the worst
 COLOURS = numpy.array([(68, 1, 84), (59, 82, 139), (33, 145, 140), (94, 201, 98), (253, 231, 37)], dtype=float)
@@ -106,21 +106,34 @@ def write_png(path, image):
         handle.write(chunk(b"IEND", b""))
 
 
-def draw_map(net, values, path):
+def nominal_voltages(upf):
+    # the ON or GND state of each supply port, as the power intent gives it
+    voltages = {}
+    for net, states in re.findall(r"^add_port_state\s+(\S+)\s+(.*)$", open(upf).read(), re.M):
+        for value in re.findall(r"-state\s+\{\w+\s+([0-9.]+)\}", states):
+            voltages.setdefault(net, float(value))
+    return voltages
+
+
+def draw_map(net, values, path, extent, nominal):
     x, y, volts = values[:, 0], values[:, 1], values[:, 2]
-    ground = volts.max() < GROUND_BELOW_V
-    drop = 1000.0 * (volts - volts.min() if ground else volts.max() - volts)
+    drop = 1000.0 * numpy.abs(volts - nominal)
     worst = int(drop.argmax())
 
-    # each pixel shows the worst drop of the terminals in it
-    left, bottom = x.min(), y.min()
-    scale = MAP_PIXELS / max(x.max() - left, y.max() - bottom)
-    width = int((x.max() - left) * scale) + 1
-    height = int((y.max() - bottom) * scale) + 1
-    columns = numpy.minimum(((x - left) * scale).astype(int), width - 1)
-    rows = numpy.minimum(((y.max() - y) * scale).astype(int), height - 1)
+    # Each pixel shows the worst drop of the terminals in it. A net with few terminals, such as the lane
+    # supply at the top where each lane is one terminal, gets a marker for each.
+    left, bottom, right, top_edge = extent
+    scale = MAP_PIXELS / max(right - left, top_edge - bottom)
+    width = int((right - left) * scale) + 1
+    height = int((top_edge - bottom) * scale) + 1
+    columns = numpy.clip(((x - left) * scale).astype(int), 0, width - 1)
+    rows = numpy.clip(((top_edge - y) * scale).astype(int), 0, height - 1)
     grid = numpy.full((height, width), -1.0)
-    numpy.maximum.at(grid, (rows, columns), drop)
+    reach = MARKER_PIXELS // 2 if len(drop) < SPARSE_TERMINALS else 0
+    for row_offset in range(-reach, reach + 1):
+        for column_offset in range(-reach, reach + 1):
+            numpy.maximum.at(grid, (numpy.clip(rows + row_offset, 0, height - 1),
+                                    numpy.clip(columns + column_offset, 0, width - 1)), drop)
     top = drop.max() if drop.max() > 0 else 1.0
     pixels = numpy.where((grid >= 0)[..., None], colour(grid / top), numpy.array(EMPTY, dtype=numpy.uint8))
 
@@ -150,22 +163,38 @@ def main():
     parser = argparse.ArgumentParser(description="draw the static drop of each supply net from the sign-off's voltages")
     parser.add_argument("--ir-dir", required=True, help="the ir folder of a sign-off run")
     parser.add_argument("--nets", nargs="+", required=True)
+    parser.add_argument("--upf", required=True, help="power intent with the supplies' voltages")
     parser.add_argument("--out", required=True, help="folder for the pictures")
     parser.add_argument("--level", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     failed = 0
+    try:
+        voltages = nominal_voltages(args.upf)
+        supply = max(voltages.values())
+    except (OSError, ValueError) as error:
+        sys.exit(f"FAIL  {args.level}: no supply voltages in {args.upf}: {error}")
+
+    # every net of a level is drawn on the same frame, the extent of all its terminals
+    nets = {}
     for net in args.nets:
         source = os.path.join(args.ir_dir, f"{net}.voltage.csv")
-        target = os.path.join(args.out, f"{args.level}_{net}_ir.png")
         try:
-            worst, x, y, mean, count, width, height = draw_map(net, read_voltages(source), target)
+            if net not in voltages:
+                raise ValueError(f"{args.upf} gives no voltage for {net}")
+            nets[net] = read_voltages(source)
         except (OSError, ValueError) as error:
             print(f"FAIL  {args.level} {net}: {error}")
             failed += 1
-            continue
+    if nets:
+        every = numpy.concatenate(list(nets.values()))
+        extent = (every[:, 0].min(), every[:, 1].min(), every[:, 0].max(), every[:, 1].max())
+    for net, values in nets.items():
+        target = os.path.join(args.out, f"{args.level}_{net}_ir.png")
+        worst, x, y, mean, count, width, height = draw_map(net, values, target, extent, voltages[net])
         print(f"PASS  {args.level} {net}: {target} ({width} x {height} px of {count} terminals), "
-              f"worst {worst:.2f} mV at ({x:.2f}, {y:.2f}) um, mean {mean:.2f} mV")
+              f"worst {worst:.2f} mV ({100 * worst / 1000 / supply:.2f}% of {supply} V) at ({x:.2f}, {y:.2f}) um, "
+              f"mean {mean:.2f} mV")
     sys.exit(1 if failed else 0)
 
 
