@@ -18,7 +18,7 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 06 lane, SRAMs on tree nets  lane   route      +89.7     0         +11.1    0 (3)     0      5,567 um2  54.1%        36,762/38,523    0.5%
 06 lane, own SRAM buffers    lane   route      +58.9     0         +14.0    0 (4)     0      5,526 um2  53.9%        36,531/38,292    1.0%
 08 top, reset tree, fence    top    placement  +60.7     0         +1.3     0                2,841 um2  59.3%        18,223/25,157    1.9%
-09 lane, M5 at 2.7 um       lane   route      +67.1     0         +13.9    0 (27)    0      5,545 um2  54.0%        36,694/38,455    0.5%
+09 lane, M5 at 2.7 um        lane   route      +67.1     0         +13.9    0 (27)    0      5,545 um2  54.0%        36,694/38,455    0.5%
 10 top on routed lane views  top    route      +75.0     0         +15.0    0 (0)     0      3,094 um2  59.4%        20,875/27,809    2.6%
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
