@@ -8,44 +8,13 @@ source [file join $flow_dir common figures.tcl]
 set_propagated_clock [all_clocks]
 file mkdir $results/reports
 
-# Fill every row, with fillers of each threshold flavour so that the implants continue. The one-site filler
-# is on the list of cells that repair must not use, but the gaps need it.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-
-# The strips and the north band are mostly empty rows, which filled whole took 3.4 million fillers. Every run
-# of fillers longer than twice the kept length keeps that length beside the cells at each end, and its middle
-# is taken out again: the gap left is far wider than any implant or well spacing.
-set block [ord::get_db_block]
-set keep [ord::microns_to_dbu $fill_keep]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  lassign [$inst getLocation] x y
-  dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
-}
-set removed 0
-dict for {y fillers} $rows {
-  set run {}
-  foreach filler [concat [lsort -integer -index 0 $fillers] {{-1 -1 {}}}] {
-    lassign $filler x0 x1 inst
-    if {[llength $run] && $x0 != [lindex $run end 1]} {
-      set start [lindex $run 0 0]
-      set end [lindex $run end 1]
-      if {$end - $start > 2 * $keep} {
-        foreach item $run {
-          lassign $item item_x0 item_x1 item_inst
-          if {$item_x0 >= $start + $keep && $item_x1 <= $end - $keep} {
-            odb::dbInst_destroy $item_inst
-            incr removed
-          }
-        }
-      }
-      set run {}
-    }
-    if {$inst ne {}} { lappend run $filler }
-  }
-}
-puts "fill: $removed fillers taken out of long runs"
+# Fill every row, so that every n-well reaches a tap: with runs of fill left out between the cells, 1,095
+# wells were cut off. The strips and the north band are mostly empty rows, which fillers of one and two sites
+# filled with 3.4 million cells, so decap cells of up to 22 sites go first. Each threshold flavour is given so
+# that the implants continue, and the one-site filler is on the list of cells that repair must not use, but
+# the gaps need it.
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 
 # final checks

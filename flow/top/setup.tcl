@@ -86,8 +86,5 @@ set slew_margin 20
 # global route: the platform's capacity cut on every routing layer
 set route_adjustment 0.25
 
-# fill: length of filler kept beside the cells at each end of an empty stretch of row
-set fill_keep 1.08
-
 # checks
 set macro_orientations {R0}
