@@ -58,6 +58,18 @@ lef = "build/lane/routed_views/lzw_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/routed_views/lzw_lane_ss.lib", typical = "build/lane/routed_views/lzw_lane_tt.lib", fast = "build/lane/routed_views/lzw_lane_ff.lib" }
 
+# register ring and clk: levels and toggles through two-flop synchronizers, and one held status word
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.isolation_off", "u_ring.lane_run", "u_ring_bridge.ring_command_open", "u_ring_bridge.ring_command_toggle", "u_ring_bridge.ring_request", "u_ring_bridge.clk_acknowledge"]
+reason = "each lane's isolation and run levels, the BIST start and clear toggles with their open flag, and the status request and acknowledge toggles, each through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.clk_status"]
+to = ["u_ring_bridge.ring_status"]
+reason = "the status word is loaded in the clk domain as the acknowledge toggles, and ring_clk takes it only once the toggle has passed its synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
