@@ -95,5 +95,20 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell
 source [file join $flow_dir common scan_swap.tcl]
 puts "scan flops: [swap_scan_flops $scan_twins scan_en]"
 
+# Clamps: each net from a lane output into its clamp gate stays as synthesized. A repair buffer there would
+# sit on VDD with a floating input while VDD_LZ is off, and a gate remapped onto the net would no longer be
+# a clamp. The gates themselves stay free, so that their outputs can be buffered.
+set clamped_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    $net setDoNotTouch 1
+    incr clamped_nets
+  }
+}
+puts "clamps: $clamped_nets lane output nets held"
+
 write_db $results/2_floorplan.odb
 write_def $results/2_floorplan.def

@@ -40,6 +40,26 @@ foreach clock {clk ring_clk} chain [list $clk_chain $ring_chain] {
   puts "scan chain $chain on $clock: $count flops"
 }
 
+# Each clamp gate moves level with the lane pin that it guards, so that the held net from the pin, which
+# takes no buffer, stays a few microns long. Legalization then settles the gates inside their band.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    foreach load [$net getITerms] {
+      set gate [$load getInst]
+      if {$gate eq $inst} continue
+      lassign [$gate getLocation] gate_x gate_y
+      $gate setLocation $gate_x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+      incr moved
+    }
+  }
+}
+puts "clamp gates moved to their lane pins: $moved"
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
