@@ -20,6 +20,7 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 08 top, reset tree, fence    top    placement  +60.7     0         +1.3     0                2,841 um2  59.3%        18,223/25,157    1.9%
 09 lane, M5 at 2.7 um        lane   route      +67.1     0         +13.9    0 (27)    0      5,545 um2  54.0%        36,694/38,455    0.5%
 10 top on routed lane views  top    route      +75.0     0         +15.0    0 (0)     0      3,094 um2  59.4%        20,875/27,809    2.6%
+11 top, whole sign-off       top    sign-off   +95.0     0         +14.8    0 (0)     0      3,094 um2  59.4%        20,875/27,809    2.6%
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
