@@ -1,19 +1,19 @@
 name,figure,value
 grebe_lzw,bench_eoi_latency_cycles,18
 grebe_lzw,bench_lane_bytes_per_cycle,0.999
-grebe_lzw,cell_area_um2,3094.07
+grebe_lzw,cell_area_um2,3071.48
 grebe_lzw,core_area_um2,274940
 grebe_lzw,die_area_um2,280000
 grebe_lzw,excepted_endpoints,2288
 grebe_lzw,exceptions,10
-grebe_lzw,hold_slack_ns,0.014777
+grebe_lzw,hold_slack_ns,0.013123
 grebe_lzw,max_delays_ns,11.111
 grebe_lzw,period_ns,1.111
-grebe_lzw,power_mw,164.615
-grebe_lzw,setup_slack_ns,0.09501
+grebe_lzw,power_mw,164.675
+grebe_lzw,setup_slack_ns,0.088747
 grebe_lzw,synth_cells,14853
-grebe_lzw,timed_endpoints,33252
-grebe_lzw,wire_length_um,371126
+grebe_lzw,timed_endpoints,33249
+grebe_lzw,wire_length_um,368019
 lzw_lane,bench_eoi_latency_cycles,18
 lzw_lane,bench_lane_bytes_per_cycle,0.999
 lzw_lane,cell_area_um2,5544.67
