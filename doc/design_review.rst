@@ -126,8 +126,10 @@ and flow runs are recorded under runs/.
        while a lane needs about 0.2%.
      - Split 0.3% in the lane and 2.1% in the top, with each bump fed as several
        points across its pad.
-     - lane IR in the first lane sign-off (runs/ record 07): 0.77% on VDD_LZ
-       against the 0.3% share, open. The top's IR is not yet run
+     - lane sign-off (runs/ record 09): 0.21% on VDD_LZ and 0.18% on VSS
+       against the 0.3% share, after the first run's 0.77%. Top sign-off
+       with each bump fed at points under its pad (runs/ record 12): 2.02%
+       on VDD_LZ, 1.93% on VSS and 1.31% on VDD against 2.1%
    * - R12
      - medium
      - A goal of 0.99 bytes a cycle passed a lane that stalls one cycle in 128.
@@ -149,8 +151,9 @@ and flow runs are recorded under runs/.
      - s_axis_tready is registered in a skid buffer and does not depend on the
        beat presented.
      - every testbench run checks that s_axis_tready does not follow a beat
-       that is not offered. Placed timing of the s_axis ports is not yet
-       recorded on its own
+       that is not offered. The top's sign-off times the s_axis ports within
+       their 450 ps budgets (runs/ record 12); their own slack is not
+       recorded apart from the worst path
    * - R15
      - low
      - The plan said that an early SRAM clock takes margin from the read stage,

@@ -21,6 +21,7 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 09 lane, M5 at 2.7 um        lane   route      +67.1     0         +13.9    0 (27)    0      5,545 um2  54.0%        36,694/38,455    0.5%
 10 top on routed lane views  top    route      +75.0     0         +15.0    0 (0)     0      3,094 um2  59.4%        20,875/27,809    2.6%
 11 top, whole sign-off       top    sign-off   +95.0     0         +14.8    0 (0)     0      3,094 um2  59.4%        20,875/27,809    2.6%
+12 top, clamps at lane pins  top    sign-off   +88.7     0         +13.1    0 (0)     0      3,071 um2  59.4%        20,541/27,475    4.6%
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
