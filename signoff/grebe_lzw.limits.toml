@@ -64,3 +64,8 @@ min = 0.995
 [[goal]]
 figure = "bench_max_eoi_latency_cycles"
 max = 18
+
+# outline frozen at RTL freeze: 350 x 800 um on the 50 um bump grid
+[[goal]]
+figure = "die_area_um2"
+max = 280000

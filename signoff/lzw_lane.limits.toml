@@ -23,3 +23,8 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline frozen at RTL freeze: 228.744 x 116.640 um, 53% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+max = 26700
