@@ -16,6 +16,10 @@ gui::show {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible $::env(PICTURE_SUPPLIES)
   if {$::env(PICTURE_HEATMAP) ne ""} { gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true }
-  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+  if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    save_image -resolution $::env(PICTURE_RESOLUTION) -area $::env(PICTURE_AREA) $::env(PICTURE_PNG)
+  } else {
+    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+  }
   gui::hide
 } false

@@ -36,7 +36,7 @@ foreach name $lanes index [lsearch -all $lanes *] {
   place_macro -macro_name $name -location [list $lane_x $y] -orientation R0
 }
 
-# keep-outs: lane halos, with the channels and the space below the column closed
+# keep-outs: lane halos, with the channels and the space below the column closed until repair
 set halo_x [ord::microns_to_dbu $lane_halo]
 set half_channel [ord::microns_to_dbu [expr {$lane_channel / 2}]]
 foreach name $lanes {
@@ -44,7 +44,7 @@ foreach name $lanes {
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $half_channel}] \
     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $half_channel}]
 }
-cut_rows -halo_width_x $lane_halo -halo_width_y [expr {$lane_channel / 2}]
+cut_rows -halo_width_x $lane_halo -halo_width_y $repeater_gap
 
 # clamp bands beside the column, skid control beside the west pins
 set box [[$block findInst [lindex $lanes 0]] getBBox]

@@ -52,9 +52,8 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m9
 
 # Grid over the lanes: M7 straps land on the lanes' M6 pins, and the M9 straps under the bumps carry VDD_LZ.
-# Each lane's grid reaches halfway into the channels, so the core grid draws no VDD there.
-set channel_halo [expr {$lane_channel / 2}]
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -halo [list 0 $channel_halo 0 $channel_halo]
+# Each lane's grid stops short of the repeater rows in the channels, which the core grid feeds with VDD.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -halo [list 0 $repeater_gap 0 $repeater_gap]
 add_pdn_stripe -grid lanes -layer M7 -nets [list $lane_power_net $ground_net] {*}$strap_m7 -offset 2.700
 foreach x $columns {
   if {$x < $lane_x0 || $x > $lane_x1} continue
@@ -88,6 +87,45 @@ foreach net [list $lane_power_net $ground_net] {
     odb::dbSBox_create [lindex $swires 0] $m9 $x0 $y0 $x1 $y1 STRIPE
   }
 }
+
+# The channels' rows belong to the core grid, which draws its VDD straps and pins on M9 there too, over the
+# joined VDD_LZ straps. Within the column those pieces, their vias and their pins go.
+set column_y0 1e12
+set column_y1 0
+foreach inst $lanes {
+  set column_y0 [expr {min($column_y0, [[$inst getBBox] yMin])}]
+  set column_y1 [expr {max($column_y1, [[$inst getBBox] yMax])}]
+}
+set column [list [ord::microns_to_dbu $lane_x0] $column_y0 [ord::microns_to_dbu $lane_x1] $column_y1]
+proc in_column {column box} {
+  lassign $column x0 y0 x1 y1
+  expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}
+}
+set removed 0
+foreach swire [[$block findNet $power_net] getSWires] {
+  foreach box [$swire getWires] {
+    if {![in_column $column $box]} continue
+    if {[$box isVia]} {
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      if {[$via getTopLayer] ne $m9} continue
+    } elseif {[$box getTechLayer] ne $m9} {
+      continue
+    }
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+foreach bterm [[$block findNet $power_net] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {![in_column $column $box]} continue
+      odb::dbBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "VDD pieces on M9 removed from the column: $removed"
 
 foreach net [list $power_net $lane_power_net $ground_net] { check_power_grid -net $net }
 

@@ -60,9 +60,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clamp gates moved to their lane pins: $moved"
 
-# repair and legalization
+# Legalization with the channels closed, then repair with them open: a net that crosses the column gets a
+# repeater at least every max_wire_length, and legalization puts those that land over a lane into the
+# nearest channel rows.
+detailed_placement
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 check_placement
 

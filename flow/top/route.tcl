@@ -13,49 +13,6 @@ unset_case_analysis [get_ports scan_en]
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
 file mkdir $results/reports
 
-# Nets across the lane column run some 250 um through a channel, where no buffer can stand. Packed at the
-# minimum spacing, coupling was 80% of their load and the slew at the far end broke the 320 ps limit, and on M2
-# resistance broke it too. Inside the column every other M6 track and every third M4 track of each channel
-# are blocked, so that a crossing wire has no neighbour at the minimum spacing on M6 and at most one on M4, and
-# M2 is blocked there altogether. A rule of wider spacing did not serve, since the router tapers it to the
-# default over the whole length of a straight two-pin net.
-set block [ord::get_db_block]
-set column_x0 1e9
-set column_x1 0
-set lane_rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $lane_master} continue
-  set box [$inst getBBox]
-  set column_x0 [expr {min($column_x0, [$box xMin])}]
-  set column_x1 [expr {max($column_x1, [$box xMax])}]
-  lappend lane_rows [list [$box yMin] [$box yMax]]
-}
-set lane_rows [lsort -integer -index 0 $lane_rows]
-set channels {}
-foreach below [lrange $lane_rows 0 end-1] above [lrange $lane_rows 1 end] {
-  lappend channels [list [lindex $below 1] [lindex $above 0]]
-}
-set blocked 0
-foreach {layer every} {M2 1 M4 3 M6 2} {
-  set tech_layer [[ord::get_db_tech] findLayer $layer]
-  set half [expr {[$tech_layer getWidth] / 2}]
-  set tracks [[$block findTrackGrid $tech_layer] getGridY]
-  foreach channel $channels {
-    lassign $channel y0 y1
-    if {$every == 1} {
-      odb::dbObstruction_create $block $tech_layer $column_x0 $y0 $column_x1 $y1
-      incr blocked
-      continue
-    }
-    foreach y $tracks index [lsearch -all $tracks *] {
-      if {$y - $half < $y0 || $y + $half > $y1 || $index % $every} continue
-      odb::dbObstruction_create $block $tech_layer $column_x0 [expr {$y - $half}] $column_x1 [expr {$y + $half}]
-      incr blocked
-    }
-  }
-}
-puts "routing blockages in the channels: $blocked"
-
 # global route on M2 to M7, with the platform's capacity cut
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
@@ -66,7 +23,7 @@ write_figures $results/6_global_route.figures global_route
 # repair on global routes, at both corners
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin

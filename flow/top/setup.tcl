@@ -18,10 +18,13 @@ set lane_channel 6.480
 set core_margin 2.160
 set lane_grid 2.160
 
-# Keep-outs: the channels between lanes take no cells, since rows that short get no taps, and the lanes'
-# west and east edges keep a halo clear for their pins. Lane origins sit on a 2.16 um grid, which holds
-# whole rows and the M4 pin tracks of the lane and the top alike.
+# Keep-outs: the lanes' west and east edges keep a halo clear for their pins. Lane origins sit on a 2.16 um
+# grid, which holds whole rows and the M4 pin tracks of the lane and the top alike.
 set lane_halo 1.080
+
+# Each channel keeps 16 rows for repeaters of the nets that cross the column, 1.08 um clear of the lanes'
+# edge rails, which are on VDD_LZ. Global placement puts no logic there.
+set repeater_gap 1.080
 
 # Regions: the clamps of each lane stay in a band next to its pins, west and east of the column. The other
 # units follow their own pins, since the placer keeps a region's rows for its members alone.
@@ -80,8 +83,10 @@ set cts_setup_margin 20
 set route_setup_margin 10
 set hold_margin 15
 
-# slew margin in percent, for the long wires across the lane column that no buffer can split
+# repair: slew margin in percent, and the longest wire between repeaters, which splits each net across the
+# lane column (about 240 um) in the channel
 set slew_margin 20
+set max_wire_length 150
 
 # global route: the platform's capacity cut on every routing layer
 set route_adjustment 0.25
