@@ -151,16 +151,20 @@ lane-early: $(LANE)/4_place.checked
 
 # Top, on the routed lane's views: the lanes are hardened blocks with a LEF, a GDS and timing views from their
 # extracted layout. The top's clock tree is balanced to the lane's own insertion delay, which only these give.
+# LANE_VIEWS=$(LANE)/views takes the placed lane's abstract instead, so that CI reaches the top's placement
+# and early sign-off without routing the lane. The top's clock tree refuses them, since they carry no clock
+# tree and so no insertion delay.
 TOP := $(BUILD)/top
 TOP_RTL = rtl/common/lzw_pkg.sv $(filter-out rtl/common/lzw_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
 TOP_SDC := constraints/grebe_lzw.func.sdc
 TOP_MODES := func lanes_off scan_shift
 TOP_SDC_ALL := $(foreach mode,$(TOP_MODES),constraints/grebe_lzw.$(mode).sdc)
 TOP_SDC_FILES := $(wildcard constraints/grebe_lzw.*.sdc)
-LANE_LEF := $(ROUTED_VIEWS)/lzw_lane.lef
-LANE_SLOW_LIB := $(ROUTED_VIEWS)/lzw_lane_ss.lib
-LANE_FAST_LIB := $(ROUTED_VIEWS)/lzw_lane_ff.lib
-LANE_TYPICAL_LIB := $(ROUTED_VIEWS)/lzw_lane_tt.lib
+LANE_VIEWS ?= $(ROUTED_VIEWS)
+LANE_LEF := $(LANE_VIEWS)/lzw_lane.lef
+LANE_SLOW_LIB := $(LANE_VIEWS)/lzw_lane_ss.lib
+LANE_FAST_LIB := $(LANE_VIEWS)/lzw_lane_ff.lib
+LANE_TYPICAL_LIB := $(LANE_VIEWS)/lzw_lane_tt.lib
 LANE_GDS := $(LANE)/final.gds
 NUM_LANES ?=
 TOP_PARAMETERS := $(if $(NUM_LANES),NUM_LANES=$(NUM_LANES))
@@ -199,6 +203,7 @@ $(TOP)/4_place.checked: $(TOP)/4_place.odb flow/common/check_design.tcl $(TOP_SD
 $(TOP)/5_cts.sum: $(TOP)/4_place.sum flow/top/cts.tcl flow/top/lane_clock.tcl flow/common/sram_clock.tcl FORCE
 	$(stamp)
 $(TOP)/5_cts.odb: $(TOP)/5_cts.sum | $(TOP)/4_place.checked
+	$(if $(filter $(ROUTED_VIEWS),$(LANE_VIEWS)),,$(error the top's clock tree needs the routed lane's views, not $(LANE_VIEWS)))
 	$(call run_layout,flow/top/cts.tcl,$(TOP)/logs/5_cts.log,$(TOP_SETTINGS))
 
 $(TOP)/6_route.sum: $(TOP)/5_cts.sum flow/top/route.tcl FORCE
@@ -230,7 +235,7 @@ top-route: $(TOP)/6_route.odb
 top-finish: $(TOP)/final.gds
 
 top-early: $(TOP)/4_place.checked $(LANE_TYPICAL_LIB)
-	signoff run signoff/grebe_lzw.toml --early $(TOP)/4_place.def --out $(TOP)/early
+	signoff run signoff/grebe_lzw.toml --early $(TOP)/4_place.def -D lane_views=$(LANE_VIEWS) --out $(TOP)/early
 
 # floorplan and scan targets of both placed levels
 .PHONY: floorplan-check
@@ -238,11 +243,11 @@ floorplan-check: $(LANE)/4_place.checked $(TOP)/4_place.checked
 	python3 scripts/check_floorplan.py --level lane --settings flow/lane/setup.tcl --def $(LANE)/4_place.def --lef $(KIT_LEFS)
 	python3 scripts/check_floorplan.py --level top --settings flow/top/setup.tcl --def $(TOP)/4_place.def --lef $(KIT_LEFS) $(LANE_LEF)
 
-# pictures, drawn by the open tool from a stage's DEF
+# pictures, drawn by the open tool from a stage's DEF; $(8) is an area in um, the whole die if empty
 define draw_picture
 	@mkdir -p $(dir $(2))
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_LAYERS='$(3)' \
-	PICTURE_SUPPLIES=$(4) PICTURE_HEATMAP='$(5)' PICTURE_RESOLUTION=$(6) ADDITIONAL_LEFS='$(7)' \
+	PICTURE_SUPPLIES=$(4) PICTURE_HEATMAP='$(5)' PICTURE_RESOLUTION=$(6) ADDITIONAL_LEFS='$(7)' PICTURE_AREA='$(8)' \
 	timeout 600 openroad -exit -no_splash flow/common/picture.tcl > $(2).log 2>&1 || { tail $(2).log; exit 1; }
 endef
 
@@ -263,9 +268,13 @@ $(TOP)/pictures/4_place_congestion.png: $(TOP)/4_place.odb flow/common/picture.t
 $(TOP)/pictures/6_route.png: $(TOP)/6_route.odb flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/6_route.def,$@,M2 M3 M4 M5 M6 M7 M9,true,,1.2,$(LANE_LEF))
 
+# the west end of the channel between lanes 1 and 2, with its repeater rows
+$(TOP)/pictures/6_route_channel.png: $(TOP)/6_route.odb flow/common/picture.tcl
+	$(call draw_picture,$(TOP)/6_route.def,$@,M2 M3 M4 M5 M6,true,,0.08,$(LANE_LEF),40 480 130 500)
+
 .PHONY: lane-pictures top-pictures
 lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)
-top-pictures: $(addprefix $(TOP)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)
+top-pictures: $(addprefix $(TOP)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png 6_route_channel.png)
 
 .PHONY: print-%
 print-%:

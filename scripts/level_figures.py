@@ -5,7 +5,7 @@ import sys
 from check_floorplan import Check, Def, box_of, core_of, read_lefs
 
 SLVT_MAX_PCT = 25.0
-LANE_UTILIZATION_TARGET_PCT = 53.0
+LANE_UTILIZATION_PCT = (53.0, 2.0)
 CHANNEL_MAX_UM = 10.0
 LANE_MASTER = "lzw_lane"
 
@@ -40,6 +40,7 @@ def share(slvt, cells):
 def main():
     parser = argparse.ArgumentParser(description="sizes, SLVT share, utilization and channels of both levels")
     parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--lane-placed-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
@@ -48,6 +49,7 @@ def main():
         lane_def = Def(args.lane_def)
         top_def = Def(args.top_def)
         lane = figures(lane_def, lefs)
+        placed = figures(Def(args.lane_placed_def), lefs)
         top = figures(top_def, lefs)
     except (OSError, KeyError, ValueError, IndexError) as error:
         sys.exit(f"FAIL  check could not run: {error!r}")
@@ -66,6 +68,7 @@ def main():
     print(f"{'all':<8} {len(lanes)} lanes and the top{'':>17} {all_cells:>8} {all_slvt:>7}"
           f" {share(all_slvt, all_cells):>7.2f}")
     print(f"channels (um): {', '.join(f'{gap:.3f}' for gap in channels)}")
+    print(f"lane utilization as placed: {placed['utilization']:.2f}%")
 
     check = Check()
     for level, cells, slvt in (("lane", lane["cells"], lane["slvt"]), ("top", top["cells"], top["slvt"]),
@@ -79,7 +82,14 @@ def main():
     if len(lanes) < 2:
         faults.append(f"{len(lanes)} lanes placed, no channel to measure")
     check.report("channels", faults, f"{len(channels)} channels up to {max(channels, default=0):.3f} um, at most {CHANNEL_MAX_UM}")
-    check.report("lane utilization", [], f"{lane['utilization']:.2f}% (target {LANE_UTILIZATION_TARGET_PCT}%)")
+
+    # judged on the placed lane, since the clock tree and hold repair add cells later
+    target, tolerance = LANE_UTILIZATION_PCT
+    utilization = placed["utilization"]
+    faults = [] if abs(utilization - target) <= tolerance else [f"{utilization:.2f}% placed, outside {target - tolerance:g}% to {target + tolerance:g}%"]
+    if placed["die"] != lane["die"]:
+        faults.append(f"placed die of {placed['die'][0]:.3f} x {placed['die'][1]:.3f} um")
+    check.report("lane utilization", faults, f"{utilization:.2f}% placed, {target}% +- {tolerance}")
     print(f"{check.failed} of the level checks failed" if check.failed else "level checks passed")
     sys.exit(1 if check.failed else 0)
 

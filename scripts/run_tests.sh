@@ -37,12 +37,19 @@ step model-tests python3 -m pytest -q tests/model
 step lane-function signoff_ok signoff/lzw_lane.toml --only lock,design,bench,coverage,mutants --out build/test/signoff-lane
 step top-function signoff_ok signoff/grebe_lzw.toml --only lock,design,bench,coverage,mutants --out build/test/signoff-top
 step four-state make sim-rtl-known
+
+# The top is built on the placed lane's views, so the lane is never routed here.
+placed_views=LANE_VIEWS=build/lane/views
+
 step lane-place make lane-place
 step lane-equivalence make lane-equivalence
 step lane-early make lane-early
-step top-synth make top-synth
-step top-early make top-early
-step floorplan-check make floorplan-check
+step lane-views make lane-views
+step top-synth make "$placed_views" top-synth
+step top-place make "$placed_views" top-place
+step top-early make "$placed_views" top-early
+step floorplan-check make "$placed_views" floorplan-check
+step level-figures-faults make "$placed_views" CHECK_TOP_STAGE=4_place level-figures-faults
 
 echo
 for name in "${failures[@]}"; do

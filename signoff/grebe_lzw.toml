@@ -4,6 +4,9 @@ design = "designs/grebe_lzw.json"
 # six routed lanes inside the top's GDS and netlist take the checks' tools twice their usual time
 patience = 2
 
+[vars]
+lane_views = "build/lane/routed_views"
+
 [files]
 synth = "build/top/1_synth.v"
 def = "build/top/final.def"
@@ -51,12 +54,12 @@ name = "fakeram_256x64"
 lib = { slow = "build/flow/views/fakeram_256x64.lib", typical = "build/flow/views/fakeram_256x64.lib", fast = "build/flow/views/fakeram_256x64.lib" }
 model = ["tb/models/fakeram_256x64.v"]
 
-# the routed lane's hand-off views
+# the routed lane's hand-off views; CI's early run takes the placed lane's with -D lane_views=build/lane/views
 [[macro]]
 name = "lzw_lane"
-lef = "build/lane/routed_views/lzw_lane.lef"
+lef = "$lane_views/lzw_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/routed_views/lzw_lane_ss.lib", typical = "build/lane/routed_views/lzw_lane_tt.lib", fast = "build/lane/routed_views/lzw_lane_ff.lib" }
+lib = { slow = "$lane_views/lzw_lane_ss.lib", typical = "$lane_views/lzw_lane_tt.lib", fast = "$lane_views/lzw_lane_ff.lib" }
 
 # register ring and clk: levels and toggles through two-flop synchronizers, and one held status word
 [[crossing]]
