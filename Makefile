@@ -3,6 +3,7 @@
 include flow/flow.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 include tb/gate/gate.mk
 
 .PHONY: place test signoff cases model-tests function clean

@@ -3,7 +3,7 @@ CHECKS := $(BUILD)/checks
 # The checks read each level's files where they stand and never rebuild them. Before the top is routed,
 # CHECK_TOP_STAGE=4_place points them at the placed top.
 CHECK_TOP_STAGE ?= final
-CHECK_LEFS = $(KIT_LEFS) $(ROUTED_VIEWS)/lzw_lane.lef
+CHECK_LEFS = $(KIT_LEFS) $(LANE_LEF)
 
 # Flat timing across both levels, each mode at each corner in a session of its own. A whole sign-off run of
 # a level can stand in for its flow files: FLAT_LANE_RUN=DIR takes DIR/layout/final.v and
@@ -66,11 +66,37 @@ clamp-check:
 	  --faults $(CHECKS)/clamp_faults.txt
 
 # sizes, SLVT share, lane utilization and channels
-.PHONY: level-figures
+.PHONY: level-figures level-figures-faults
 level-figures:
 	@mkdir -p $(CHECKS)
-	python3 scripts/level_figures.py --lane-def $(LANE)/final.def --top-def $(TOP)/$(CHECK_TOP_STAGE).def \
-	  --lef $(CHECK_LEFS) > $(CHECKS)/level_figures.txt; status=$$?; cat $(CHECKS)/level_figures.txt; exit $$status
+	python3 scripts/level_figures.py --lane-def $(LANE)/final.def --lane-placed-def $(LANE)/4_place.def \
+	  --top-def $(TOP)/$(CHECK_TOP_STAGE).def --lef $(CHECK_LEFS) > $(CHECKS)/level_figures.txt; \
+	  status=$$?; cat $(CHECKS)/level_figures.txt; exit $$status
+
+# Bad copies of the placed lane: one logic cell in four entered twice (dense) or left out (sparse). The copy
+# must fail the utilization check, and the lane as placed must pass it.
+LEVEL_FAULTS := $(CHECKS)/bad/level_figures
+level_fault_copy = awk -v fault=$(1) '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+  inside && $$1 == "-" && $$3 !~ /^(fakeram|TAPCELL)/ && count++ % 4 == 0 { \
+    if (fault == "sparse") next; copy = $$0; sub(/- /, "- copy_", copy); print copy } {print}' \
+  $(LANE)/4_place.def > $(LEVEL_FAULTS)/lane_$(1).def
+level_figures_on = python3 scripts/level_figures.py --lane-def $(1) --lane-placed-def $(1) \
+  --top-def $(TOP)/$(CHECK_TOP_STAGE).def --lef $(CHECK_LEFS) > $(2)
+
+level-figures-faults:
+	@mkdir -p $(LEVEL_FAULTS)
+	@$(call level_figures_on,$(LANE)/4_place.def,$(LEVEL_FAULTS)/good.txt) || true
+	@grep -q '^PASS  lane utilization' $(LEVEL_FAULTS)/good.txt \
+	  || { cat $(LEVEL_FAULTS)/good.txt; echo "level-figures: the lane as placed fails its utilization"; exit 1; }
+	@echo "lane as placed: $$(grep '^PASS  lane utilization' $(LEVEL_FAULTS)/good.txt)"
+	@for fault in dense sparse; do \
+	  $(call level_fault_copy,$$fault) || exit 1; \
+	  if $(call level_figures_on,$(LEVEL_FAULTS)/lane_$$fault.def,$(LEVEL_FAULTS)/$$fault.txt); then \
+	    echo "level-figures: passed the $$fault lane"; exit 1; fi; \
+	  grep -q '^FAIL  lane utilization' $(LEVEL_FAULTS)/$$fault.txt \
+	    || { cat $(LEVEL_FAULTS)/$$fault.txt; echo "level-figures: the $$fault lane failed another check"; exit 1; }; \
+	  echo "$$fault lane: $$(grep '^FAIL  lane utilization' $(LEVEL_FAULTS)/$$fault.txt)"; \
+	done
 
 # static drop maps of each supply net from whole sign-off runs
 IR_LEVELS ?= lane top
@@ -84,3 +110,63 @@ ir-maps:
 	$(foreach level,$(IR_LEVELS),python3 scripts/ir_map.py --ir-dir $(IR_RUN_$(level))/ir --nets $(IR_NETS_$(level)) \
 	  --upf upf/grebe_lzw.upf --level $(level) --out $(CHECKS)/ir || failed=1;) \
 	exit $$failed
+
+# the power intent against the top's synthesized and final netlists
+UPF := upf/grebe_lzw.upf
+UPF_NETLISTS = $(TOP)/1_synth.v $(TOP)/$(CHECK_TOP_STAGE).v
+upf_check_on = python3 scripts/check_upf.py --upf $(1) --top-netlist $(2) --lane-netlist $(LANE)/final.v \
+  --lef $(CHECK_LEFS) --liberty $(call kit_libs,TT) --rtl $(wildcard rtl/top/*.sv) > $(3)
+
+.PHONY: upf-check upf-check-faults
+upf-check:
+	@mkdir -p $(CHECKS)
+	@$(call upf_check_on,$(UPF),$(UPF_NETLISTS),$(CHECKS)/upf_check.txt); \
+	  status=$$?; cat $(CHECKS)/upf_check.txt; exit $$status
+
+# Bad copies of the power intent, each read with the synthesized top. The intent as it stands must pass
+# there, every copy must fail for its own fault, and so must a run without a netlist.
+UPF_FAULTS := $(CHECKS)/bad/upf
+UPF_FAULT_NAMES := west_control clamp_one retention vdd_off
+UPF_EDIT_west_control = 's|g_lane\[3\]\.u_west_clamp/enable|g_lane[3].u_east_clamp/enable|'
+UPF_SEEN_west_control = ^FAIL  isolation in .*g_lane.3..u_lane/in_ready enters g_lane.3..u_west_clamp
+UPF_EDIT_clamp_one = '/^set_isolation ISO_LANE2_EAST /s/-clamp_value 0/-clamp_value 1/'
+UPF_SEEN_clamp_one = ^FAIL  isolation in .*g_lane.2..u_east_clamp.g_bit.*isolated gives
+UPF_EDIT_retention = '$$a set_retention RET_LANE0 -domain PD_LANE0 -retention_power_net VDD'
+UPF_SEEN_retention = ^FAIL  power intent read: .*command set_retention is not read
+UPF_EDIT_vdd_off = -e 's/^add_port_state VDD -state {ON 0.7}$$/& -state {OFF off}/' \
+  -e '$$a add_pst_state ALL_OFF -pst grebe_lzw_pst -state {OFF OFF GND}'
+UPF_SEEN_vdd_off = ^FAIL  power states: .*turns the top domain PD_TOP off
+
+upf_fault = sed $(UPF_EDIT_$(1)) $(UPF) > $(UPF_FAULTS)/$(1).upf; \
+  if cmp -s $(UPF) $(UPF_FAULTS)/$(1).upf; then echo "upf-check-faults: $(1) changed nothing"; exit 1; fi; \
+  if $(call upf_check_on,$(UPF_FAULTS)/$(1).upf,$(TOP)/1_synth.v,$(UPF_FAULTS)/$(1).txt); then \
+    echo "upf-check: passed $(1)"; exit 1; fi; \
+  grep -q -e '$(UPF_SEEN_$(1))' $(UPF_FAULTS)/$(1).txt \
+    || { cat $(UPF_FAULTS)/$(1).txt; echo "upf-check: $(1) failed elsewhere"; exit 1; }; \
+  echo "$(1): $$(grep -m1 -e '$(UPF_SEEN_$(1))' $(UPF_FAULTS)/$(1).txt | cut -c1-200)";
+
+upf-check-faults:
+	@mkdir -p $(UPF_FAULTS)
+	@$(call upf_check_on,$(UPF),$(TOP)/1_synth.v,$(UPF_FAULTS)/good.txt) \
+	  || { cat $(UPF_FAULTS)/good.txt; echo "upf-check: the power intent fails on the synthesized top"; exit 1; }
+	@echo "power intent: $$(tail -1 $(UPF_FAULTS)/good.txt)"
+	@$(foreach fault,$(UPF_FAULT_NAMES),$(call upf_fault,$(fault)))
+	@if $(call upf_check_on,$(UPF),$(UPF_FAULTS)/missing.v,$(UPF_FAULTS)/missing.txt); then \
+	  echo "upf-check: passed without a netlist"; exit 1; fi
+	@grep -q '^FAIL  check could not run' $(UPF_FAULTS)/missing.txt \
+	  || { cat $(UPF_FAULTS)/missing.txt; echo "upf-check: a missing netlist failed elsewhere"; exit 1; }
+	@echo "missing: $$(grep -m1 '^FAIL  check could not run' $(UPF_FAULTS)/missing.txt)"
+
+# Slews at SS of the nets that cross the lane column or stand in its channels, on the parasitics of a whole
+# sign-off run of the top, as a report: sign-off itself judges every slew against its limit.
+CROSSING_RUN ?= $(BUILD)/signoff/grebe_lzw
+CROSSING_LIMIT_PS := 320
+
+.PHONY: crossing-slews
+crossing-slews:
+	@mkdir -p $(CHECKS)/crossings
+	@$(call layout_command,flow/common/crossing_slews.tcl,$(CHECKS)/crossings/crossing_slews.log,\
+	  CROSSING_DB=$(TOP)/final.odb CROSSING_SPEF=$(CROSSING_RUN)/parasitics/SS.spef CROSSING_SDC=$(TOP_SDC) \
+	  CROSSING_REPORT=$(CHECKS)/crossings/crossing_slews.rpt CROSSING_LIMIT_PS=$(CROSSING_LIMIT_PS) \
+	  SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(LANE_SLOW_LIB)')
+	@tail -3 $(CHECKS)/crossings/crossing_slews.rpt

@@ -1,0 +1,141 @@
+HANDOFF := $(BUILD)/handoff
+
+# Hand-off views of both levels, from the final layouts and the whole sign-off run of each. Nothing here
+# rebuilds a layout or a run, and a missing input fails the target. HANDOFF_BUILD=DIR takes the layouts
+# from DIR/lane and DIR/top and the runs from DIR/signoff, as another clone's build left them.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_LANE_RUN ?= $(HANDOFF_BUILD)/signoff/lzw_lane
+HANDOFF_TOP_RUN ?= $(HANDOFF_BUILD)/signoff/grebe_lzw
+
+# Whole paths keep these files clear of the flow's own rules, so make never tries to rebuild them.
+handoff_top := $(abspath $(HANDOFF_BUILD)/top)
+handoff_lane_views := $(abspath $(HANDOFF_BUILD)/lane/routed_views)
+handoff_top_run := $(abspath $(HANDOFF_TOP_RUN))
+handoff_sram_lib := $(abspath $(HANDOFF_BUILD)/flow/views/fakeram_256x64.lib)
+handoff_libs = $(subst $(SRAM_LIB),$(handoff_sram_lib),$($(1)_LIB_FILES)) $(handoff_lane_views)/lzw_lane_$(2).lib
+HANDOFF_VIEWS := $(HANDOFF)/views
+
+# the top's timing views, each corner in a session of its own on the sign-off's parasitics of that corner
+HANDOFF_SPEF_ss := SS
+HANDOFF_SPEF_tt := TT
+HANDOFF_SPEF_ff := FF
+handoff_view_settings = VIEW_CORNER=$(VIEW_CORNER_$(1)) VIEWS_DIR=$(HANDOFF_VIEWS) \
+  VIEW_SPEF=$(handoff_top_run)/parasitics/$(HANDOFF_SPEF_$(1)).spef SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(handoff_top) \
+  ADDITIONAL_LEFS='$(SRAM_LEF) $(handoff_lane_views)/lzw_lane.lef' \
+  SLOW_LIB_FILES='$(call handoff_libs,SLOW,ss)' TYPICAL_LIB_FILES='$(call handoff_libs,TYPICAL,tt)' \
+  FAST_LIB_FILES='$(call handoff_libs,FAST,ff)'
+
+# The stamp holds the sums of every input, so that views made from another build are made again.
+$(HANDOFF_VIEWS)/inputs.sum: $(handoff_top)/final.odb $(handoff_top_run)/parasitics/SS.spef \
+  $(handoff_top_run)/parasitics/TT.spef $(handoff_top_run)/parasitics/FF.spef \
+  $(addprefix $(handoff_lane_views)/lzw_lane,.lef _ss.lib _tt.lib _ff.lib) $(handoff_sram_lib) \
+  flow/top/views.tcl $(TOP_SDC_FILES) FORCE
+	$(stamp)
+$(addprefix $(HANDOFF_VIEWS)/grebe_lzw_,ss.lib tt.lib ff.lib): $(HANDOFF_VIEWS)/grebe_lzw_%.lib: $(HANDOFF_VIEWS)/inputs.sum
+	$(call run_layout,flow/top/views.tcl,$(HANDOFF)/logs/views_$*.log,$(call handoff_view_settings,$*))
+$(HANDOFF_VIEWS)/grebe_lzw.lef: $(HANDOFF_VIEWS)/grebe_lzw_ss.lib
+
+# The static drop across the hierarchy, at the power of the specification's limit, 3% at 1.25 times the
+# workload's: the top's drop at each lane's supply pins added to the lane's own map. A drop over the limit
+# fails ir-column but still goes into the hand-off with its figures, while an input that is missing or
+# cannot be read fails both.
+IR_LIMIT_PCT := 3.0
+IR_POWER_SCALE := 1.25
+ir_column = python3 scripts/ir_column.py --top-run $(1) --lane-run $(2) --upf upf/grebe_lzw.upf \
+  --limit-pct $(IR_LIMIT_PCT) --power-scale $(IR_POWER_SCALE) --out $(3)
+
+.PHONY: handoff ir-column ir-column-faults
+handoff: $(addprefix $(HANDOFF_VIEWS)/grebe_lzw,.lef _ss.lib _tt.lib _ff.lib)
+	@rm -rf $(HANDOFF)/lzw_lane $(HANDOFF)/grebe_lzw $(HANDOFF)/ir $(HANDOFF)/MANIFEST.txt
+	@mkdir -p $(HANDOFF)/logs
+	@status=0; $(call ir_column,$(HANDOFF_TOP_RUN),$(HANDOFF_LANE_RUN),$(HANDOFF)/ir/column) \
+	  > $(HANDOFF)/logs/ir_column.log || status=$$?; tail -5 $(HANDOFF)/logs/ir_column.log; \
+	  [ $$status -le 1 ] || exit 1
+	python3 scripts/ir_map.py --ir-dir $(HANDOFF_LANE_RUN)/ir --nets $(IR_NETS_lane) --upf upf/grebe_lzw.upf \
+	  --level lane --out $(HANDOFF)/ir/lane > $(HANDOFF)/logs/ir_lane.log || { cat $(HANDOFF)/logs/ir_lane.log; exit 1; }
+	python3 scripts/ir_map.py --ir-dir $(HANDOFF_TOP_RUN)/ir --nets $(IR_NETS_top) --upf upf/grebe_lzw.upf \
+	  --level top --out $(HANDOFF)/ir/top > $(HANDOFF)/logs/ir_top.log || { cat $(HANDOFF)/logs/ir_top.log; exit 1; }
+	python3 scripts/handoff.py --build $(HANDOFF_BUILD) --lane-run $(HANDOFF_LANE_RUN) --top-run $(HANDOFF_TOP_RUN) \
+	  --views $(HANDOFF_VIEWS) --ir $(HANDOFF)/ir --upf upf/grebe_lzw.upf --constraints constraints --out $(HANDOFF)
+
+IR_COLUMN_DIR ?= $(CHECKS)/ir_column
+ir-column:
+	$(call ir_column,$(IR_RUN_top),$(IR_RUN_lane),$(IR_COLUMN_DIR))
+
+# Each bad copy differs from the good runs in one file, and the check must reject it with the message given.
+# The good files are linked, so a bad file must replace its link and never be written through it.
+IR_COLUMN_BAD ?= $(CHECKS)/bad/ir_column
+define ir_column_copy
+	@rm -rf $(IR_COLUMN_BAD)/$(1)
+	@for level in top lane; do \
+	  if [ $$level = top ]; then run=$(abspath $(IR_RUN_top)); else run=$(abspath $(IR_RUN_lane)); fi; \
+	  mkdir -p $(IR_COLUMN_BAD)/$(1)/$$level/ir $(IR_COLUMN_BAD)/$(1)/$$level/layout; \
+	  ln -s $$run/report.json $(IR_COLUMN_BAD)/$(1)/$$level/; \
+	  ln -s $$run/layout/final.def $(IR_COLUMN_BAD)/$(1)/$$level/layout/; \
+	  ln -s $$run/ir/*.voltage.csv $(IR_COLUMN_BAD)/$(1)/$$level/ir/; \
+	done
+endef
+
+define ir_column_expect_failure
+	@if $(call ir_column,$(IR_COLUMN_BAD)/$(1)/top,$(IR_COLUMN_BAD)/$(1)/lane,$(IR_COLUMN_BAD)/$(1)/out) \
+	  > $(IR_COLUMN_BAD)/$(1).log 2>&1; then echo "$(1): passed on a bad input"; exit 1; fi
+	@grep -q -e '$(2)' $(IR_COLUMN_BAD)/$(1).log || { echo "$(1): failed without '$(2)'"; tail -5 $(IR_COLUMN_BAD)/$(1).log; exit 1; }
+	@echo "$(1): failed as expected, $$(grep -m1 -e '$(2)' $(IR_COLUMN_BAD)/$(1).log)"
+endef
+
+ir-column-faults:
+	$(call ir_column_copy,no_number)
+	@rm $(IR_COLUMN_BAD)/no_number/top/ir/VDD_LZ.voltage.csv
+	sed '3s/[^,]*$$/x/' $(IR_RUN_top)/ir/VDD_LZ.voltage.csv > $(IR_COLUMN_BAD)/no_number/top/ir/VDD_LZ.voltage.csv
+	$(call ir_column_expect_failure,no_number,no number where one is due)
+
+	$(call ir_column_copy,missing_file)
+	rm $(IR_COLUMN_BAD)/missing_file/lane/ir/VSS.voltage.csv
+	$(call ir_column_expect_failure,missing_file,No such file)
+
+	$(call ir_column_copy,missing_lane)
+	@rm $(IR_COLUMN_BAD)/missing_lane/top/ir/VDD_LZ.voltage.csv
+	grep -v '^g_lane\\\[3\\\]' $(IR_RUN_top)/ir/VDD_LZ.voltage.csv > $(IR_COLUMN_BAD)/missing_lane/top/ir/VDD_LZ.voltage.csv
+	$(call ir_column_expect_failure,missing_lane,no voltage at the top for g_lane\[3\])
+
+	$(call ir_column_copy,other_power)
+	@rm $(IR_COLUMN_BAD)/other_power/top/report.json
+	sed -E 's/"macro_power_mw": [0-9.e+-]+/"macro_power_mw": 120.0/' $(IR_RUN_top)/report.json \
+	  > $(IR_COLUMN_BAD)/other_power/top/report.json
+	$(call ir_column_expect_failure,other_power,not 6 x)
+
+	$(call ir_column_copy,over_limit)
+	@rm $(IR_COLUMN_BAD)/over_limit/lane/ir/VDD_LZ.voltage.csv
+	awk -F, -v OFS=, 'NR > 1 {$$6 = sprintf("%.6f", $$6 - 0.004)} 1' $(IR_RUN_lane)/ir/VDD_LZ.voltage.csv \
+	  > $(IR_COLUMN_BAD)/over_limit/lane/ir/VDD_LZ.voltage.csv
+	$(call ir_column_expect_failure,over_limit,FAIL  ir-column VDD_LZ)
+
+# The hand-off must refuse a build without a file that it takes, and a file other than the one that a
+# sign-off run read. Each bad copy links the good files but one.
+HANDOFF_BAD ?= $(CHECKS)/bad/handoff
+define handoff_bad_build
+	@rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD)/$(1)/lane/routed_views
+	@ln -s $(handoff_top) $(HANDOFF_BAD)/$(1)/top
+	@ln -s $(abspath $(HANDOFF_BUILD))/lane/final.gds $(HANDOFF_BAD)/$(1)/lane/
+	@ln -s $(handoff_lane_views)/* $(HANDOFF_BAD)/$(1)/lane/routed_views/
+endef
+
+define handoff_expect_failure
+	@if python3 scripts/handoff.py --build $(HANDOFF_BAD)/$(1) --lane-run $(HANDOFF_LANE_RUN) --top-run $(HANDOFF_TOP_RUN) \
+	  --views $(HANDOFF_VIEWS) --ir $(HANDOFF)/ir --upf upf/grebe_lzw.upf --constraints constraints \
+	  --out $(HANDOFF_BAD)/$(1)/out > $(HANDOFF_BAD)/$(1).log 2>&1; then echo "$(1): passed on a bad input"; exit 1; fi
+	@grep -q -e '$(2)' $(HANDOFF_BAD)/$(1).log || { echo "$(1): failed without '$(2)'"; tail -5 $(HANDOFF_BAD)/$(1).log; exit 1; }
+	@echo "$(1): failed as expected, $$(grep -m1 -e '$(2)' $(HANDOFF_BAD)/$(1).log)"
+endef
+
+.PHONY: handoff-faults
+handoff-faults: handoff
+	$(call handoff_bad_build,missing_view)
+	rm $(HANDOFF_BAD)/missing_view/lane/routed_views/lzw_lane_tt.lib
+	$(call handoff_expect_failure,missing_view,missing .*lzw_lane_tt.lib)
+
+	$(call handoff_bad_build,changed_view)
+	@rm $(HANDOFF_BAD)/changed_view/lane/routed_views/lzw_lane.lef
+	{ cat $(handoff_lane_views)/lzw_lane.lef; echo '# changed after sign-off'; } \
+	  > $(HANDOFF_BAD)/changed_view/lane/routed_views/lzw_lane.lef
+	$(call handoff_expect_failure,changed_view,lzw_lane.lef differs from the file that the top sign-off read)
