@@ -604,9 +604,12 @@ byte a cycle. The count ends at the edge at which the m_axis beat holding the
 strip's End of Information is accepted. It is measured on every strip whose
 final beat carries at least one byte and reaches a lane with an empty input
 buffer, while m_axis_tready stays high and no other lane has output pending
-until the count ends. A final beat accepted at least 100 cycles after the lane's
-previous beat reaches an empty buffer. Every run that has such strips prints
-the largest count as ``FIGURE eoi_latency_cycles N``. The
+until the count ends. A final beat accepted at least 150 cycles after the lane's
+previous beat reaches an empty buffer. When a beat is accepted, up to seven
+beats of its strip, itself included, can still be in the top and the lane (two
+in the input skid buffer, one on its way to the lane and four in the lane's
+buffer), and the lane takes their 112 bytes in 112 cycles. Every run that has
+such strips prints the largest count as ``FIGURE eoi_latency_cycles N``. The
 specification's limit is 18 cycles (figure bench_max_eoi_latency_cycles).
 
 Throughput is measured for each lane at s_axis, as the kept bytes accepted for

@@ -262,6 +262,85 @@ def latency_set():
     return strips
 
 
+# strip tails: where the stream's last 64-bit word begins, and its half of a 128-bit beat
+
+class MarkedLane(Lane):
+    def note(self, row):
+        super().note(row)
+        self.marks.append(len(self.written))
+
+
+def tail(strip):
+    lane = MarkedLane()
+    lane.marks = []
+    codes = lane.strip_codes(strip)
+    widths = [width for _, width in codes]
+    starts = [sum(widths[:mark]) for mark in lane.marks]
+    total = sum(widths)
+    words = -(-total // 64)
+    half = "first" if words % 2 else "second"
+    if words == 1:
+        return "one word", half
+
+    # the word before the last leaves the packer with the codes that hold the last word's first bit
+    begin = 64 * (words - 1)
+    holder = max(index for index, start in enumerate(starts) if start <= begin)
+    final = starts[-1]
+    if holder < len(starts) - 2:
+        return "earlier", half
+    if holder == len(starts) - 2:
+        return "last step", half
+    if final == begin:
+        return "final codes at a word", half
+    if final + widths[lane.marks[-1]] == begin:
+        return "second final code at a word", half
+    return "final codes across a word", half
+
+
+def tail_strip(rng, odd, wanted, shortest, longest):
+    for _ in range(100000):
+        length = rng.randrange(shortest, longest) | 1
+        strip = rng.randbytes(length - 1 + odd)
+        if tail(strip) == wanted:
+            return strip
+    raise RuntimeError(f"no strip of {shortest} to {longest} bytes ends as {wanted}")
+
+
+def built(build, seed):
+    for attempt in range(seed, seed + 16):
+        try:
+            return build(attempt)
+        except RuntimeError:
+            continue
+    raise RuntimeError(f"no seed from {seed} builds the strip")
+
+
+def tails_set():
+    rng = random.Random(717)
+    short = [
+        (1, ("earlier", "second")),
+        (1, ("earlier", "first")),
+        (1, ("last step", "first")),
+        (1, ("final codes at a word", "first")),
+        (1, ("second final code at a word", "first")),
+        (1, ("final codes across a word", "first")),
+        (1, ("final codes across a word", "second")),
+        (0, ("last step", "first")),
+        (0, ("final codes across a word", "first")),
+        (0, ("final codes at a word", "second")),
+    ]
+    strips = [tail_strip(rng, odd, wanted, 17, 160) for odd, wanted in short]
+
+    # A strip that ends at a dictionary restart writes every code from 258 to 4093 once, so its
+    # length in bits, and with it where its last word begins, does not depend on its bytes.
+    strips.append(ending_case(740, LAST))
+    strips.append(ending_case(750, LAST - 1, single=True))
+    strips.append(built(lambda seed: step_case(seed, 2, LAST, tail=0), 760))
+    strips.append(built(lambda seed: step_case(seed, 4, LAST, tail=0), 770))
+    strips.append(ending_case(780, LAST, single=True))
+    return strips
+
+
 def held_set():
     rng = random.Random(909)
     longer = [rng.randbytes(length) for length in (42, 44, 46, 48, 51, 53, 55, 57, 59, 61, 63, 65)]
@@ -325,6 +404,7 @@ SETS = [
     ("short", short_set, "seed 505: empty, short and odd strips"),
     ("review", review_set, "seeds 304, 307 and 606: stale rows, width boundaries, two-byte extensions, model-check traces"),
     ("latency", latency_set, "seed 707: final beats of 1, 2, 15 and 16 bytes"),
+    ("tails", tails_set, "seeds 717 and 740 to 780: where the last word begins, its half of the last beat, restarts at the end"),
     ("mixed", mixed_set, "seed 808: a small general set"),
     ("held", held_set, "seed 909: streams of one word and of 50 to 76 bytes"),
     ("queue", queue_set, "seeds 6 and 1031 to 1381: echoes of a random block, word text and a full T2 queue, in order on one lane"),
@@ -413,6 +493,16 @@ def readme(rows):
         "one bucket, stale rows after BIST).",
         "- ``latency``: strips of 1 to 48 bytes, so that full 16-byte beats leave 1, 2, 15 "
         "or 16 bytes in the final beat.",
+        "- ``tails``: strips chosen by where the stream's last 64-bit word begins and by its half of "
+        "the last 128-bit beat. Short strips of odd and even length have the final codes inside "
+        "a word, starting a word, with the second final code starting a word, or across a word "
+        "boundary, and the word before the last one completed earlier, by the last token's codes "
+        "or by the final codes. Five strips of about 3,900 bytes end at a dictionary restart: "
+        "Clear and End of Information as the final codes after a two-byte and a one-byte last "
+        "token, and a restart in a last step of row 2, in one of row 4 and in a one-byte last token. "
+        "Such a strip writes "
+        "every code from 258 to 4093 once, so where its last word begins is fixed by the kind of "
+        "ending alone.",
         "- ``mixed``: a small general set for reset and isolation runs.",
         "- ``held``: random strips whose streams fill one word, or 50 to 76 bytes, which is more "
         "than the top's collector holds for one lane while m_axis is stopped, so that the lane "

@@ -779,30 +779,53 @@ module grebe_lzw_tb;
     check_strips_done("short");
   endtask
 
-  // Every strip of the latency case with final beats of 1, 2, 15 and 16 bytes
-  // where its length allows, each final beat after 100 quiet cycles.
+  // Every strip of the latency and tails cases with final beats of 1, 2, 15 and
+  // 16 bytes where its length allows, each final beat after 150 quiet cycles. A
+  // strip of more than 256 bytes takes final beats of 1 and 2 bytes only, which
+  // give both alignments of its last byte. The tails case holds the strip
+  // endings of the worst case. +latency_set=NAME runs one case set alone.
   task automatic run_latency();
     int first;
     int count;
+    int set_first;
+    int set_count;
     int final_sizes[4];
+    int sizes;
     int lane;
     int measured;
+    string set_name;
+    string set_names[$];
     final_sizes = '{1, 2, 15, 16};
+    if ($value$plusargs("latency_set=%s", set_name)) begin
+      set_names = '{set_name};
+    end else begin
+      set_names = '{"latency", "tails"};
+    end
 
-    store.load(case_dir, "latency", first, count);
-    if (count == 0) begin
-      return;
+    first = -1;
+    count = 0;
+    foreach (set_names[k]) begin
+      store.load(case_dir, set_names[k], set_first, set_count);
+      if (set_count == 0) begin
+        fail($sformatf("the latency case set %s is missing or empty", set_names[k]));
+        return;
+      end
+      if (first < 0) begin
+        first = set_first;
+      end
+      count += set_count;
     end
     start_dut(all_lanes());
     lane = 0;
     for (int strip = first; strip < first + count; strip++) begin
-      foreach (final_sizes[k]) begin
+      sizes = (store.in_length[strip] > 256) ? 2 : 4;
+      for (int k = 0; k < sizes; k++) begin
         if (store.in_length[strip] < final_sizes[k]) begin
           continue;
         end
         measured = board.latency_count;
         void'(source.queue_strip(lane, strip, SHAPE_LATENCY, final_sizes[k]));
-        wait_idle(5000, "latency strip");
+        wait_idle(5000 + 2 * store.in_length[strip], "latency strip");
         if (board.latency_count == measured) begin
           fail($sformatf("the latency of %s with a final beat of %0d bytes was not measured", store.label(strip),
                          final_sizes[k]));
@@ -1649,7 +1672,7 @@ module grebe_lzw_tb;
 
   initial begin
     wait (active_run == 6);
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     run_latency();
     run_finished = 1;
   end

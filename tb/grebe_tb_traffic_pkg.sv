@@ -6,6 +6,10 @@ package grebe_tb_traffic_pkg;
   localparam int FILE_BYTES = 1 << 20;
   localparam int FILE_WORDS = 1 << 14;
 
+  // When a beat is taken, up to seven beats of its strip, itself included, are still in the top and
+  // the lane. Their 112 bytes take the lane 112 cycles, so a final beat this much later finds it empty.
+  localparam int FINAL_QUIET = 150;
+
   // case strips
   class strip_store;
     logic [31:0] file_idx[FILE_WORDS];
@@ -609,7 +613,7 @@ package grebe_tb_traffic_pkg;
                 mask = random_mask(remaining);
               end
               if (position > 0) begin
-                beat.gap_before = 100;
+                beat.gap_before = FINAL_QUIET;
               end
             end
           end
@@ -707,8 +711,8 @@ package grebe_tb_traffic_pkg;
           board.must_flag[beat.serial] = 0;
         end
       end
-      // a final beat after 100 quiet cycles reaches an empty input buffer
-      if (beat.last && bytes > 0 && quiet >= 100 && tid < board.num_lanes && !board.others_busy(tid)) begin
+      // a final beat after the quiet time reaches an empty lane
+      if (beat.last && bytes > 0 && quiet >= FINAL_QUIET && tid < board.num_lanes && !board.others_busy(tid)) begin
         board.start_timing(beat.serial, bytes - 1);
       end
     endfunction
