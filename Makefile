@@ -5,6 +5,7 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include tb/gate/gate.mk
+include tb/bench.mk
 
 .PHONY: place test signoff cases model-tests function clean
 

@@ -1097,3 +1097,11 @@ sources.VSS = [
   ["M9", 327.4, 781.0],
   ["M9", 327.4, 783.0],
 ]
+
+# The clock gate check binds into the kit's clock gate cell, which the design's own bench may not reach. It
+# catches a gated clock that rises between rising edges of clk and ring_clk, such as a gate's inverted clock
+# pin, which no port shows. Its file list follows the bench's in designs/grebe_lzw.json.
+[[extra_bench]]
+top = "grebe_lzw_tb"
+files = ["tb/grebe_tb_pkg.sv", "tb/grebe_tb_traffic_pkg.sv", "tb/grebe_tb_axis_check.sv", "tb/grebe_tb_ring_check.sv", "tb/grebe_lzw_tb.sv", "tb/grebe_tb_clock_gate_check.sv"]
+plusargs = ["+test=short"]
