@@ -380,9 +380,11 @@ Collector
 ---------
 
 The collector takes each lane's words into a register beside the lane's output
-pins in the east strip (two credits per lane) and then into a landing buffer of
-two words beside the arbiter. Two words of one strip make a beat, and so does
-the strip's last word alone. The lanes with a beat are served round robin into a
+pins in the east strip (three credits per lane) and then into a landing buffer
+of three words beside the arbiter. Two words of one strip make a beat, and so
+does the strip's last word alone. The third credit lets a strip's last word
+enter while the two words of the beat before it still wait for the arbiter,
+since their credits return a cycle after the pop. The lanes with a beat are served round robin into a
 skid buffer of two beats at the east pins, which drives m_axis. A lane reset
 drops the lane's words, and where the lane's packet has been opened the collector
 sends the closing beat with TLAST and TUSER. The collector counts completed
@@ -645,6 +647,25 @@ function. At about two to one, a core of 25,964 um² is 226.8 x 114.5 um, and
 the die is 228.7 x 116.6 um. The figures come from the first lane placement,
 which stands at 52.7% with its taps.
 
+Lane Utilization
+----------------
+
+Lane utilization is measured on the placed lane, before the clock tree is
+built. It is the area of the twelve SRAMs and of every standard cell, taps
+included, divided by the core area, which is the box of the placement rows
+(226.8 x 114.48 um, 25,964 um²). Fill and decap cells are not counted, and
+neither are the keep-outs around the SRAMs.
+
+The placed lane must be within 2 points of the specification's 53%, that is
+from 51% to 55%. Two points are 519 um², about a tenth of the lane's logic area.
+The outline is frozen, so the figure moves only with the netlist. Above 55% the
+logic band between the SRAM rows loses the room that the clock tree, hold repair
+and later ECO cells need. Below 51% the lane holds area that it does not use, and
+its outline should be derived again from the placed area.
+
+The clock tree and hold repair add about 1.3 points after placement. The routed
+figure is reported but not judged.
+
 Cycle A
 -------
 
@@ -745,38 +766,125 @@ ports (the aligner's buffer write and the packer's output).
 Latency
 -------
 
+The budget is 16 cycles of the 18 that the specification allows from the last
+byte in to the EOI beat out (definition in the Interface Specification). The
+measured column is the path of a final beat of one byte after an even number of
+bytes, whose EOI word leaves the lane with the collector's credits free. Each
+stage ends at the clock edge named in the table. The figures come from the
+latency run with the testbench's stage monitor, in the simulator, on the RTL of
+commit 504a40b (Testbench, Stage Figures). The collector's third credit, added
+since, leaves this path unchanged.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Cycles
+     - Budget
+     - Measured
+     - Ends when
    * - input register
      - 1
+     - 1
+     - the beat is launched on the trunk
    * - trunk
      - 2
+     - 2
+     - the lane takes the beat
    * - lane input
      - 1
+     - 1
+     - the aligner forms the last token
    * - aligner
      - 1
+     - 1
+     - the step engine takes the last token
    * - step
      - 3
+     - 2
+     - the step's codes are pushed
    * - final codes
      - 1
+     - 1
+     - the final codes are pushed
    * - packer flush
      - 2
+     - 2
+     - the last word enters the packer's output register
    * - lane output
      - 1
+     - 1
+     - the collector takes the last word
    * - collector trunk
      - 2
+     - 2
+     - the beat enters the output register
    * - pairing and arbitration
      - 1
+     - 0
+     - (same edge)
    * - output register
      - 1
+     - 1
+     - m_axis takes the beat
    * - total
      - 16
+     - 14
+     -
 
-The budget is 16 cycles of the 18 that the specification allows from the last
-byte in to the EOI beat out (definition in the Interface Specification).
+A step takes two cycles from the edge that takes its token, and pairing and
+arbitration act in the cycle that loads the output register, so this path is two
+cycles shorter than the budget. Three stages take more cycles in particular
+tails of a strip. Nothing else on the path waits while m_axis is ready and no
+other lane has output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Stage
+     - Tail of the strip
+     - Cycles
+   * - lane input and aligner
+     - An odd number of bytes precedes a final beat of even size. The byte that
+       the aligner holds from the earlier beat pairs with the first byte of the
+       final beat, and the last byte goes alone into a token one step later.
+       After an even number of bytes the last two bytes share a step instead.
+     - +1 (-1 after an even number)
+   * - packer flush
+     - The final codes start a new 64-bit word or cross into one. The packer
+       keeps a full word until the next codes arrive, so the word before the
+       last leaves with the final codes and the last word a cycle later.
+     - +1
+   * - lane output
+     - The last word is the first of its 128-bit beat, and the word before it
+       left the packer d cycles earlier, with d below 4. With two credits a
+       lane, the two words of the previous beat held both credits in the
+       collector until that beat was issued, and the credits return through a
+       register. The collector's third credit takes the last word in at once.
+     - +(4 - d), at most +3, with two credits; none with three
+
+With two credits a lane the three added up to 14 + 1 + 1 + 3 = 19 cycles. They
+meet whenever an odd number of bytes precedes a final beat of even size, the
+final codes start or cross into a new word and the stream has an odd number of
+64-bit words, because the final codes then complete the word before the last
+one a cycle ahead of the last word. The ``tails`` case set holds strips of each
+kind, and on the RTL of commit cb4c5f7 its latency run measured 19 cycles, while
+the ``latency`` set gave 18. The collector therefore takes three credits and a
+landing buffer of three words a lane (Collector), and the worst case becomes
+14 + 1 + 1 = 16 cycles.
+
+A dictionary restart at the strip's end adds no cycle of its own. A strip that
+ends at a restart writes every code from 258 to 4093 once, so where its last
+word begins depends only on the kind of ending. With Clear and EOI as the final
+codes (33 bits), and after a restart in a one-byte last token, a step of row 2
+or a step of row 4 at 4092, the last word is the second of its beat, and these
+strips end in at most 15 cycles with two credits. After a restart in a step of
+row 3 or 4 at 4093 the final codes cross into a word that opens a beat, which
+gave 18 cycles with two credits, since such a strip has an even length.
+
+The worst case is 16 cycles against the limit of 18, a margin of two cycles.
+The bench's latency run takes both case sets, and its maximum is this worst
+case.
 
 IR Drop
 -------

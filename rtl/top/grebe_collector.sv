@@ -103,21 +103,25 @@ module grebe_collector #(
     logic [63:0] second_data;
     logic [7:0]  second_keep;
     logic        second_last;
+    logic [63:0] third_data;
+    logic [7:0]  third_keep;
+    logic        third_last;
     logic        pair;
     logic        granted;
     logic [1:0]  pop_count;
     logic        open;
     logic        abort;
 
-    // Two credits cover the landing buffer. out_ready is a register of its own that already holds the
-    // lane's reset, so the lane pin is driven straight from a flip-flop.
+    // Three credits cover the landing buffer, so that a strip's last word never waits for the credits of the
+    // beat before it, which come back a cycle after the pop. out_ready is a register of its own that already
+    // holds the lane's reset, so the lane pin is driven straight from a flip-flop.
     assign accept = lane_out_valid[lane] && lane_out_ready[lane];
-    assign credit_next = lane_run ? credit - {1'b0, accept} + returned : 2'd2;
+    assign credit_next = lane_run ? credit - {1'b0, accept} + returned : 2'd3;
 
     always_ff @(posedge clk) begin
       if (!port_rst_n[lane]) begin
         lane_run <= 1'b0;
-        credit <= 2'd2;
+        credit <= 2'd3;
         lane_out_ready[lane] <= 1'b0;
       end else begin
         lane_run <= lane_release[lane];
@@ -154,7 +158,7 @@ module grebe_collector #(
       end
     end
 
-    // gather trunk second stage, two landing words beside the arbiter
+    // gather trunk second stage, three landing words beside the arbiter
     assign pair = !first_last;
     assign granted = issue && grant[lane];
     assign pop_count = (granted && !abort) ? (pair ? 2'd2 : 2'd1) : 2'd0;
@@ -186,6 +190,9 @@ module grebe_collector #(
         second_data <= '0;
         second_keep <= '0;
         second_last <= 1'b0;
+        third_data <= '0;
+        third_keep <= '0;
+        third_last <= 1'b0;
       end else begin
         if (word_valid && remain == 2'd0) begin
           first_data <= word_data;
@@ -195,11 +202,24 @@ module grebe_collector #(
           first_data <= second_data;
           first_keep <= second_keep;
           first_last <= second_last;
+        end else if (pop_count == 2'd2) begin
+          first_data <= third_data;
+          first_keep <= third_keep;
+          first_last <= third_last;
         end
-        if (word_valid && remain != 2'd0) begin
+        if (word_valid && remain == 2'd1) begin
           second_data <= word_data;
           second_keep <= word_keep;
           second_last <= word_last;
+        end else if (pop_count == 2'd1) begin
+          second_data <= third_data;
+          second_keep <= third_keep;
+          second_last <= third_last;
+        end
+        if (word_valid && remain == 2'd2) begin
+          third_data <= word_data;
+          third_keep <= word_keep;
+          third_last <= word_last;
         end
       end
     end
@@ -222,7 +242,7 @@ module grebe_collector #(
     end
 
     // a beat is two words of one strip, or the strip's last word alone
-    assign request[lane] = abort || (!reset_seen && (count == 2'd2 || (count != 2'd0 && first_last)));
+    assign request[lane] = abort || (!reset_seen && (count >= 2'd2 || (count != 2'd0 && first_last)));
     assign offer_data[lane] = abort ? '0 : {pair ? second_data : 64'd0, first_data};
     assign offer_keep[lane] = abort ? '0 : {pair ? second_keep : 8'd0, first_keep};
     assign offer_last[lane] = abort || !pair || second_last;
