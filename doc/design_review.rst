@@ -31,7 +31,8 @@ and flow runs are recorded under runs/.
        a cycle for each byte ahead of the last), on strips whose final beat
        reaches an empty buffer with m_axis ready and uncontended. Budget 16
        cycles.
-     - latency run, final beats of 1, 2, 15 and 16 bytes
+     - latency run on the latency and tails case sets, final beats of 1, 2, 15
+       and 16 bytes
    * - R2
      - high
      - A restart inside a step kept old results. Row 3 at n = 4093 wrote t1b's
