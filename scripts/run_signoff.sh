@@ -33,24 +33,48 @@ step() {
   fi
 }
 
-# The verdict is the last line of a run; only SIGNOFF PASS counts as passed here.
+# The verdict is the last line of a run; only SIGNOFF PASS counts as passed here. SIGNOFF_FLAGS adds
+# options to both whole runs (--release --record for a release).
 signoff_level() {
   local verdict=$out/$(basename "$1" .toml).verdict
-  signoff run -j "$jobs" "$@" | tee "$verdict.log"
+  signoff run -j "$jobs" ${SIGNOFF_FLAGS:-} "$@" | tee "$verdict.log"
   tail -1 "$verdict.log" > "$verdict"
   grep -q '^SIGNOFF PASS' "$verdict"
 }
 
+# The lane's sign-off runs beside the top's layout, which needs only the lane's views, on half the cores
+# each. The top's sign-off reads the lane's report, so it waits for both.
 step lane-layout make THREADS="$jobs" lane-routed-views
-step top-layout make THREADS="$jobs" top-finish
-step lane-signoff signoff_level signoff/lzw_lane.toml
+half=$(( (jobs + 1) / 2 ))
+(
+  jobs=$half passed=0 failed=0 failures=()
+  step lane-signoff signoff_level signoff/lzw_lane.toml
+  echo "$passed $failed ${failures[*]}" > "$out/lane-signoff.count"
+) &
+lane_run=$!
+step top-layout make THREADS="$half" top-finish
+wait "$lane_run"
+read -r lane_passed lane_failed lane_failures < "$out/lane-signoff.count"
+passed=$((passed + lane_passed))
+failed=$((failed + lane_failed))
+failures+=($lane_failures)
 step top-signoff signoff_level signoff/grebe_lzw.toml
 step flat-timing make THREADS="$jobs" flat-timing FLAT_LANE_RUN=$out/lzw_lane FLAT_TOP_RUN=$out/grebe_lzw
 step clamp-check make clamp-check
+step upf-check make upf-check
 step level-figures make level-figures
 step ir-maps make ir-maps
+step ir-column make ir-column
+step crossing-slews make crossing-slews
 step gate-runs make sim-gates
+step handoff make THREADS="$jobs" handoff
+
+# each own check once more on its bad inputs
 step gate-faults make sim-faults
+step level-figures-faults make level-figures-faults
+step upf-check-faults make upf-check-faults
+step ir-column-faults make ir-column-faults
+step handoff-faults make handoff-faults
 
 echo
 for name in "${failures[@]}"; do
