@@ -15,6 +15,8 @@ module grebe_lzw_tb;
   localparam int HELD_LONG = 12;
   localparam int BIST_SHORTEST = 2560;
   localparam int HELD_STRIPS = 15;
+  localparam int PACED_SPACING = 20;
+  localparam int PACED_LENGTH = 500;
 
   typedef enum int {
     READY_ALWAYS,
@@ -913,6 +915,25 @@ module grebe_lzw_tb;
     ready_mode = READY_ALWAYS;
     wait_cycles(COPY_CYCLES);
     expect_reg(REG_BAD_TID, source.bad_tid_beats, 32'hFFFF_FFFF, "BAD_TID after beats among waiting ones");
+
+    // slow source on one lane
+    for (int strip = first; strip < first + count; strip++) begin
+      if (store.in_length[strip] >= PACED_LENGTH) begin
+        queue_plain(0, strip, SHAPE_FULL);
+      end
+    end
+
+    // Lane 0 runs dry between beats that come 20 and 21 cycles apart, so a
+    // step that resumes after a pause follows the one before it by an odd
+    // count of cycles at every other beat, whatever the input delay.
+    for (int i = 0; i < source.beats[0].size(); i++) begin
+      if (!source.beats[0][i].first) begin
+        source.beats[0][i].gap_before = PACED_SPACING + i % 2;
+      end
+    end
+    wait_idle(50000, "paced beats");
+    note("paced beats done");
+
     check_strips_done("backpressure");
   endtask
 
