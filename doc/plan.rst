@@ -615,6 +615,16 @@ carry VDD_LZ and VSS, and the west and east columns and the north band carry
 VDD and VSS, so each rail has half the bumps of its area. The outline is fixed
 at RTL freeze.
 
+Each channel keeps 16 rows in its middle, 1.08 um clear of the lanes, for the
+repeaters of the nets that cross the column. Those nets run about 240 um from
+strip to strip, so a wire left whole would come near the slew limit and leave
+crosstalk unanalysed. The core grid feeds these rows with VDD.
+
+The RTL is frozen at commit 939d195, with the outlines of 228.744 x 116.640 um
+for the lane and 350 x 800 um for the top, which stand in the limits as goals
+on the die area. A later change of the RTL must name its reason (a report, a
+review item or a failing test) in its commit.
+
 
 Budgets
 =======
@@ -895,6 +905,24 @@ workload's power. It is shared as 0.3% in the lane, which is fed over all its M6
 straps and needs about 0.2%, and 2.1% in the top, whose VDD_LZ has only half the
 bumps over the column and scales to about 1.9%. Each bump is modelled as several
 feed points across its pad.
+
+The top's static drop run takes each lane as one load on VDD_LZ and one on VSS,
+at the power of the lane's own sign-off run. The load is drawn at a single node
+of the lane, joined at 1 mOhm to the middle of every rectangle of the lane's
+supply pins in its abstract, which are the middle and the two ends of each of
+its M6 straps of the net. The straps enter the top's grid as M6 metal under the
+top's M7 straps. The top's figure at a lane is therefore the common voltage of
+those points, and it includes the M6 run from the top's vias into them. The
+lane's own run feeds every one of its M6 straps at the full supply over their
+whole length.
+
+A lane cell's drop in the chip is taken as the top's drop at that lane plus the
+lane's own drop at the cell, for VDD_LZ and VSS, and the drop of VDD is the
+top's alone (``make ir-column``). The sum errs on the high side, since the top
+draws each lane's current at a few points of its straps while the lane spreads
+it over them. The worst sum of each rail must be at most 3% of the supply at
+1.25 times the power, which is 2.4% at the workload's power, and the shares of
+0.3% and 2.1% remain the targets of each level's own sign-off.
 
 Output Band
 -----------

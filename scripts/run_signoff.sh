@@ -34,7 +34,8 @@ step() {
 }
 
 # The verdict is the last line of a run; only SIGNOFF PASS counts as passed here. SIGNOFF_FLAGS adds
-# options to both whole runs (--release --record for a release).
+# options to both whole runs. A release takes --release, which compares the figures with runs/signoff.csv,
+# so the record must be written before, in runs of its own with --record.
 signoff_level() {
   local verdict=$out/$(basename "$1" .toml).verdict
   signoff run -j "$jobs" ${SIGNOFF_FLAGS:-} "$@" | tee "$verdict.log"
