@@ -62,9 +62,17 @@ puts "clamp gates moved to their lane pins: $moved"
 
 # Legalization with the channels closed, then repair with them open: a net that crosses the column gets a
 # repeater at least every max_wire_length, and legalization puts those that land over a lane into the
-# nearest channel rows.
+# nearest channel rows. Each lane keeps a blockage over its halo.
 detailed_placement
 foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+set halo_x [ord::microns_to_dbu $lane_halo]
+set halo_y [ord::microns_to_dbu $repeater_gap]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set box [$inst getBBox]
+  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
+}
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 detailed_placement
