@@ -22,10 +22,14 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 10 top on routed lane views  top    route      +75.0     0         +15.0    0 (0)     0      3,094 um2  59.4%        20,875/27,809    2.6%
 11 top, whole sign-off       top    sign-off   +95.0     0         +14.8    0 (0)     0      3,094 um2  59.4%        20,875/27,809    2.6%
 12 top, clamps at lane pins  top    sign-off   +88.7     0         +13.1    0 (0)     0      3,071 um2  59.4%        20,541/27,475    4.6%
+13 top, repeater rows        top    sign-off   +129.0    0         +13.4              0      3,212 um2  59.5%        22,702/29,877    6.4%
+14 release, third credit     top    sign-off   +83.6     0         +14.4    0 (0)     0      3,545 um2  59.6%        24,598/31,773    6.5%
+14 release                   lane   sign-off   +72.5     0         +13.3              0      5,545 um2  54.0%        36,694/38,455    0.5%
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
 extracted wires with the clock tree propagated and hold repaired, and their utilization leaves out the
 fillers. The top rests on the placed lane's abstract up to record 08 and on the routed lane's views from
 record 10, and every figure on the typical-only SRAM view with its 10% derate, so all are estimates.
-Utilization at the top counts the lanes as macros and has no target.
+Utilization at the top counts the lanes as macros and has no target. Row 13 was timed by sign-off on a
+trial layout whose global route log was not kept, and the lane of row 14 is the layout of record 09.

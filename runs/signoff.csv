@@ -1,20 +1,20 @@
 name,figure,value
-grebe_lzw,bench_eoi_latency_cycles,18
+grebe_lzw,bench_eoi_latency_cycles,16
 grebe_lzw,bench_lane_bytes_per_cycle,0.999
-grebe_lzw,cell_area_um2,3071.48
+grebe_lzw,cell_area_um2,3545.42
 grebe_lzw,core_area_um2,274940
 grebe_lzw,die_area_um2,280000
 grebe_lzw,excepted_endpoints,2288
 grebe_lzw,exceptions,10
-grebe_lzw,hold_slack_ns,0.013123
+grebe_lzw,hold_slack_ns,0.014415
 grebe_lzw,max_delays_ns,11.111
 grebe_lzw,period_ns,1.111
-grebe_lzw,power_mw,164.675
-grebe_lzw,setup_slack_ns,0.088747
-grebe_lzw,synth_cells,14853
-grebe_lzw,timed_endpoints,33249
-grebe_lzw,wire_length_um,368019
-lzw_lane,bench_eoi_latency_cycles,18
+grebe_lzw,power_mw,165.453
+grebe_lzw,setup_slack_ns,0.083619
+grebe_lzw,synth_cells,16352
+grebe_lzw,timed_endpoints,36315
+grebe_lzw,wire_length_um,381805
+lzw_lane,bench_eoi_latency_cycles,16
 lzw_lane,bench_lane_bytes_per_cycle,0.999
 lzw_lane,cell_area_um2,5544.67
 lzw_lane,core_area_um2,25964.1
@@ -23,7 +23,7 @@ lzw_lane,excepted_endpoints,0
 lzw_lane,exceptions,1
 lzw_lane,hold_slack_ns,0.013292
 lzw_lane,period_ns,1.111
-lzw_lane,power_mw,25.8897
+lzw_lane,power_mw,25.8894
 lzw_lane,setup_slack_ns,0.07252
 lzw_lane,synth_cells,31541
 lzw_lane,timed_endpoints,35289
