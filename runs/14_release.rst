@@ -23,7 +23,7 @@ Lane utilization check                   reported 52.7% placed with no bound, so
                                                                                       47.49% on its bad inputs
 Mutant survivors                         top 29 of 30 (an inverted gate clock,        top 30 of 30 with the clock gate check,
                                          argued only)                                 lane 30 of 30 (see below)
-make test on a clean clone               32 min, routing the lane                     «CITIME», on the placed lane's views
+make test on a clean clone               32 min, routing the lane                     15 min (cc3e02b), on the placed lane's views
 =======================================  ===========================================  ==========================================
 
 The latency fix is the only change of the RTL since record 12 (commit 939d195). The tails case set, whose
@@ -132,7 +132,8 @@ All figures rest on the SRAM's typical-only view with its 10% derate, and the SR
 specification's 1.5 mW a macro, so timing through the SRAMs, power and drop are estimates. The top's
 sign-off times the lanes by their Liberty views, and the flat timing by their own netlists and parasitics.
 The drc deck's markers in rules that stock blocks break too are not judged by it. ``make model`` at the
-release commit took «MODEL».
+release commit took 2 min 54 s (cc3e02b, whose model files are those of d00cd82). make test on a
+clean clone of cc3e02b passed 13 of 13 steps in 15 min on seven cores.
 
 Pictures: 14_top_route.png (the routed top), 14_ir_column.png (the worst drop across both levels at each
 lane), and the drop maps 14_top_ir_VDD.png, 14_top_ir_VDD_LZ.png and 14_top_ir_VSS.png.
