@@ -41,10 +41,14 @@ survive, is caught by a paced phase at the end of the backpressure run.
 The release run
 ---------------
 
-The figures were recorded first, in the same clone, by ``signoff run signoff/lzw_lane.toml --record`` and
-by the top's run with ``--record`` and every check but drc; ``make signoff`` with ``SIGNOFF_FLAGS=--release``
-then compared every figure with those rows. The lock check ran against the locked limits beside the
-clone.
+A first ``make signoff`` with ``--release --record`` together stopped at once on both levels (``SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run of your own``). The figures were
+then recorded in the same clone, by ``signoff run signoff/lzw_lane.toml --record`` and by the top's run with
+``--record`` and every check but drc, and ``make signoff`` with ``SIGNOFF_FLAGS=--release`` compared every
+figure with those rows. The lane's record run began while the clone stood at cc4dcff, before it was brought
+to d00cd82, whose changes (the top's placement script and the specification) do not reach the lane. The top
+was laid out again at d00cd82 before its record run. The lock check ran against the locked limits beside
+the clone.
 
 ::
 
