@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: equivalence.sh TOP NETLIST WORK_FOLDER STAGES_FOLDER RTL_FILES...
-# SLOW_LIB_FILES names the libraries; EQUIVALENCE_WALL_S bounds the run.
+# SLOW_LIB_FILES names the libraries, EQUIVALENCE_CLOCKS the clock ports (clk if unset), and
+# EQUIVALENCE_WALL_S bounds the run.
 set -euo pipefail
 top=$1 netlist=$2 work=$3 stages=$4
 shift 4
@@ -28,6 +29,14 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; th
 fi
 
 lib_list=$(printf "'%s', " $(realpath $SLOW_LIB_FILES))
+clocks=${EQUIVALENCE_CLOCKS:-clk}
+clock_list=$(printf "'%s', " $clocks)
+
+# With two clocks the clock-domain rule is off: crossings are sign-off's to judge, not this check's.
+control_rule=""
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+  control_rule="control_rule: off"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -38,7 +47,8 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
+$control_rule
 constants: {scan_en: 0}
 hints: ['in/stages']
 report_json: 'report.json'

@@ -33,10 +33,11 @@ layout_command = echo "layout: $(1) > $(2)"; mkdir -p $(dir $(2)); \
 	$(3) timeout $(LAYOUT_TIME_LIMIT) $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); false; }
 
-# equivalence of a netlist with the RTL: $(1) top, $(2) netlist, $(3) work folder, $(4) synthesis stages, $(5) RTL
+# equivalence of a netlist with the RTL: $(1) top, $(2) netlist, $(3) work folder, $(4) synthesis stages, $(5) RTL,
+# $(6) further settings, such as the block views in SLOW_LIB_FILES and the clocks in EQUIVALENCE_CLOCKS
 define run_equivalence
 	@echo "equivalence: $(2) against the RTL of $(1)"
-	@THREADS=$(THREADS) EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
+	@THREADS=$(THREADS) EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) $(6) \
 	timeout $$(( $(EQUIVALENCE_WALL_S) + 300 )) $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) $(4) $(5) > $(3).log 2>&1 \
 	  || { tail -5 $(3).log; exit 1; }
 	@tail -1 $(3).log
