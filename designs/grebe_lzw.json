@@ -22,6 +22,7 @@
     "rtl/top/grebe_lane_control.sv",
     "rtl/top/grebe_lzw.sv",
     "rtl/top/grebe_ring.sv",
+    "rtl/top/grebe_revision.sv",
     "rtl/top/grebe_ring_bridge.sv"
   ],
   "inc": [],

@@ -39,6 +39,7 @@
       "rtl/top/grebe_lane_control.sv",
       "rtl/top/grebe_lzw.sv",
       "rtl/top/grebe_ring.sv",
+      "rtl/top/grebe_revision.sv",
       "rtl/top/grebe_ring_bridge.sv",
       "tb/grebe_tb_pkg.sv",
       "tb/grebe_tb_traffic_pkg.sv",

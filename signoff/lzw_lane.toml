@@ -38,5 +38,5 @@ reason = "scan flops are swapped in and chained by location after placement"
 # pin, which no port shows. Its file list follows the bench's in designs/lzw_lane.json.
 [[extra_bench]]
 top = "grebe_lzw_tb"
-files = ["rtl/top/grebe_bist_control.sv", "rtl/top/grebe_clamp.sv", "rtl/top/grebe_collector.sv", "rtl/top/grebe_distributor.sv", "rtl/top/grebe_lane_control.sv", "rtl/top/grebe_lzw.sv", "rtl/top/grebe_ring.sv", "rtl/top/grebe_ring_bridge.sv", "tb/grebe_tb_pkg.sv", "tb/grebe_tb_traffic_pkg.sv", "tb/grebe_tb_axis_check.sv", "tb/grebe_tb_ring_check.sv", "tb/grebe_lzw_tb.sv", "tb/grebe_tb_clock_gate_check.sv"]
+files = ["rtl/top/grebe_bist_control.sv", "rtl/top/grebe_clamp.sv", "rtl/top/grebe_collector.sv", "rtl/top/grebe_distributor.sv", "rtl/top/grebe_lane_control.sv", "rtl/top/grebe_lzw.sv", "rtl/top/grebe_ring.sv", "rtl/top/grebe_revision.sv", "rtl/top/grebe_ring_bridge.sv", "tb/grebe_tb_pkg.sv", "tb/grebe_tb_traffic_pkg.sv", "tb/grebe_tb_axis_check.sv", "tb/grebe_tb_ring_check.sv", "tb/grebe_lzw_tb.sv", "tb/grebe_tb_clock_gate_check.sv"]
 plusargs = ["+test=short"]

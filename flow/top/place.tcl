@@ -60,6 +60,39 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clamp gates moved to their lane pins: $moved"
 
+# The version field's tie cells stand side by side in one row at the middle of their loads, so that the spare
+# inverters that the spare-cell change puts beside them can take any bit over in metal. Repair would merge
+# neighbouring ties, so they are kept untouched.
+set ties {}
+set load_x 0
+set load_y 0
+set loads 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $revision_ties [$inst getName]]} continue
+  lappend ties $inst
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [[$load getInst] getLocation] x y
+      incr load_x $x
+      incr load_y $y
+      incr loads
+    }
+  }
+}
+if {[llength $ties] != 8 || $loads == 0} {
+  error "expected the 8 tie cells of the version field with their loads, found [llength $ties] and $loads loads"
+}
+set x [expr {$load_x / $loads}]
+set y [expr {$load_y / $loads}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ties] {
+  $inst setLocation $x $y
+  $inst setDoNotTouch 1
+  incr x [[$inst getMaster] getWidth]
+}
+puts "version tie cells grouped at [ord::dbu_to_microns [expr {$load_x / $loads}]] [ord::dbu_to_microns $y] um"
+
 # Legalization with the channels closed, then repair with them open: a net that crosses the column gets a
 # repeater at least every max_wire_length, and legalization puts those that land over a lane into the
 # nearest channel rows. Each lane keeps a blockage over its halo.

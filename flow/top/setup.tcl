@@ -93,3 +93,6 @@ set route_adjustment 0.25
 
 # checks
 set macro_orientations {R0}
+
+# the version field's tie cells, one a bit, kept together for a change in metal
+set revision_ties {u_ring.u_revision.g_bit*.u_tie}

@@ -49,8 +49,7 @@ module grebe_ring #(
   localparam logic [1:0] BIST_FAIL_GROUP = 2'b01;
   localparam logic [1:0] STRIPS_DONE_GROUP = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = {16'h4C5A, 8'h01, 8'(NUM_LANES)};
-
+  logic [7:0]  version;
   logic        hit;
   logic        write_hit;
   logic [7:0]  offset;
@@ -58,6 +57,9 @@ module grebe_ring #(
   logic [31:0] read_value;
   logic [NUM_LANES-1:0] isolated;
   logic [NUM_LANES-1:0] in_reset;
+
+  // the version field, 0x02 since release 1.1, held by tie cells that a metal change can rewire
+  grebe_revision #(.VERSION(8'h02)) u_revision (.version(version));
 
   // frames for this node
   assign offset = ring_in_addr[7:0];
@@ -72,7 +74,7 @@ module grebe_ring #(
   always_comb begin
     read_value = '0;
     case (offset)
-      ID:           read_value = ID_VALUE;
+      ID:           read_value = {16'h4C5A, version, 8'(NUM_LANES)};
       ISOLATE:      read_value = 32'(isolated);
       LANE_RESET:   read_value = 32'(in_reset);
       BIST_STATE:   read_value = {16'd0, 8'(bist_complete), 8'(bist_running)};
