@@ -108,18 +108,13 @@ $(LANE)/6_route.odb: $(LANE)/6_route.sum | $(LANE)/5_cts.odb
 
 $(LANE)/7_finish.sum: $(LANE)/6_route.sum flow/lane/finish.tcl FORCE
 	$(stamp)
-$(LANE)/final.odb: $(LANE)/7_finish.sum | $(LANE)/6_route.odb
+$(LANE)/7_finish.odb: $(LANE)/7_finish.sum | $(LANE)/6_route.odb
 	$(call run_layout,flow/lane/finish.tcl,$(LANE)/logs/7_finish.log,$(LANE_SETTINGS))
+$(addprefix $(LANE)/7_finish.,def v sdc spef): $(LANE)/7_finish.odb
 
-# GDS: the final DEF with the kit's cell layouts as instances, on the platform's layer map. The SRAM has no
-# drawn layout and stays an empty cell.
+# GDS: a level's DEF with the kit's cell layouts as instances, on the platform's layer map. The SRAM has no
+# drawn layout and stays an empty cell. The release layout of each level (final) comes out of the ECO stage.
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(LANE)/final.gds: $(LANE)/final.odb flow/common/stream_gds.py
-	@echo "stream: $@"
-	@STREAM_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_LEFS='$(TECH_LEF) $(KIT_LEFS)' STREAM_CELL_GDS='$(CELL_GDS)' \
-	STREAM_DEF=$(LANE)/final.def STREAM_DESIGN=lzw_lane STREAM_OUT=$@.new STREAM_BLACK_BOXES='^fakeram_256x64$$' \
-	timeout 900 python3 flow/common/stream_gds.py > $(LANE)/logs/7_stream.log 2>&1 || { tail $(LANE)/logs/7_stream.log; exit 1; }
-	@mv $@.new $@
 
 # hand-off views of the routed lane: timing views from the extracted layout, each corner in a session of its
 # own, the abstract, and the final netlist, parasitics and constraints
@@ -127,7 +122,7 @@ ROUTED_VIEWS := $(LANE)/routed_views
 $(ROUTED_VIEWS)/lzw_lane_%.lib: $(LANE)/final.odb flow/lane/views.tcl
 	$(call run_layout,flow/lane/views.tcl,$(LANE)/logs/8_views_$*.log,VIEW_CORNER=$(VIEW_CORNER_$*) VIEWS_DIR=$(ROUTED_VIEWS) $(LANE_SETTINGS))
 $(ROUTED_VIEWS)/lzw_lane.lef: $(ROUTED_VIEWS)/lzw_lane_ss.lib
-$(addprefix $(ROUTED_VIEWS)/lzw_lane.,v spef sdc): $(ROUTED_VIEWS)/lzw_lane.%: $(LANE)/final.odb
+$(addprefix $(ROUTED_VIEWS)/lzw_lane.,v spef sdc): $(ROUTED_VIEWS)/lzw_lane.%: $(LANE)/final.%
 	@mkdir -p $(@D)
 	cp $(LANE)/final.$* $@
 
@@ -140,7 +135,7 @@ lane-place: $(LANE)/4_place.checked
 lane-views: $(addprefix $(LANE)/views/lzw_lane,.lef _ss.lib _tt.lib _ff.lib)
 lane-cts: $(LANE)/5_cts.odb
 lane-route: $(LANE)/6_route.odb
-lane-finish: $(LANE)/final.gds
+lane-finish: $(LANE)/7_finish.odb
 lane-routed-views: $(addprefix $(ROUTED_VIEWS)/lzw_lane,.lef _ss.lib _tt.lib _ff.lib .v .spef .sdc) $(LANE)/final.gds
 
 lane-equivalence: $(LANE)/4_place.odb
@@ -213,17 +208,9 @@ $(TOP)/6_route.odb: $(TOP)/6_route.sum | $(TOP)/5_cts.odb
 
 $(TOP)/7_finish.sum: $(TOP)/6_route.sum flow/top/finish.tcl FORCE
 	$(stamp)
-$(TOP)/final.odb: $(TOP)/7_finish.sum | $(TOP)/6_route.odb
+$(TOP)/7_finish.odb: $(TOP)/7_finish.sum | $(TOP)/6_route.odb
 	$(call run_layout,flow/top/finish.tcl,$(TOP)/logs/7_finish.log,$(TOP_SETTINGS))
-
-# GDS: the top's final DEF streamed as the lane's is, with each lane instance taking the lane's own GDS
-$(TOP)/final.gds: $(TOP)/final.odb $(LANE_GDS) flow/common/stream_gds.py
-	@echo "stream: $@"
-	@STREAM_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_LEFS='$(TECH_LEF) $(KIT_LEFS) $(LANE_LEF)' \
-	STREAM_CELL_GDS='$(CELL_GDS)' STREAM_BLOCK_GDS='$(LANE_GDS)' \
-	STREAM_DEF=$(TOP)/final.def STREAM_DESIGN=grebe_lzw STREAM_OUT=$@.new STREAM_BLACK_BOXES='^fakeram_256x64$$' \
-	timeout 1800 python3 flow/common/stream_gds.py > $(TOP)/logs/7_stream.log 2>&1 || { tail $(TOP)/logs/7_stream.log; exit 1; }
-	@mv $@.new $@
+$(addprefix $(TOP)/7_finish.,def v sdc spef): $(TOP)/7_finish.odb
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-early top-cts top-route top-finish
 top-synth: $(TOP)/1_synth.v
@@ -232,7 +219,7 @@ top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.checked
 top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/6_route.odb
-top-finish: $(TOP)/final.gds
+top-finish: $(TOP)/7_finish.odb
 
 top-early: $(TOP)/4_place.checked $(LANE_TYPICAL_LIB)
 	signoff run signoff/grebe_lzw.toml --early $(TOP)/4_place.def -D lane_views=$(LANE_VIEWS) --out $(TOP)/early
@@ -275,6 +262,8 @@ $(TOP)/pictures/6_route_channel.png: $(TOP)/6_route.odb flow/common/picture.tcl
 .PHONY: lane-pictures top-pictures
 lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)
 top-pictures: $(addprefix $(TOP)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png 6_route_channel.png)
+
+include flow/eco.mk
 
 .PHONY: print-%
 print-%:

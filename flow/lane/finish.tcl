@@ -20,18 +20,18 @@ check_power_grid -net $power_net
 check_power_grid -net $ground_net
 
 # The extraction drops the router's patches from the database, so the layout is written before it.
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
-write_sdc $results/final.sdc
+write_db $results/7_finish.odb
+write_def $results/7_finish.def
+write_verilog $results/7_finish.v
+write_sdc $results/7_finish.sdc
 
 # parasitics and timing of the final layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+write_spef $results/7_finish.spef
+read_spef $results/7_finish.spef
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} > $results/reports/7_final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} > $results/reports/7_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/7_final_drv.rpt
 report_clock_skew > $results/reports/7_final_clock.rpt
 report_clock_skew -hold >> $results/reports/7_final_clock.rpt
-write_figures $results/final.figures final
+write_figures $results/7_finish.figures finish

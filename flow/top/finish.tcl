@@ -23,18 +23,18 @@ check_antennas -report_file $results/reports/7_final_antennas.rpt
 foreach net [list $power_net $lane_power_net $ground_net] { check_power_grid -net $net }
 
 # The extraction drops the router's patches from the database, so the layout is written before it.
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
-write_sdc $results/final.sdc
+write_db $results/7_finish.odb
+write_def $results/7_finish.def
+write_verilog $results/7_finish.v
+write_sdc $results/7_finish.sdc
 
 # parasitics and timing of the final layout, at each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/final.spef
-foreach corner $corners { read_spef -corner $corner $results/final.spef }
+write_spef $results/7_finish.spef
+foreach corner $corners { read_spef -corner $corner $results/7_finish.spef }
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} > $results/reports/7_final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} > $results/reports/7_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/7_final_drv.rpt
 report_clock_skew > $results/reports/7_final_clock.rpt
 report_clock_skew -hold >> $results/reports/7_final_clock.rpt
-write_figures $results/final.figures final
+write_figures $results/7_finish.figures finish
