@@ -114,10 +114,11 @@ ECO_FAULTS := $(LANE)/eco/claims_metal_only
 
 .PHONY: eco-faults
 eco-faults: $(ECO_FAULTS)/final.gds $(LANE)/final.gds
-	@if $(PYTHON_EXE) scripts/compare_base_layers.py --base $(LANE)/final.gds --eco $(ECO_FAULTS)/final.gds \
-	  --top lzw_lane --out $(ECO_FAULTS)/base_layers.txt > $(ECO_FAULTS)/logs/base_layers.log 2>&1; then \
-	  echo "eco-faults: the comparison passed a change set that adds and moves a cell"; exit 1; fi
-	@grep -q 'bad_extra_buffer\|BUFx2_ASAP7_75t_R' $(ECO_FAULTS)/base_layers.txt $(ECO_FAULTS)/logs/base_layers.log \
+	@status=0; $(PYTHON_EXE) scripts/compare_base_layers.py --base $(LANE)/final.gds --eco $(ECO_FAULTS)/final.gds \
+	  --top lzw_lane --out $(ECO_FAULTS)/base_layers.txt > $(ECO_FAULTS)/logs/base_layers.log 2>&1 || status=$$?; \
+	  [ $$status -eq 1 ] || { tail $(ECO_FAULTS)/logs/base_layers.log; \
+	  echo "eco-faults: the comparison gave exit $$status on a change set that adds and moves a cell, not 1"; exit 1; }
+	@grep -q 'only in eco: .*BUFx2_ASAP7_75t_R' $(ECO_FAULTS)/base_layers.txt \
 	  || { tail $(ECO_FAULTS)/logs/base_layers.log; echo "eco-faults: failed without naming the added cell"; exit 1; }
 	@echo "eco-faults: the metal-only claim of $(LANE_ECO_SOURCE_claims_metal_only) failed as expected"
 	@grep -m3 -i 'differ\|added\|moved' $(ECO_FAULTS)/logs/base_layers.log || true

@@ -53,7 +53,7 @@ half=$(( (jobs + 1) / 2 ))
   echo "$passed $failed ${failures[*]}" > "$out/lane-signoff.count"
 ) &
 lane_run=$!
-step top-layout make THREADS="$half" top-finish
+step top-layout make THREADS="$half" top-release
 wait "$lane_run"
 read -r lane_passed lane_failed lane_failures < "$out/lane-signoff.count"
 passed=$((passed + lane_passed))
