@@ -492,3 +492,32 @@ Known Limits
 The top's sign-off times the lanes by their Liberty views, and its slack leaves
 out paths inside the lanes. The flat timing run links the netlists and
 parasitics of both levels and covers them.
+
+Spare Cells and Later Changes
+=============================
+
+Both levels carry spare-cell clusters, 44 in each lane (572 cells on VDD_LZ)
+and 29 in the top (377 cells on VDD) plus a spare tie and eight spare
+inverters beside the version field's tie cells. The Specification (Changes after
+Release) gives the mix, the places and the ties. Spare flops are on no clock
+tree and no scan chain until a change uses them.
+
+A later change is made as follows.
+
+1. Write a change set in ``eco/<level>/<name>/``: ``change.tcl`` with the mode
+   (``metal_only`` or ``all_layer``), the base release and the reason, the
+   edits, and for a change of function ``rtl.patch`` against the released RTL.
+2. Run ``make <level>-eco-<name>``. It runs the ECO stage on the release
+   database, writes the report of what changed, proves the ECO netlist equal to
+   the patched RTL and, for a metal-only change, compares the base layers of
+   the GDS with the release's.
+3. Run the sign-off command on the ECO's layout, at least its timing checks at
+   SS and FF, before the change is taken.
+4. Raise the version field of ID in the same change: move the loads of each
+   bit that goes from 0 to 1 to its spare inverter, whose input takes the
+   bit's tie.
+
+A spare flop is joined to the nearest leaf of the clock it needs, and its
+reset comes through the cluster's AND2. Two trial change sets on the top,
+``trial_version_03`` and ``trial_write_seen``, show both kinds of edit. They
+are trials and are not part of the release.

@@ -365,8 +365,8 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
    * - 0x00
      - ID
      - RO
-     - 0x4C5A0108
-     - [31:16] 0x4C5A, [15:8] version 0x01, [7:0] NUM_LANES (6 here)
+     - 0x4C5A0208
+     - [31:16] 0x4C5A, [15:8] version 0x02, [7:0] NUM_LANES (6 here)
    * - 0x04
      - ISOLATE
      - RW
@@ -422,6 +422,12 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
      - RO
      - 0
      - [15:0] strips of lane i that left m_axis with TLAST and TUSER low, wrapping
+
+The version field of ID names the layout revision of the block. It is 0x02 in
+release 1.1 and rises by one with each later revision, including one made in
+metal alone, so software can tell revisions of the same RTL apart. Its bits come
+from tie cells that a metal change can rewire, and it does not change with
+NUM_LANES.
 
 ISOLATE and LANE_RESET are held in the ring domain. Every other register shows
 clk-domain state through a copy kept current by handshakes, and a write to clear

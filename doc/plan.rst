@@ -626,6 +626,93 @@ on the die area. A later change of the RTL must name its reason (a report, a
 review item or a failing test) in its commit.
 
 
+Changes after Release
+=====================
+
+ECO Stage
+---------
+
+Each level has an ECO stage (``flow/lane/eco.tcl``, ``flow/top/eco.tcl``) that
+runs on a routed database. A change set lies in ``eco/<level>/<name>/`` and
+holds ``change.tcl``, which makes the edits and names the mode, the base
+release and the reason, and, for a change of function, ``rtl.patch``, the RTL
+change that the ECO netlist must equal. The stage reroutes incrementally, so
+only new nets and nets whose pins changed lose their wires, and it writes the
+same outputs as the full flow (database, DEF, netlist, SDC, parasitics, GDS
+and figures) with a report of instances added, moved and resized, nets
+rerouted and the share of routed wire kept from the base.
+
+There are two modes.
+
+* All-layer. New cells are placed on free sites near their nets, and only the
+  cells listed in the change set may move. Filler is taken out and put back
+  around them. Setup and hold are repaired locally if either falls below the
+  base's slack.
+* Metal-only. No instance is added, moved, resized or swapped. New logic is
+  made by rewiring spare cells and tie cells, so only metal and via shapes
+  change.
+
+The ECO netlist is proved equivalent to the RTL with the change set's patch
+applied, as the full flow's netlist is. A metal-only change set is also
+compared with its base GDS: every layer that is neither metal nor via (V0
+counts as a via) and every placement of a cell with shapes on those layers
+must be the same, and any difference fails the change.
+
+Spare Cells
+-----------
+
+Spare cells stand in clusters at the points of a regular grid over each
+level's logic area. A cluster contains the following cells.
+
+=========================  =====  ==========================================
+Cell                       Count  Use
+=========================  =====  ==========================================
+INVx2                      2      inversion, or a 2:1 mux with the AO22
+BUFx2                      1      buffering, a delay on a hold fix
+NAND2x1, NOR2x1            2 each two-input logic
+AOI21x1, OAI21x1           1 each complex gates
+AO22x1                     1      a 2:1 mux with one inverter
+AND2x2                     1      the synchronous reset of the flop
+SDFHx1                     1      a scan flop
+TIELOx1                    1      the cluster's tie for every input
+=========================  =====  ==========================================
+
+The kit has no MUX2 cell, so the mux is an AO22 with one inverter on the
+select. Its only scan flop has no reset, so a spare flop takes a synchronous
+reset through the AND2, as every flop of the design does.
+
+=====  ======================================  ========  ======  ======
+Level  Grid, less macros, halos and channels   Clusters  Cells   Supply
+=====  ======================================  ========  ======  ======
+Lane   10 x 6, less the SRAMs and their halos  44        572     VDD_LZ
+Top    7 x 12, less the lanes and channels     29        386     VDD
+=====  ======================================  ========  ======  ======
+
+In the lane the points left are two rows in the logic band between the SRAM
+rows, three columns at each end and those in the pin channels. In the top they
+are the columns in the west and east strips and the row in the north band. Lane
+spares are lane cells and take VDD_LZ, and top spares take VDD and never stand
+within half a channel of a lane, so no spare crosses a domain. The top's count
+includes a tie and eight inverters beside the version field's tie cells.
+
+Every input of a spare, the flop's clock, scan input and scan enable included,
+is tied low to the cluster's TIELO. The flops are on no clock tree and no scan
+chain. A flop on the tree would load its leaf with a long wire and move the
+arrivals of the registers there. A trial with every spare flop on its nearest
+leaf moved ring_clk arrivals by 25 ps and took top hold from 10.6 to 2.4 ps in
+the flow's measure. A change that uses a flop joins its clock to the nearest
+leaf of the clock it needs. The scan chains stay as tested, since adding a flop
+to a chain changes the tester's patterns.
+
+Version Field
+-------------
+
+The version field of ID is driven by eight tie cells, one a bit, in
+``grebe_revision``. They are kept untouched through synthesis and layout and
+grouped in one row beside their loads, with a spare tie and eight spare
+inverters two rows above. A bit is changed in metal by moving its loads to a
+spare inverter whose input takes the bit's own tie. Release 1.1 reads 0x02.
+
 Budgets
 =======
 
