@@ -43,6 +43,18 @@ Setup at SS            +72.5 ps             +72.8 ps
 Hold at FF             +13.3 ps             +13.3 ps
 =====================  ===================  ===================
 
+The top's whole sign-off with ``--record``, on that lane's routed views, gave SIGNOFF PASS at 0713d12.
+Its first try failed before judging, because ``lane-release`` builds only the SS and FF views and sign-off
+also reads the TT view, which ``lane-routed-views`` then built::
+
+    figures: ... cell_area_um2=3543.5 wire_length_um=3.7932e+05 power_mw=165.45 period_ns=1.111
+      setup_slack_ns=0.043918 hold_slack_ns=0.013353 timed_endpoints=36315 exceptions=10
+    SIGNOFF PASS grebe_lzw: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at the top fell from +83.6 ps (release 1.0) to +43.9 ps. The full flow's own figure before the
+spares was already 32.1 ps, so the loss came with the rebuilt full flow on the new lane views and the
+revision ties, not with the spare cells. The path has not been read yet.
+
 The level figures (``make level-figures``) count 37,266 lane cells and 24,467 top cells. They do not yet
 count the spare cells apart from the rest. The clamp check passed on the release layouts (558 clamp gates,
 373,896 lane instances on VDD_LZ, 380,286 top instances none on VDD_LZ), as did the UPF check on the final
@@ -82,8 +94,6 @@ that claims metal-only while moving a spare inverter and adding a buffer (``make
 What is open
 ------------
 
-- The top's whole sign-off with the spare cells. The first try failed before judging because the lane's
-  typical timing view had not been built; it was started again.
 - The release runs with ``--record`` and then ``--release`` on a clean clone.
 - Sign-off timing at SS and FF of the two trial layouts, and a gate-level read of ID on their netlists.
   The figures above are the flow's.

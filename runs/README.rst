@@ -26,7 +26,7 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 14 release, third credit     top    sign-off   +83.6     0         +14.4    0 (0)     0      3,545 um2  59.6%        24,598/31,773    6.5%
 14 release                   lane   sign-off   +72.5     0         +13.3              0      5,545 um2  54.0%        36,694/38,455    0.5%
 15 lane with spare cells     lane   sign-off   +72.8     0         +13.3              0      5,606 um2  54.2%        37,266/-         0.5%
-15 top with spare cells      top    ECO        +32.1     0         +13.2              0      3,544 um2  59.6%        24,467/-         5.9%
+15 top with spare cells      top    sign-off   +43.9     0         +13.4              0      3,544 um2  59.6%        24,467/-         5.9%
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
@@ -34,4 +34,4 @@ extracted wires with the clock tree propagated and hold repaired, and their util
 fillers. The top rests on the placed lane's abstract up to record 08 and on the routed lane's views from
 record 10, and every figure on the typical-only SRAM view with its 10% derate, so all are estimates.
 Utilization at the top counts the lanes as macros and has no target. Row 13 was timed by sign-off on a
-trial layout whose global route log was not kept, and the lane of row 14 is the layout of record 09. Rows 15 count cells only; the top's row 15 is the flow's own timing after the ECO stage, not sign-off.
+trial layout whose global route log was not kept, and the lane of row 14 is the layout of record 09. Rows 15 count cells only; both are sign-off runs with --record at 0713d12.
