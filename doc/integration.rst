@@ -352,8 +352,8 @@ source and commit. It rebuilds nothing.
      - SS, TT and FF
      - SS, TT and FF
    * - SDC
-     - func and scan_shift, with the interface constraints
-     - func, lanes_off and scan_shift, with the interface constraints
+     - func and scan_shift, each standing alone
+     - func, lanes_off and scan_shift, each standing alone
    * - UPF
      -
      - the power intent of the block and its lanes
@@ -361,11 +361,21 @@ source and commit. It rebuilds nothing.
      - VDD_LZ and VSS
      - VDD, VDD_LZ and VSS
 
-The corners are the kit's stock corners, with SS at 0.63 V and 100 C. The
-interface constraints source the sign-off command's constraint helper and take
-the port delays from the mean clock arrival at the registers (``at_mean_arrival``).
-A chip flow without that helper must replace it by a reference to the register
-clock pins or by the insertion delays above.
+The corners are the kit's stock corners, with SS at 0.63 V and 100 C.
+
+Each hand-off SDC stands alone: plain SDC commands in ps and fF that source no
+file and call no procedure, so any timer reads it with the hand-off netlist. The
+port budgets are those of the interface specification and count from the mean
+clock arrival at the block's registers. Each delay names by ``-reference_pin``
+the one register clock pin of its clock whose arrival lies nearest that mean at
+SS, TT and FF at once; the head of the file names the pin and gives its arrival
+and the mean at each corner, within 2 ps of each other on the release layouts.
+``make handoff-sdc-check`` reads each hand-off SDC with the hand-off netlist,
+SPEF and Liberty views, at SS and at FF in a timing session without any helper,
+and compares the slack of every path that the sign-off reported from or to a
+port with the sign-off's own, within 5 ps. The project's constraints under
+``constraints/`` keep the sign-off command's helper, which finds that pin
+anew on each layout; they are not for the chip.
 
 The SRAM ``fakeram_256x64`` has a timing view at the typical corner only. Its
 arcs and checks take a derate of 10% at all corners, its power is set to 1.5 mW

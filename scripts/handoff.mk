@@ -44,8 +44,97 @@ IR_POWER_SCALE := 1.25
 ir_column = python3 scripts/ir_column.py --top-run $(1) --lane-run $(2) --upf upf/grebe_lzw.upf \
   --limit-pct $(IR_LIMIT_PCT) --power-scale $(IR_POWER_SCALE) --out $(3)
 
+# Stand-alone hand-off SDC of each level and mode. A session of the timer reads the sign-off's netlist with its
+# parasitics at SS, TT and FF and the project's constraints, helper and all, and writes the constraints back as
+# it holds them, each port delay against the register clock pin nearest the mean clock arrival at all three
+# corners; scripts/handoff_sdc.py makes a plain SDC of that. Only this session reads the helper.
+HANDOFF_SDC := $(HANDOFF)/sdc
+handoff_run_lzw_lane := $(abspath $(HANDOFF_LANE_RUN))
+handoff_run_grebe_lzw := $(handoff_top_run)
+handoff_modes_lzw_lane := $(LANE_MODES)
+handoff_modes_grebe_lzw := $(TOP_MODES)
+handoff_lefs_lzw_lane := $(TECH_LEF) $(KIT_LEFS)
+handoff_lefs_grebe_lzw := $(TECH_LEF) $(KIT_LEFS) $(handoff_lane_views)/lzw_lane.lef
+handoff_kit_libs = $(subst $(SRAM_LIB),$(handoff_sram_lib),$($(1)_LIB_FILES))
+handoff_libs_lzw_lane = $(call handoff_kit_libs,$(1))
+handoff_libs_grebe_lzw = $(call handoff_libs,$(1),$(2))
+HANDOFF_SDC_TOLERANCE_PS := 5
+HANDOFF_SDC_CORNERS := SS FF
+handoff_corner_SS := SLOW ss
+handoff_corner_TT := TYPICAL tt
+handoff_corner_FF := FAST ff
+
+# $(1) level, $(2) mode
+define handoff_sdc_rules
+$(HANDOFF_SDC)/$(1).$(2).inputs.sum: $(handoff_run_$(1))/layout/final.v \
+  $(foreach corner,SS TT FF,$(handoff_run_$(1))/parasitics/$(corner).spef) \
+  $(call handoff_libs_$(1),SLOW,ss) $(call handoff_libs_$(1),TYPICAL,tt) $(call handoff_libs_$(1),FAST,ff) \
+  $(handoff_lefs_$(1)) $(wildcard constraints/$(1).*.sdc) scripts/handoff_sdc.tcl scripts/handoff_sdc.py FORCE
+	$$(stamp)
+$(HANDOFF_SDC)/$(1).$(2).sdc: $(HANDOFF_SDC)/$(1).$(2).inputs.sum
+	@mkdir -p $(HANDOFF_SDC)/raw
+	@echo "hand-off SDC: $(1) $(2) > $(HANDOFF_SDC)/raw/$(1).$(2).log"
+	@env HANDOFF_DESIGN=$(1) HANDOFF_LEFS='$(handoff_lefs_$(1))' HANDOFF_NETLIST=$(handoff_run_$(1))/layout/final.v \
+	  HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_CORNERS='SS TT FF' \
+	  HANDOFF_LIBS_SS='$(call handoff_libs_$(1),SLOW,ss)' HANDOFF_LIBS_TT='$(call handoff_libs_$(1),TYPICAL,tt)' \
+	  HANDOFF_LIBS_FF='$(call handoff_libs_$(1),FAST,ff)' \
+	  $(foreach corner,SS TT FF,HANDOFF_SPEF_$(corner)=$(handoff_run_$(1))/parasitics/$(corner).spef) \
+	  HANDOFF_RAW=$(HANDOFF_SDC)/raw/$(1).$(2).sdc HANDOFF_NOTES=$(HANDOFF_SDC)/raw/$(1).$(2).notes \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC)/raw/$(1).$(2).log 2>&1 \
+	  || { grep -v 'STA-1212\|STA-1111' $(HANDOFF_SDC)/raw/$(1).$(2).log | tail -15; exit 1; }
+	python3 scripts/handoff_sdc.py write --raw $(HANDOFF_SDC)/raw/$(1).$(2).sdc \
+	  --notes $(HANDOFF_SDC)/raw/$(1).$(2).notes --sdc constraints/$(1).$(2).sdc --design $(1) --mode $(2) --out $$@.new
+	@mv $$@.new $$@
+
+# the check at each of SS and FF; its log is kept only when it passed
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC)/check/$(1).$(2).$(corner).log): \
+  $(HANDOFF_SDC)/check/$(1).$(2).%.log: $(HANDOFF_SDC)/$(1).$(2).sdc
+	@mkdir -p $$(@D)
+	@$$(call handoff_sdc_check,$(1),$(2),$$*,$(HANDOFF_SDC)/$(1).$(2).sdc,$$(@D)/$(1).$(2).$$*) > $$@.new \
+	  || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@ && tail -1 $$@
+endef
+
+# $(1) level, $(2) mode, $(3) corner, $(4) the SDC, $(5) work folder
+handoff_sdc_check = python3 scripts/handoff_sdc.py check --sdc $(4) --design $(1) --mode $(2) --corner $(3) \
+  --netlist $(handoff_run_$(1))/layout/final.v --spef $(handoff_run_$(1))/parasitics/$(3).spef \
+  --libs $(call handoff_libs_$(1),$(word 1,$(handoff_corner_$(3))),$(word 2,$(handoff_corner_$(3)))) --signoff-run $(handoff_run_$(1)) \
+  --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --work $(5)
+
+$(foreach level,lzw_lane grebe_lzw,$(foreach mode,$(handoff_modes_$(level)),\
+  $(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+HANDOFF_SDC_FILES := $(foreach level,lzw_lane grebe_lzw,$(foreach mode,$(handoff_modes_$(level)),\
+  $(HANDOFF_SDC)/$(level).$(mode).sdc))
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-faults
+handoff-sdc: $(HANDOFF_SDC_FILES)
+handoff-sdc-check: $(foreach file,$(HANDOFF_SDC_FILES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(HANDOFF_SDC)/check/$(basename $(notdir $(file))).$(corner).log))
+	@echo "PASS  handoff-sdc-check: $(words $^) checks, each within $(HANDOFF_SDC_TOLERANCE_PS) ps of sign-off"
+
+# The check must refuse the hand-off SDC of release 1.0, which sources the helper by a path of this machine,
+# a missing file, an SDC whose delays moved by 10 ps, and one that names a pin that the netlist lacks.
+HANDOFF_SDC_BAD ?= $(CHECKS)/bad/handoff_sdc
+define handoff_sdc_expect
+	@if $(call handoff_sdc_check,$(1),$(2),$(3),$(4),$(HANDOFF_SDC_BAD)/$(5)) > $(HANDOFF_SDC_BAD)/$(5).log 2>&1; \
+	  then echo "$(5): passed on a bad input"; exit 1; fi
+	@grep -q -e '$(6)' $(HANDOFF_SDC_BAD)/$(5).log || { echo "$(5): failed without '$(6)'"; \
+	  tail -5 $(HANDOFF_SDC_BAD)/$(5).log; exit 1; }
+	@echo "$(5): failed as expected, $$(grep -m1 -e '$(6)' $(HANDOFF_SDC_BAD)/$(5).log)"
+endef
+
+handoff-sdc-faults: $(HANDOFF_SDC)/lzw_lane.func.sdc
+	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
+	$(call handoff_sdc_expect,grebe_lzw,func,SS,tests/cases/handoff_sdc/release_1_0/grebe_lzw.func.sdc,release_1_0_top,does not stand alone)
+	$(call handoff_sdc_expect,lzw_lane,func,FF,tests/cases/handoff_sdc/release_1_0/lzw_lane.func.sdc,release_1_0_lane,does not stand alone)
+	$(call handoff_sdc_expect,lzw_lane,func,SS,$(HANDOFF_SDC_BAD)/none.sdc,missing_file,none.sdc: missing)
+	sed -E 's/^(set_input_delay) 333.3 /\1 343.3 /' $(HANDOFF_SDC)/lzw_lane.func.sdc > $(HANDOFF_SDC_BAD)/moved.sdc
+	$(call handoff_sdc_expect,lzw_lane,func,SS,$(HANDOFF_SDC_BAD)/moved.sdc,moved_10ps,differ by more than)
+	sed -E 's/(reference_pin \[get_pins \{)/\1no_such_/' $(HANDOFF_SDC)/lzw_lane.func.sdc > $(HANDOFF_SDC_BAD)/unknown_pin.sdc
+	$(call handoff_sdc_expect,lzw_lane,func,FF,$(HANDOFF_SDC_BAD)/unknown_pin.sdc,unknown_pin,reading .*unknown_pin.sdc)
+
 .PHONY: handoff ir-column ir-column-faults
-handoff: $(addprefix $(HANDOFF_VIEWS)/grebe_lzw,.lef _ss.lib _tt.lib _ff.lib)
+handoff: $(addprefix $(HANDOFF_VIEWS)/grebe_lzw,.lef _ss.lib _tt.lib _ff.lib) $(HANDOFF_SDC_FILES)
 	@rm -rf $(HANDOFF)/lzw_lane $(HANDOFF)/grebe_lzw $(HANDOFF)/ir $(HANDOFF)/MANIFEST.txt
 	@mkdir -p $(HANDOFF)/logs
 	@status=0; $(call ir_column,$(HANDOFF_TOP_RUN),$(HANDOFF_LANE_RUN),$(HANDOFF)/ir/column) \
@@ -56,7 +145,7 @@ handoff: $(addprefix $(HANDOFF_VIEWS)/grebe_lzw,.lef _ss.lib _tt.lib _ff.lib)
 	python3 scripts/ir_map.py --ir-dir $(HANDOFF_TOP_RUN)/ir --nets $(IR_NETS_top) --upf upf/grebe_lzw.upf \
 	  --level top --out $(HANDOFF)/ir/top > $(HANDOFF)/logs/ir_top.log || { cat $(HANDOFF)/logs/ir_top.log; exit 1; }
 	python3 scripts/handoff.py --build $(HANDOFF_BUILD) --lane-run $(HANDOFF_LANE_RUN) --top-run $(HANDOFF_TOP_RUN) \
-	  --views $(HANDOFF_VIEWS) --ir $(HANDOFF)/ir --upf upf/grebe_lzw.upf --constraints constraints --out $(HANDOFF)
+	  --views $(HANDOFF_VIEWS) --ir $(HANDOFF)/ir --upf upf/grebe_lzw.upf --constraints $(HANDOFF_SDC) --out $(HANDOFF)
 
 IR_COLUMN_DIR ?= $(CHECKS)/ir_column
 ir-column:
@@ -122,7 +211,7 @@ endef
 
 define handoff_expect_failure
 	@if python3 scripts/handoff.py --build $(HANDOFF_BAD)/$(1) --lane-run $(HANDOFF_LANE_RUN) --top-run $(HANDOFF_TOP_RUN) \
-	  --views $(HANDOFF_VIEWS) --ir $(HANDOFF)/ir --upf upf/grebe_lzw.upf --constraints constraints \
+	  --views $(HANDOFF_VIEWS) --ir $(HANDOFF)/ir --upf upf/grebe_lzw.upf --constraints $(HANDOFF_SDC) \
 	  --out $(HANDOFF_BAD)/$(1)/out > $(HANDOFF_BAD)/$(1).log 2>&1; then echo "$(1): passed on a bad input"; exit 1; fi
 	@grep -q -e '$(2)' $(HANDOFF_BAD)/$(1).log || { echo "$(1): failed without '$(2)'"; tail -5 $(HANDOFF_BAD)/$(1).log; exit 1; }
 	@echo "$(1): failed as expected, $$(grep -m1 -e '$(2)' $(HANDOFF_BAD)/$(1).log)"

@@ -48,7 +48,7 @@ def main():
     parser.add_argument("--views", required=True, help="the top's timing views and abstract")
     parser.add_argument("--ir", required=True, help="drop maps and figures")
     parser.add_argument("--upf", required=True)
-    parser.add_argument("--constraints", required=True)
+    parser.add_argument("--constraints", required=True, help="the stand-alone hand-off SDC of each mode")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -81,10 +81,11 @@ def main():
     for level in ("lzw_lane", "grebe_lzw"):
         constraints = sorted(glob.glob(os.path.join(args.constraints, f"{level}.*.sdc")))
         if not constraints:
-            raise SystemExit(f"FAIL  handoff: no constraints {level}.*.sdc in {args.constraints}")
+            raise SystemExit(f"FAIL  handoff: no hand-off SDC {level}.*.sdc in {args.constraints}")
         for path in constraints:
-            files.append((f"{level}/{os.path.basename(path)}", path, "repository",
-                          f"constraints/{os.path.basename(path)}"))
+            files.append((f"{level}/{os.path.basename(path)}", path, f"make handoff-sdc, from the project's "
+                          f"constraints/{os.path.basename(path)} on the {'lane' if level == 'lzw_lane' else 'top'} "
+                          "sign-off's netlist and parasitics", None))
     pictures = {"lzw_lane": ["lane/*.png"], "grebe_lzw": ["top/*.png", "column/*.png", "column/*.txt"]}
     for level, patterns in pictures.items():
         found = [path for pattern in patterns for path in sorted(glob.glob(os.path.join(args.ir, pattern)))]
@@ -137,9 +138,10 @@ def main():
                          + (f", not run: {', '.join(run['not_run'])}" if run["not_run"] else "") + "\n")
         handle.write("\nThe SPEF of every corner is the sign-off's own extraction of the final layout. Its three "
                      "corners use one set of RC rules, so their files are equal. The netlists are the sign-off's "
-                     "export of the final layout, without fill, decap and tap cells. The constraints of each mode "
-                     "source NAME.interface.sdc, which sources the sign-off's sdc.tcl for the procedure "
-                     "at_mean_arrival, so that file or the procedure must be at hand where they are read.\n\n")
+                     "export of the final layout, without fill, decap and tap cells. The SDC of each mode stands "
+                     "alone: plain commands that source no file, with each port delay against a named register "
+                     "clock pin; its head says how the delays were derived, and make handoff-sdc-check compares "
+                     "its port slacks at SS and FF with the sign-off's.\n\n")
         for target, digest, source, origin, checked in rows:
             handle.write(f"{target}\n  sha256 {digest}\n  from   {os.path.abspath(source)} ({origin})\n")
             if checked:

@@ -69,6 +69,7 @@ step ir-column make ir-column
 step crossing-slews make crossing-slews
 step gate-runs make sim-gates
 step handoff make THREADS="$jobs" handoff
+step handoff-sdc-check make -j 10 handoff-sdc-check
 step eco-trials make THREADS="$jobs" eco-trials
 
 # each own check once more on its bad inputs
@@ -77,6 +78,7 @@ step level-figures-faults make level-figures-faults
 step upf-check-faults make upf-check-faults
 step ir-column-faults make ir-column-faults
 step handoff-faults make handoff-faults
+step handoff-sdc-faults make handoff-sdc-faults
 step eco-faults make THREADS="$jobs" eco-faults
 
 echo
