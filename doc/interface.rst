@@ -365,7 +365,7 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
    * - 0x00
      - ID
      - RO
-     - 0x4C5A0208
+     - 0x4C5A0206
      - [31:16] 0x4C5A, [15:8] version 0x02, [7:0] NUM_LANES (6 here)
    * - 0x04
      - ISOLATE

@@ -230,11 +230,13 @@ floorplan-check: $(LANE)/4_place.checked $(TOP)/4_place.checked
 	python3 scripts/check_floorplan.py --level lane --settings flow/lane/setup.tcl --def $(LANE)/4_place.def --lef $(KIT_LEFS)
 	python3 scripts/check_floorplan.py --level top --settings flow/top/setup.tcl --def $(TOP)/4_place.def --lef $(KIT_LEFS) $(LANE_LEF)
 
-# pictures, drawn by the open tool from a stage's DEF; $(8) is an area in um, the whole die if empty
+# pictures, drawn by the open tool from a stage's DEF; $(8) is an area in um, the whole die if empty, and
+# $(9) a pattern of instance names to highlight
 define draw_picture
 	@mkdir -p $(dir $(2))
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_LAYERS='$(3)' \
 	PICTURE_SUPPLIES=$(4) PICTURE_HEATMAP='$(5)' PICTURE_RESOLUTION=$(6) ADDITIONAL_LEFS='$(7)' PICTURE_AREA='$(8)' \
+	PICTURE_HIGHLIGHT='$(9)' \
 	timeout 600 openroad -exit -no_splash flow/common/picture.tcl > $(2).log 2>&1 || { tail $(2).log; exit 1; }
 endef
 
@@ -259,7 +261,14 @@ $(TOP)/pictures/6_route.png: $(TOP)/6_route.odb flow/common/picture.tcl
 $(TOP)/pictures/6_route_channel.png: $(TOP)/6_route.odb flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/6_route.def,$@,M2 M3 M4 M5 M6,true,,0.08,$(LANE_LEF),40 480 130 500)
 
-.PHONY: lane-pictures top-pictures
+# the release layouts with their spare cells highlighted, and no wires
+$(LANE)/pictures/release_spares.png: $(LANE)/final.def flow/common/picture.tcl
+	$(call draw_picture,$(LANE)/final.def,$@,,false,,0.3,$(SRAM_LEF),,spare_*)
+$(TOP)/pictures/release_spares.png: $(TOP)/final.def flow/common/picture.tcl
+	$(call draw_picture,$(TOP)/final.def,$@,,false,,0.5,$(LANE_LEF),,spare_*)
+
+.PHONY: lane-pictures top-pictures spare-pictures
+spare-pictures: $(LANE)/pictures/release_spares.png $(TOP)/pictures/release_spares.png
 lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)
 top-pictures: $(addprefix $(TOP)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png 6_route_channel.png)
 

@@ -8,12 +8,13 @@ SLVT_MAX_PCT = 25.0
 LANE_UTILIZATION_PCT = (53.0, 2.0)
 CHANNEL_MAX_UM = 10.0
 LANE_MASTER = "lzw_lane"
+SPARE_PREFIX = "spare_"   # the spare cells and the revision's tie and inverters, as the spares change set names them
 
 
 def figures(design, lefs):
     core = core_of(design, lefs)
-    cells = slvt = 0
-    used = 0.0
+    cells = slvt = spares = 0
+    used = spare_area = 0.0
     for name, master, *_ in design.components:
         kind = lefs[master]["class"]
         width, height = lefs[master]["size"]
@@ -23,13 +24,18 @@ def figures(design, lefs):
         if kind.startswith("CORE") and kind != "CORE WELLTAP":
             cells += 1
             slvt += master.endswith("_SL")
+            if name.startswith(SPARE_PREFIX):
+                spares += 1
+                spare_area += width * height
     die = design.die
     return {
         "die": (die[2] - die[0], die[3] - die[1]),
         "core": (core[2] - core[0], core[3] - core[1]),
         "cells": cells,
         "slvt": slvt,
+        "spares": spares,
         "utilization": 100.0 * used / ((core[2] - core[0]) * (core[3] - core[1])),
+        "spare_utilization": 100.0 * spare_area / ((core[2] - core[0]) * (core[3] - core[1])),
     }
 
 
@@ -60,13 +66,17 @@ def main():
     all_cells = top["cells"] + len(lanes) * lane["cells"]
     all_slvt = top["slvt"] + len(lanes) * lane["slvt"]
 
-    print(f"{'level':<8} {'die (um)':>17} {'core (um)':>17} {'cells':>8} {'SLVT':>7} {'SLVT %':>7} {'util. %':>8}")
+    all_spares = top["spares"] + len(lanes) * lane["spares"]
+    print(f"{'level':<8} {'die (um)':>17} {'core (um)':>17} {'cells':>8} {'spares':>7} {'SLVT':>7} {'SLVT %':>7}"
+          f" {'util. %':>8} {'spares %':>9}")
     for level, values in (("lane", lane), ("top", top)):
         print(f"{level:<8} {values['die'][0]:>8.3f} x {values['die'][1]:<7.3f}"
-              f" {values['core'][0]:>7.3f} x {values['core'][1]:<7.3f} {values['cells']:>8} {values['slvt']:>7}"
-              f" {share(values['slvt'], values['cells']):>7.2f} {values['utilization']:>8.2f}")
-    print(f"{'all':<8} {len(lanes)} lanes and the top{'':>17} {all_cells:>8} {all_slvt:>7}"
+              f" {values['core'][0]:>7.3f} x {values['core'][1]:<7.3f} {values['cells']:>8} {values['spares']:>7}"
+              f" {values['slvt']:>7} {share(values['slvt'], values['cells']):>7.2f} {values['utilization']:>8.2f}"
+              f" {values['spare_utilization']:>9.2f}")
+    print(f"{'all':<8} {len(lanes)} lanes and the top{'':>17} {all_cells:>8} {all_spares:>7} {all_slvt:>7}"
           f" {share(all_slvt, all_cells):>7.2f}")
+    print("cells count the spares; spares are cells named spare_*, and spares % is their share of the core area")
     print(f"channels (um): {', '.join(f'{gap:.3f}' for gap in channels)}")
     print(f"lane utilization as placed: {placed['utilization']:.2f}%")
 

@@ -71,9 +71,12 @@ step gate-runs make sim-gates
 step handoff make THREADS="$jobs" handoff
 step handoff-sdc-check make -j 10 handoff-sdc-check
 step eco-trials make THREADS="$jobs" eco-trials
+step gate-id make sim-id
+step spare-pictures make spare-pictures
 
 # each own check once more on its bad inputs
 step gate-faults make sim-faults
+step gate-id-faults make sim-id-faults
 step level-figures-faults make level-figures-faults
 step upf-check-faults make upf-check-faults
 step ir-column-faults make ir-column-faults

@@ -6,11 +6,13 @@ patience = 2
 
 [vars]
 lane_views = "build/lane/routed_views"
+# the layout signed off; an ECO trial's timing is run with -D layout=build/top/eco/NAME
+layout = "build/top"
 
 [files]
 synth = "build/top/1_synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -16,6 +16,10 @@ gui::show {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible $::env(PICTURE_SUPPLIES)
   if {$::env(PICTURE_HEATMAP) ne ""} { gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true }
+  # instances whose names match the pattern stand out in the highlight colour
+  if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
     save_image -resolution $::env(PICTURE_RESOLUTION) -area $::env(PICTURE_AREA) $::env(PICTURE_PNG)
   } else {

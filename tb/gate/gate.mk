@@ -105,6 +105,34 @@ sim-scan-flush: gate-netlists
 	@$(gate_simulate) $(GATE)/top_scan.f scan_flush_top_tb $(GATE_LOGS)/scan_top.log $(GATE_TIME_LIMIT) \
 	  +chains=$(GATE)/chains_top.hex
 
+# ID read through the ring on the top's release netlist and on each metal-only trial's: the version field
+# 0x02, 0x03 in trial_version_03, and 0x02 turning 0x03 after a write frame in trial_write_seen (bit 8)
+GATE_ID_WORD := 4C5A0206
+GATE_ID_AFTER_WORD := 4C5A0306
+GATE_ID_RUNS := release trial_version_03 trial_write_seen
+gate_id_netlist_release := build/top/final.v
+gate_id_netlist_trial_version_03 := build/top/eco/trial_version_03/final.v
+gate_id_netlist_trial_write_seen := build/top/eco/trial_write_seen/final.v
+gate_id_args_release := +id=$(GATE_ID_WORD) +id_after_write=$(GATE_ID_WORD)
+gate_id_args_trial_version_03 := +id=$(GATE_ID_AFTER_WORD) +id_after_write=$(GATE_ID_AFTER_WORD)
+gate_id_args_trial_write_seen := +id=$(GATE_ID_WORD) +id_after_write=$(GATE_ID_AFTER_WORD)
+
+.PHONY: sim-id sim-id-faults $(addprefix sim-id-,$(GATE_ID_RUNS))
+sim-id: $(addprefix sim-id-,$(GATE_ID_RUNS))
+$(addprefix sim-id-,$(GATE_ID_RUNS)): sim-id-%: gate-models
+	@test -f $(gate_id_netlist_$*) || { echo "no netlist $(gate_id_netlist_$*)"; exit 1; }
+	@test -f $(GATE_LANE_NETLIST) || { echo "no lane netlist $(GATE_LANE_NETLIST)"; exit 1; }
+	@mkdir -p $(GATE)/netlists
+	$(gate_netlist) strip $(GATE_LANE_NETLIST) $(GATE)/netlists/lane_id.v
+	$(gate_netlist) strip $(gate_id_netlist_$*) $(GATE)/netlists/top_$*.v
+	@$(call gate_file_list,$(GATE)/id_$*.f,$(subst $(GATE_LANE),$(GATE)/netlists/lane_id.v,$(subst $(GATE_TOP),$(GATE)/netlists/top_$*.v,$(GATE_NETLIST_FILES))))
+	@$(gate_simulate) $(GATE)/id_$*.f gate_top_tb $(GATE_LOGS)/id_$*.log $(GATE_TIME_LIMIT) +test=id $(gate_id_args_$*)
+
+# the release netlist read as if it were trial_version_03 must fail
+sim-id-faults: sim-id-release
+	@mkdir -p $(GATE_FAULTS)
+	$(call gate_expect_failure,$(GATE)/id_release.f,gate_top_tb,$(GATE_FAULTS)/id.log,ID after reset: register 00 reads 4c5a0206,+test=id +id=$(GATE_ID_AFTER_WORD))
+
 # each check on its bad input, which it must reject
 GATE_FAULTS := $(GATE)/faults
 GATE_SCAN_FAULT_FLOP ?= u_packer.store_count*

@@ -377,6 +377,24 @@ module gate_top_tb;
     read_all("after the first strips");
   endtask
 
+  // ID through the ring after reset and again after a write frame has passed the node; +id and
+  // +id_after_write give the expected words, by default those of the released revision
+  task automatic run_id();
+    logic [31:0] id_reset;
+    logic [31:0] id_written;
+    if (!$value$plusargs("id=%h", id_reset)) begin
+      id_reset = {ID_MAGIC, ID_VERSION, 8'(LANES)};
+    end
+    if (!$value$plusargs("id_after_write=%h", id_written)) begin
+      id_written = id_reset;
+    end
+    reset_sequence();
+    expect_reg(REG_ID, id_reset, 32'hFFFF_FFFF, "ID after reset");
+    reg_write(REG_ISOLATE, ALL_LANES);
+    expect_reg(REG_ID, id_written, 32'hFFFF_FFFF, "ID after a write frame");
+    note($sformatf("ID reads %08h after reset and %08h after a write frame", id_reset, id_written));
+  endtask
+
   task automatic run_lanes_off();
     reset_sequence();
     watch = WATCH_ALL;
@@ -479,6 +497,7 @@ module gate_top_tb;
       "reset_known": run_reset_known();
       "lanes_off": run_lanes_off();
       "bist": run_bist();
+      "id": run_id();
       default: fail($sformatf("no run %s", test_name));
     endcase
     if (error_count == 0 && unknown_seen == 0) begin
