@@ -106,6 +106,18 @@ lane-release: $(addprefix $(LANE)/final.,$(release_files))
 top-release: $(addprefix $(TOP)/final.,$(release_files))
 eco-trials: $(foreach name,$(filter trial_%,$(TOP_ECOS)),top-eco-$(name))
 
+# Sign-off's slack check on each trial's own layout, in every mode at SS, TT and FF, each run in a folder of
+# its own; only the slack check runs, so the verdict is SIGNOFF PARTIAL and the item counts are what passes.
+ECO_TRIAL_TIMING := $(BUILD)/signoff_trials
+ECO_TRIAL_JOBS ?= 7
+.PHONY: eco-trial-timing $(foreach name,$(filter trial_%,$(TOP_ECOS)),eco-trial-timing-$(name))
+eco-trial-timing: $(foreach name,$(filter trial_%,$(TOP_ECOS)),eco-trial-timing-$(name))
+$(foreach name,$(filter trial_%,$(TOP_ECOS)),eco-trial-timing-$(name)): eco-trial-timing-%: top-eco-%
+	@mkdir -p $(ECO_TRIAL_TIMING)
+	signoff run -j $(ECO_TRIAL_JOBS) signoff/grebe_lzw.toml --only slack -D layout=$(TOP)/eco/$* \
+	  --out $(ECO_TRIAL_TIMING)/$* > $(ECO_TRIAL_TIMING)/$*.log 2>&1; tail -4 $(ECO_TRIAL_TIMING)/$*.log
+	@grep -q '^PASS  slack' $(ECO_TRIAL_TIMING)/$*.log || { echo "eco-trial-timing: $* fails the slack check"; exit 1; }
+
 # A change set that adds a cell and moves another, yet claims to be metal-only: the base-layer comparison must
 # fail on its GDS and name both cells.
 LANE_ECO_SOURCE_claims_metal_only := tests/cases/eco/claims_metal_only

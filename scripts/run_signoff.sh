@@ -72,6 +72,7 @@ step handoff make THREADS="$jobs" handoff
 step handoff-sdc-check make -j 10 handoff-sdc-check
 step eco-trials make THREADS="$jobs" eco-trials
 step gate-id make sim-id
+step eco-trial-timing make eco-trial-timing
 step spare-pictures make spare-pictures
 
 # each own check once more on its bad inputs
