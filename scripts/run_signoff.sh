@@ -68,7 +68,7 @@ step ir-maps make ir-maps
 step ir-column make ir-column
 step crossing-slews make crossing-slews
 step gate-runs make sim-gates
-step handoff make THREADS="$jobs" handoff
+step handoff make -j 6 THREADS="$jobs" handoff
 step handoff-sdc-check make -j 10 handoff-sdc-check
 step eco-trials make THREADS="$jobs" eco-trials
 step gate-id make sim-id
