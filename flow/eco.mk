@@ -106,17 +106,19 @@ lane-release: $(addprefix $(LANE)/final.,$(release_files))
 top-release: $(addprefix $(TOP)/final.,$(release_files))
 eco-trials: $(foreach name,$(filter trial_%,$(TOP_ECOS)),top-eco-$(name))
 
-# Sign-off's slack check on each trial's own layout, in every mode at SS, TT and FF, each run in a folder of
-# its own; only the slack check runs, so the verdict is SIGNOFF PARTIAL and the item counts are what passes.
+# Sign-off's slack check on each trial's own layout, in every mode at SS, TT and FF, and its frozen check
+# against the release layout (signoff/grebe_lzw_trial.toml), each run in a folder of its own; only these
+# two checks run, so the verdict is SIGNOFF PARTIAL and the item counts are what passes.
 ECO_TRIAL_TIMING := $(BUILD)/signoff_trials
 ECO_TRIAL_JOBS ?= 7
 .PHONY: eco-trial-timing $(foreach name,$(filter trial_%,$(TOP_ECOS)),eco-trial-timing-$(name))
 eco-trial-timing: $(foreach name,$(filter trial_%,$(TOP_ECOS)),eco-trial-timing-$(name))
 $(foreach name,$(filter trial_%,$(TOP_ECOS)),eco-trial-timing-$(name)): eco-trial-timing-%: top-eco-%
 	@mkdir -p $(ECO_TRIAL_TIMING)
-	signoff run -j $(ECO_TRIAL_JOBS) signoff/grebe_lzw.toml --only slack -D layout=$(TOP)/eco/$* \
-	  --out $(ECO_TRIAL_TIMING)/$* > $(ECO_TRIAL_TIMING)/$*.log 2>&1; tail -4 $(ECO_TRIAL_TIMING)/$*.log
-	@grep -q '^PASS  slack' $(ECO_TRIAL_TIMING)/$*.log || { echo "eco-trial-timing: $* fails the slack check"; exit 1; }
+	signoff run -j $(ECO_TRIAL_JOBS) signoff/grebe_lzw_trial.toml --only slack,frozen -D layout=$(TOP)/eco/$* \
+	  --out $(ECO_TRIAL_TIMING)/$* > $(ECO_TRIAL_TIMING)/$*.log 2>&1; tail -5 $(ECO_TRIAL_TIMING)/$*.log
+	@for check in slack frozen; do grep -q "^PASS  $$check " $(ECO_TRIAL_TIMING)/$*.log \
+	  || { echo "eco-trial-timing: $* fails the $$check check"; exit 1; }; done
 
 # A change set that adds a cell and moves another, yet claims to be metal-only: the base-layer comparison must
 # fail on its GDS and name both cells.
