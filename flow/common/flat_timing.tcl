@@ -102,11 +102,27 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # every mode times every endpoint, the lanes inside included
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
+# A register whose clock pin a tie cell drives cannot capture and has no timing: these are the spare flops,
+# whose inputs are all tied until a change uses them. They are counted apart; any other untimed endpoint fails.
+proc tied_clock {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1 || ![string match */CLK $name]} { return 0 }
+  set net [get_nets -quiet -of_objects $pins]
+  if {[llength $net] != 1} { return 0 }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} { return 0 }
+  return [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]
+}
 set untimed {}
+set tied {}
 foreach line [split $unconstrained \n] {
   set line [string trim $line]
   if {$line eq "" || [string match Warning* $line] || [string match {\[*} $line]} continue
-  lappend untimed $line
+  if {[tied_clock $line]} {
+    lappend tied $line
+  } else {
+    lappend untimed $line
+  }
 }
 
 # figures, read back from the reports
@@ -142,6 +158,7 @@ puts $out "lane_cells [lindex $lane_cells 0]"
 puts $out "clocks $clocks"
 puts $out "unannotated_top_drivers $unannotated_top"
 puts $out "unconstrained_endpoints [llength $untimed]"
+puts $out "tied_clock_registers [llength $tied]"
 puts $out "setup_wns_ps $setup_wns"
 puts $out "setup_tns_ps $setup_tns"
 puts $out "hold_wns_ps $hold_wns"
@@ -154,5 +171,5 @@ report_checks -path_delay min -group_path_count 10 -format end -sort_by_slack >>
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} >> $report
 report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew} >> $report
 
-puts "flat timing $mode $corner: setup $setup_wns ps, hold $hold_wns ps, $result"
+puts "flat timing $mode $corner: setup $setup_wns ps, hold $hold_wns ps, [llength $tied] registers with a tied clock, $result"
 if {[llength $faults]} { error "flat timing $mode at $corner: [join $faults {, }]" }
