@@ -119,7 +119,7 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 # hand-off views of the routed lane: timing views from the extracted layout, each corner in a session of its
 # own, the abstract, and the final netlist, parasitics and constraints
 ROUTED_VIEWS := $(LANE)/routed_views
-$(ROUTED_VIEWS)/lzw_lane_%.lib: $(LANE)/final.odb flow/lane/views.tcl
+$(ROUTED_VIEWS)/lzw_lane_%.lib: $(LANE)/final.odb $(LANE)/final.spef flow/lane/views.tcl
 	$(call run_layout,flow/lane/views.tcl,$(LANE)/logs/8_views_$*.log,VIEW_CORNER=$(VIEW_CORNER_$*) VIEWS_DIR=$(ROUTED_VIEWS) $(LANE_SETTINGS))
 $(ROUTED_VIEWS)/lzw_lane.lef: $(ROUTED_VIEWS)/lzw_lane_ss.lib
 $(addprefix $(ROUTED_VIEWS)/lzw_lane.,v spef sdc): $(ROUTED_VIEWS)/lzw_lane.%: $(LANE)/final.%
