@@ -522,7 +522,10 @@ A later change is made as follows.
    the patched RTL and, for a metal-only change, compares the base layers of
    the GDS with the release's.
 3. Run the sign-off command on the ECO's layout, at least its timing checks at
-   SS and FF, before the change is taken.
+   SS and FF, before the change is taken. For a metal-only change on the top,
+   ``signoff/grebe_lzw_trial.toml`` adds the frozen check against the release
+   layout, and ``make eco-trial-timing`` shows the command line with
+   ``-D layout=build/top/eco/<name>`` and an output folder of its own.
 4. Raise the version field of ID in the same change: move the loads of each
    bit that goes from 0 to 1 to its spare inverter, whose input takes the
    bit's tie.
@@ -531,3 +534,8 @@ A spare flop is joined to the nearest leaf of the clock it needs, and its
 reset comes through the cluster's AND2. Two trial change sets on the top,
 ``trial_version_03`` and ``trial_write_seen``, show both kinds of edit. They
 are trials and are not part of the release.
+
+The version field is ID[15:8] and names the layout revision (Interface
+Specification, Register Map). It reads 0x02 in release 1.1, so ID resets to
+0x4C5A0206 with six lanes, and a later revision, one made in metal alone
+included, raises it by one.
