@@ -45,7 +45,7 @@ signoff_level() {
 
 # The lane's sign-off runs beside the top's layout, which needs only the lane's views, on half the cores
 # each. The top's sign-off reads the lane's report, so it waits for both.
-step lane-layout make THREADS="$jobs" lane-routed-views
+step lane-layout make THREADS="$jobs" lane-release lane-routed-views
 half=$(( (jobs + 1) / 2 ))
 (
   jobs=$half passed=0 failed=0 failures=()
