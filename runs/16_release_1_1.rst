@@ -165,7 +165,11 @@ applicable, since no lock was there, and was repeated.
    parasitics were copied out of the ECO stage (the first clone had built them in one make call with the
    release targets). Commit 15d3f6f adds that prerequisite.
 
-4. ``make signoff`` with the release bars on a clean clone of 15d3f6f was started after these fixes and
+4. On a clean clone of 15d3f6f the lane's sign-off failed for want of the lane's final DEF, which only
+   the release target writes; the sign-off script built the views alone. Commit 17b252d builds the
+   release layout first.
+
+5. ``make signoff`` with the release bars on a clean clone of 17b252d was started after these fixes and
    had not finished when this record was written.
 
 Figures of the release layouts, from the runs of step 2 (the same layouts as every later step):
