@@ -169,10 +169,16 @@ applicable, since no lock was there, and was repeated.
    the release target writes; the sign-off script built the views alone. Commit 17b252d builds the
    release layout first.
 
-5. ``make signoff`` with the release bars on a clean clone of 17b252d was started after these fixes and
-   had not finished when this record was written.
+5. ``SIGNOFF_FLAGS=--release THREADS=15 make signoff`` on a clean clone of 17b252d, with the lock in
+   place and runs/signoff.csv as step 1 left it: SIGNOFF PASS at both levels with the release bars, and
+   every step passed, flat timing, the hand-off and its SDC check, the trials, their timing and ID read,
+   and every check's bad inputs among them. It took 62 minutes on 15 threads::
 
-Figures of the release layouts, from the runs of step 2 (the same layouts as every later step):
+       SIGNOFF PASS lzw_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+       SIGNOFF PASS grebe_lzw: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+       26 passed, 0 failed
+
+Figures of the release layouts, from the runs of steps 2 and 5, which built the same layouts:
 
 =====================  ==================  ==================  ==================  ==================
 Figure                 Lane, release 1.0   Lane, release 1.1   Top, release 1.0    Top, release 1.1
