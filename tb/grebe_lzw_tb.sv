@@ -4,7 +4,7 @@ module grebe_lzw_tb;
   import grebe_tb_pkg::*;
   import grebe_tb_traffic_pkg::*;
 
-  localparam int SCAN_BITS = 4 * MAX_LANES + 2;
+  localparam int SCAN_BITS = 4 * MAX_LANES + 4;
   localparam int WINDOW_CYCLES = 8192;
   localparam int WARMUP_CYCLES = 128;
   localparam int LATENCY_LIMIT = 18;

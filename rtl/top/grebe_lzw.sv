@@ -35,11 +35,12 @@ module grebe_lzw #(
 
   input  logic                     scan_en,
   input  logic                     scan_mode,
-  // the top's own chains, at the two highest bits, are stitched after synthesis
+  // The top's own chains, at the four highest bits, are stitched after synthesis: three on clk, one for
+  // each region of the top, so that none is longer than a lane's chains, and the highest on ring_clk.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [4*NUM_LANES+1:0]   scan_in,
+  input  logic [4*NUM_LANES+3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [4*NUM_LANES+1:0]   scan_out
+  output logic [4*NUM_LANES+3:0]   scan_out
 );
 
   logic                        core_rst_n;
@@ -321,6 +322,6 @@ module grebe_lzw #(
     assign scan_out[4*lane +: 4] = lane_scan_out[lane];
   end
 
-  assign scan_out[4*NUM_LANES +: 2] = 2'b00;
+  assign scan_out[4*NUM_LANES +: 4] = 4'b0000;
 
 endmodule

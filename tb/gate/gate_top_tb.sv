@@ -5,7 +5,7 @@ module gate_top_tb;
   import gate_supply_pkg::*;
 
   localparam int LANES = 6;
-  localparam int SCAN_BITS = 4 * LANES + 2;
+  localparam int SCAN_BITS = 4 * LANES + 4;
   localparam int CASE_BYTES = 1 << 16;
   localparam int CASE_WORDS = 1 << 10;
   localparam int SETTLE_CYCLES = 40;

@@ -2,7 +2,7 @@ module scan_flush_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 26;
+  localparam int CHAINS = 28;
 
   logic              clk = 0;
   logic [CHAINS-1:0] scan_in;
@@ -58,8 +58,10 @@ module scan_flush_top_tb;
     .scan_out       (scan_out)
   );
 
+  // the top's own four chains may be no longer than the lanes' chains, which then set the shift count
   gate_scan_shifter #(
-    .CHAINS (CHAINS)
+    .CHAINS       (CHAINS),
+    .BOUNDED_FROM (CHAINS - 4)
   ) u_shifter (
     .clk      (clk),
     .scan_in  (scan_in),
