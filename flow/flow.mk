@@ -230,6 +230,28 @@ floorplan-check: $(LANE)/4_place.checked $(TOP)/4_place.checked
 	python3 scripts/check_floorplan.py --level lane --settings flow/lane/setup.tcl --def $(LANE)/4_place.def --lef $(KIT_LEFS)
 	python3 scripts/check_floorplan.py --level top --settings flow/top/setup.tcl --def $(TOP)/4_place.def --lef $(KIT_LEFS) $(LANE_LEF)
 
+# The top's scan ports held to copies of its settings that move one chain to another edge or span: the placed
+# top must fail each with the fault named.
+FLOORPLAN_FAULTS := $(BUILD)/checks/bad/floorplan
+FLOORPLAN_EDIT_west_on_east := 's/^  west  clk      left /  west  clk      right/'
+FLOORPLAN_SEEN_west_on_east := FAIL  pin sides: .*of chain 24 (west) on the west edge, not east
+FLOORPLAN_EDIT_north_span := 's/^  north clk      right north  100  160$$/  north clk      right north  200  260/'
+FLOORPLAN_SEEN_north_span := FAIL  pin sides: .*of chain 26 (north) at y .*, outside 600.00 to 660.00
+floorplan_check_top = python3 scripts/check_floorplan.py --level top --settings $(1) --def $(TOP)/4_place.def \
+  --lef $(KIT_LEFS) $(LANE_LEF) > $(2)
+
+.PHONY: floorplan-check-faults
+floorplan-check-faults: $(TOP)/4_place.checked
+	@mkdir -p $(FLOORPLAN_FAULTS)
+	@$(foreach fault,west_on_east north_span,\
+	  sed $(FLOORPLAN_EDIT_$(fault)) flow/top/setup.tcl > $(FLOORPLAN_FAULTS)/$(fault).tcl; \
+	  if cmp -s flow/top/setup.tcl $(FLOORPLAN_FAULTS)/$(fault).tcl; then echo "floorplan-check-faults: $(fault) changed nothing"; exit 1; fi; \
+	  if $(call floorplan_check_top,$(FLOORPLAN_FAULTS)/$(fault).tcl,$(FLOORPLAN_FAULTS)/$(fault).txt); then \
+	    echo "floorplan-check: passed $(fault)"; exit 1; fi; \
+	  grep -q -e '$(FLOORPLAN_SEEN_$(fault))' $(FLOORPLAN_FAULTS)/$(fault).txt \
+	    || { cat $(FLOORPLAN_FAULTS)/$(fault).txt; echo "floorplan-check: $(fault) failed elsewhere"; exit 1; }; \
+	  echo "$(fault): $$(grep -m1 -e '$(FLOORPLAN_SEEN_$(fault))' $(FLOORPLAN_FAULTS)/$(fault).txt | cut -c1-160)";)
+
 # pictures, drawn by the open tool from a stage's DEF; $(8) is an area in um, the whole die if empty, and
 # $(9) a pattern of instance names to highlight
 define draw_picture

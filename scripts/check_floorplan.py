@@ -314,7 +314,36 @@ def check_top(check, design, lefs, settings):
         for side in ("west", "east", "north"):
             if matches(pin[0], settings[f"{side}_pins"]) and pin_side(pin, design.die) != side:
                 faults.append(f"{pin[0]} on the {pin_side(pin, design.die)} edge")
-    check.report("pin sides", faults, "streams west and east, ring and scan north")
+
+    # scan ports: the lanes' chains north, and each of the top's own chains on the edge that the settings
+    # give it, within its span from the die's middle height
+    own = settings.get("own_chains", [])
+    if not own or len(own) % 6:
+        faults.append("own_chains in the settings is not a list of six fields a chain")
+        own = []
+    own = [own[i:i + 6] for i in range(0, len(own), 6)]
+    pins = {pin[0]: pin for pin in design.pins}
+    chains = sum(1 for name in pins if name.startswith("scan_in["))
+    first_own = chains - len(own)
+    if first_own < 0 or any(f"scan_{way}[{k}]" not in pins for k in range(chains) for way in ("in", "out")):
+        faults.append(f"{chains} scan inputs do not match the scan outputs and {len(own)} own chains")
+    else:
+        sides = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
+        middle = (design.die[1] + design.die[3]) / 2
+        for k in range(chains):
+            name, clock, edge, end, low, high = own[k - first_own] if k >= first_own else ("lane", "", "top", "-", "-", "-")
+            if edge not in sides:
+                faults.append(f"chain {k} ({name}) on an unknown edge {edge}")
+                continue
+            for way in ("in", "out"):
+                pin = pins[f"scan_{way}[{k}]"]
+                if pin_side(pin, design.die) != sides[edge]:
+                    faults.append(f"{pin[0]} of chain {k} ({name}) on the {pin_side(pin, design.die)} edge, not {sides[edge]}")
+                elif end != "-" and not middle + float(low) <= pin[3] <= middle + float(high):
+                    faults.append(f"{pin[0]} of chain {k} ({name}) at y {pin[3]:.2f}, outside {middle + float(low):.2f}"
+                                  f" to {middle + float(high):.2f}")
+    check.report("pin sides", faults, f"streams west and east, ring and test controls north, {chains} scan chains "
+                 f"({first_own} of the lanes north, the top's own on the edges of their regions)")
     check.report("utilization", [], f"{100.0 * used / core_area:.1f}% (no target at the top)")
 
 

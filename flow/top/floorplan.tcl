@@ -72,19 +72,28 @@ dict for {side patterns} $regions {
   puts "region $side: $members cells"
 }
 
-# Pins: streams at the middle of the west and east edges, ring and test ports on the north edge. The top's
-# own chains enter above the west strip and leave above the east strip, where they begin and end.
+# Pins: streams at the middle of the west and east edges, ring and test controls and the lanes' chains on
+# the north edge, and each of the top's own chains on the edge of its region (own_chains in the settings).
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$middle - $port_band}]-[expr {$middle + $port_band}]
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[expr {$middle - $port_band}]-[expr {$middle + $port_band}]
 set chains [llength [get_ports {scan_in[*]}]]
-set own_in [get_ports [list "scan_in\[[expr {$chains - 2}]\]" "scan_in\[[expr {$chains - 1}]\]"]]
-set own_out [get_ports [list "scan_out\[[expr {$chains - 2}]\]" "scan_out\[[expr {$chains - 1}]\]"]]
-set north {}
-foreach port [get_ports $north_pins] {
-  if {$port ni [concat $own_in $own_out]} { lappend north $port }
+set chain [expr {$chains - [llength $own_chains] / 6}]
+set north [get_ports $north_pins]
+for {set lane_chain 0} {$lane_chain < $chain} {incr lane_chain} {
+  lappend north [get_ports "scan_in\[$lane_chain\]"] [get_ports "scan_out\[$lane_chain\]"]
 }
-set_io_pin_constraint -pin_names $own_in -region top:0-$column_west
-set_io_pin_constraint -pin_names $own_out -region top:$column_east-$die_width
+foreach {name clock edge end low high} $own_chains {
+  set in [get_ports "scan_in\[$chain\]"]
+  set out [get_ports "scan_out\[$chain\]"]
+  if {$end eq "-"} {
+    set_io_pin_constraint -pin_names $in -region $edge:0-$column_west
+    set_io_pin_constraint -pin_names $out -region $edge:$column_east-$die_width
+  } else {
+    set_io_pin_constraint -pin_names [list $in $out] -region $edge:[expr {$middle + $low}]-[expr {$middle + $high}]
+  }
+  puts "scan chain $chain ($name, $clock): ports on the $edge edge"
+  incr chain
+}
 set_io_pin_constraint -pin_names $north -region top:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 

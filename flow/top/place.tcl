@@ -9,10 +9,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Scan chains: the last two scan ports carry the top's own chains, one on clk and one on ring_clk. Each goes
-# down the outer half of the west strip and up its inner half, across the north band, then down and up the
-# east strip, so that no hop is long or crosses the lanes, over which no buffer can stand. Global placement
-# still leaves some flops over the lanes; each counts on the side that legalization will move it to.
+# Scan chains: the top's own chains take the last scan ports (own_chains in the settings). The clk flops
+# split at the column's middle into the west strip and the east strip, and the east strip at its median
+# height into a south and a north part. Each clk chain runs from its ports along the outer half of its strip,
+# away from them, and back along the inner half. The ring_clk chain goes down the outer half of the west
+# strip and up its inner half, across the north band, then down and up the east strip. No hop is long or
+# crosses the lanes, over which no buffer can stand. Global placement still leaves some flops over the
+# lanes; each counts on the side that legalization will move it to.
 source [file join $flow_dir common scan_stitch.tcl]
 set core [[ord::get_db_block] getCoreArea]
 set north 0
@@ -32,12 +35,36 @@ proc around_column {lines north x y} {
   if {$x < $east_half} { return [expr {3e4 + $north - $y}] }
   expr {4e4 + $y}
 }
-set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
-set clk_chain [expr {$ring_chain - 1}]
-foreach clock {clk ring_clk} chain [list $clk_chain $ring_chain] {
-  set count [stitch_chain [scan_flops $clock] scan_in\[$chain\] scan_out\[$chain\] [list around_column $lines $north] \
-    $synchronizer_first_stage]
-  puts "scan chain $chain on $clock: $count flops"
+# out along the outer half of a strip, away from the end where the ports stand, and back along the inner half
+proc out_and_back {outer_west half end x y} {
+  set outer [expr {$outer_west ? $x < $half : $x > $half}]
+  set away [expr {$end eq "north" ? -$y : $y}]
+  expr {$outer ? $away : 1e4 - $away}
+}
+lassign $lines west_half middle east_half
+set west_flops {}
+set east_flops {}
+foreach inst [scan_flops clk] {
+  set box [$inst getBBox]
+  if {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] < $middle} {
+    lappend west_flops $inst
+  } else {
+    lappend east_flops $inst
+  }
+}
+lassign [split_by_height $east_flops 2] south_flops north_flops
+set chain [expr {[llength [get_ports {scan_in[*]}]] - [llength $own_chains] / 6}]
+foreach {name clock edge end low high} $own_chains {
+  if {$name eq "ring"} {
+    set flops [scan_flops $clock]
+    set key [list around_column $lines $north]
+  } else {
+    set flops [set ${name}_flops]
+    set key [expr {$name eq "west" ? [list out_and_back 1 $west_half $end] : [list out_and_back 0 $east_half $end]}]
+  }
+  set count [stitch_chain $flops scan_in\[$chain\] scan_out\[$chain\] $key $synchronizer_first_stage]
+  puts "scan chain $chain on $clock ($name): $count flops"
+  incr chain
 }
 
 # Each clamp gate moves level with the lane pin that it guards, so that the held net from the pin, which

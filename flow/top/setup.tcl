@@ -49,11 +49,28 @@ set regions {
 # east-side readers, and every s_axis path then crosses the lane column.
 set skid_box {28.0 -30.0 60.0}
 
-# pins: both streams within port_band of the middle of their edges, the ring and test ports north
+# pins: both streams within port_band of the middle of their edges, the ring and test controls north
 set port_band 40.0
 set west_pins {clk rst_n s_axis_*}
 set east_pins {m_axis_*}
-set north_pins {ring_clk ring_rst_n ring_in_* ring_out_* scan_*}
+set north_pins {ring_clk ring_rst_n ring_in_* ring_out_* scan_en scan_mode}
+
+# Scan: the lanes' chains come first, with their ports north, and the top's own chains take the last four
+# ports. A single clk chain over the whole top (4,430 flip-flops in release 1.1) set the tester's shift count
+# at 2.7 times a lane chain's. Three clk chains, one a region, each stay below a lane chain's 1,647: the west
+# strip, and the east strip cut at the median height into a south and a north part of equal count. Each runs
+# from its ports along the outer half of its strip, away from them, and back along the inner half, so its
+# ports stand together on the strip's own edge, at the end where it starts and clear of the stream band.
+# The ring_clk chain, the last, runs alone around the column as before, entering the north edge above the
+# west strip and leaving it above the east strip.
+# Each chain: name, clock, edge, end of its region where the ports stand, and the port span along the edge
+# in um from the die's middle height (a dash where the ring chain keeps its own rule).
+set own_chains {
+  west  clk      left  north  234  294
+  south clk      right south -100  -45
+  north clk      right north  100  160
+  ring  ring_clk top   -      -    -
+}
 
 # power: VDD for the top's own cells, VDD_LZ for the lanes; the M9 straps of each net sit under its bumps
 set power_net VDD
@@ -70,7 +87,7 @@ set bump_strap_offset -5.600
 # placement
 set place_density 0.55
 
-# scan: one chain on each clock
+# scan: no chain ends on a synchronizer's first stage
 set synchronizer_first_stage *_sync.meta*
 
 # clock trees: BUFx12 roots and a skew bound, as in the lane
