@@ -18,6 +18,20 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_route -congestion_report_file $results/reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port budgets count from the register whose clock arrival is nearest the tree's mean, and the
+# constraints pick it when they are read. Read above, before the wires had parasitics, they picked the one
+# nearest the mean of an unloaded tree. In release 1.1 that was a distributor register in the west strip,
+# which on global routes arrived 5 ps earlier at FF than the register nearest the loaded mean: hold repair
+# saw 5 ps less slack on m_axis_tready (10.2 against 15.5 ps) and 64 inputs under its 15 ps margin against 12,
+# and put two buffers ahead of the collector, about 46 ps on the top's worst setup path at SS, which
+# sign-off at FF did not need (50 ps of hold slack left). So the constraints are read again once the global
+# routes have parasitics, and the repair counts the ports from a register picked on the parasitics that it
+# uses. The global router above still sees the timing of the first reading, as in release 1.1.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
 write_figures $results/6_global_route.figures global_route
 
 # repair on global routes, at both corners
