@@ -106,16 +106,17 @@ sim-scan-flush: gate-netlists
 	  +chains=$(GATE)/chains_top.hex
 
 # ID read through the ring on the top's release netlist and on each metal-only trial's: the version field
-# 0x02, 0x03 in trial_version_03, and 0x02 turning 0x03 after a write frame in trial_write_seen (bit 8)
-GATE_ID_WORD := 4C5A0206
-GATE_ID_AFTER_WORD := 4C5A0306
-GATE_ID_RUNS := release trial_version_03 trial_write_seen
+# 0x03, 0x04 in trial_version_04, and 0x03 turning 0x07 after a write frame in trial_write_seen (ID bit 10)
+GATE_ID_WORD := 4C5A0306
+GATE_ID_VERSION_04_WORD := 4C5A0406
+GATE_ID_WRITE_SEEN_WORD := 4C5A0706
+GATE_ID_RUNS := release trial_version_04 trial_write_seen
 gate_id_netlist_release := build/top/final.v
-gate_id_netlist_trial_version_03 := build/top/eco/trial_version_03/final.v
+gate_id_netlist_trial_version_04 := build/top/eco/trial_version_04/final.v
 gate_id_netlist_trial_write_seen := build/top/eco/trial_write_seen/final.v
 gate_id_args_release := +id=$(GATE_ID_WORD) +id_after_write=$(GATE_ID_WORD)
-gate_id_args_trial_version_03 := +id=$(GATE_ID_AFTER_WORD) +id_after_write=$(GATE_ID_AFTER_WORD)
-gate_id_args_trial_write_seen := +id=$(GATE_ID_WORD) +id_after_write=$(GATE_ID_AFTER_WORD)
+gate_id_args_trial_version_04 := +id=$(GATE_ID_VERSION_04_WORD) +id_after_write=$(GATE_ID_VERSION_04_WORD)
+gate_id_args_trial_write_seen := +id=$(GATE_ID_WORD) +id_after_write=$(GATE_ID_WRITE_SEEN_WORD)
 
 .PHONY: sim-id sim-id-faults $(addprefix sim-id-,$(GATE_ID_RUNS))
 sim-id: $(addprefix sim-id-,$(GATE_ID_RUNS))
@@ -128,12 +129,13 @@ $(addprefix sim-id-,$(GATE_ID_RUNS)): sim-id-%: gate-models
 	@$(call gate_file_list,$(GATE)/id_$*.f,$(subst $(GATE_LANE),$(GATE)/netlists/lane_id.v,$(subst $(GATE_TOP),$(GATE)/netlists/top_$*.v,$(GATE_NETLIST_FILES))))
 	@$(gate_simulate) $(GATE)/id_$*.f gate_top_tb $(GATE_LOGS)/id_$*.log $(GATE_TIME_LIMIT) +test=id $(gate_id_args_$*)
 
-# the release netlist read as if it were trial_version_03 must fail
+# the release netlist read as if it were trial_version_04 must fail
 sim-id-faults: sim-id-release
 	@mkdir -p $(GATE_FAULTS)
-	$(call gate_expect_failure,$(GATE)/id_release.f,gate_top_tb,$(GATE_FAULTS)/id.log,ID after reset: register 00 reads 4c5a0206,+test=id +id=$(GATE_ID_AFTER_WORD))
+	$(call gate_expect_failure,$(GATE)/id_release.f,gate_top_tb,$(GATE_FAULTS)/id.log,ID after reset: register 00 reads 4c5a0306,+test=id +id=$(GATE_ID_VERSION_04_WORD))
 
-# each check on its bad input, which it must reject
+# each check on its bad input, which it must reject; the top's scan case reads the chains of sim-scan-flush, with
+# chain 24 given 1,700 flops, more than a lane chain's
 GATE_FAULTS := $(GATE)/faults
 GATE_SCAN_FAULT_FLOP ?= u_packer.store_count*
 GATE_CLAMP_FAULT ?= g_lane?2?.u_east_clamp.g_bit?87?.u_and
@@ -162,3 +164,10 @@ sim-faults: gate-netlists
 	$(gate_netlist) chains --top lzw_lane --cells $(GATE_CELLS) --output $(GATE_FAULTS)/chains_se.hex $(GATE_FAULTS)/lane_se.v > /dev/null
 	@$(call gate_file_list,$(GATE_FAULTS)/scan.f,$(subst $(GATE_LANE),$(GATE_FAULTS)/lane_se.v,$(GATE_LANE_SCAN_FILES)))
 	$(call gate_expect_failure,$(GATE_FAULTS)/scan.f,scan_flush_lane_tb,$(GATE_FAULTS)/scan.log,wrong bits,+chains=$(GATE_FAULTS)/chains_se.hex)
+
+	@test -f $(GATE)/chains_top.hex || { echo "sim-faults: no $(GATE)/chains_top.hex, run sim-scan-flush first"; exit 1; }
+	python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); words = [i for i, line in enumerate(lines) if line and not line.startswith("//")]; \
+	  k = words[24]; lines[k] = "%08x" % (1700 * 2 + int(lines[k], 16) % 2); open(sys.argv[2], "w").write("\n".join(lines))' \
+	  $(GATE)/chains_top.hex $(GATE_FAULTS)/chains_top_long.hex
+	@! cmp -s $(GATE)/chains_top.hex $(GATE_FAULTS)/chains_top_long.hex || { echo "sim-faults: chain 24 unchanged"; exit 1; }
+	$(call gate_expect_failure,$(GATE)/top_scan.f,scan_flush_top_tb,$(GATE_FAULTS)/scan_top_long.log,sets the shift count,+chains=$(GATE_FAULTS)/chains_top_long.hex)

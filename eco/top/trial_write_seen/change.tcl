@@ -1,12 +1,14 @@
 set eco_mode metal_only
 set eco_base_layout release
-set eco_base {release 1.1}
-set eco_reason {trial, not released: ID bit 8 reads 1 once a write frame has left the node since the ring's reset}
+set eco_base {release 1.2}
+set eco_reason {trial, not released: ID bit 10 reads 1 once a write frame has left the node since the ring's reset}
 
 # The flag is a spare flop with the OAI21 of its cluster before it: D = !((flag | ring_out_write) &
 # ring_rst_n), so the flop holds the flag inverted and QN gives it. The cluster is the one nearest the version
-# field's tie cells, its flop joins the nearest ring_clk leaf, and bit 0's loads take QN in place of the tie.
-set tie [lsearch -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {u_revision\.g_bit\\?\[0\\?\]\.}]
+# field's tie cells, its flop joins the nearest ring_clk leaf, and the loads of version bit 2 (ID bit 10), the
+# lowest that reads 0 in the base's 0x03, take QN in place of the tie.
+set tie [lsearch -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {u_revision\.g_bit\\?\[2\\?\]\.}]
+if {![string match TIELO* [[[eco_inst $tie] getMaster] getName]]} { error "eco: version bit 2 is not a low tie" }
 lassign [[eco_inst $tie] getLocation] tie_x tie_y
 set cluster ""
 foreach inst [$block getInsts] {

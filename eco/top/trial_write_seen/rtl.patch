@@ -6,14 +6,14 @@
    logic [NUM_LANES-1:0] in_reset;
 +  logic        write_seen;
  
-   // the version field, 0x02 since release 1.1, held by tie cells that a metal change can rewire
-   grebe_revision #(.VERSION(8'h02)) u_revision (.version(version));
+   // the version field, 0x03 in release 1.2 (0x02 in release 1.1), held by tie cells that a metal change can rewire
+   grebe_revision #(.VERSION(8'h03)) u_revision (.version(version));
 @@ -74,7 +75,7 @@
    always_comb begin
      read_value = '0;
      case (offset)
 -      ID:           read_value = {16'h4C5A, version, 8'(NUM_LANES)};
-+      ID:           read_value = {16'h4C5A, version[7:1], version[0] | write_seen, 8'(NUM_LANES)};
++      ID:           read_value = {16'h4C5A, version[7:3], version[2] | write_seen, version[1:0], 8'(NUM_LANES)};
        ISOLATE:      read_value = 32'(isolated);
        LANE_RESET:   read_value = 32'(in_reset);
        BIST_STATE:   read_value = {16'd0, 8'(bist_complete), 8'(bist_running)};
