@@ -1,6 +1,8 @@
 module gate_scan_shifter #(
   parameter int CHAINS = 4,
-  parameter int PATTERN = 64
+  parameter int PATTERN = 64,
+  // chains from this one on may be no longer than the longest before it, so that those set the shift count
+  parameter int BOUNDED_FROM = CHAINS
 ) (
   input  logic              clk,
   output logic [CHAINS-1:0] scan_in,
@@ -45,6 +47,23 @@ module gate_scan_shifter #(
       first_known[k] = -1;
       if (length[k] > longest) begin
         longest = length[k];
+      end
+    end
+    if (BOUNDED_FROM > 0 && BOUNDED_FROM < CHAINS) begin
+      int bound;
+      bound = 0;
+      for (int k = 0; k < BOUNDED_FROM; k++) begin
+        if (length[k] > bound) begin
+          bound = length[k];
+        end
+      end
+      for (int k = BOUNDED_FROM; k < CHAINS; k++) begin
+        if (length[k] > bound) begin
+          $error("scan: chain %0d has %0d flops, more than the %0d of the longest of chains 0 to %0d, and sets the shift count",
+                 k, length[k], bound, BOUNDED_FROM - 1);
+          $display("BENCH FAIL");
+          $finish;
+        end
       end
     end
     if (!$value$plusargs("seed=%d", seed)) begin
