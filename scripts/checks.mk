@@ -170,3 +170,53 @@ crossing-slews:
 	  CROSSING_REPORT=$(CHECKS)/crossings/crossing_slews.rpt CROSSING_LIMIT_PS=$(CROSSING_LIMIT_PS) \
 	  SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(LANE_SLOW_LIB)')
 	@tail -3 $(CHECKS)/crossings/crossing_slews.rpt
+
+# The lane's final layout against release 1.1's digests: a release that keeps the lane as it was shows here
+# that its DEF and its GDS, time stamps aside, are those of release 1.1.
+LANE_DIGEST_EXPECT := tests/cases/lane_layout/release_1_1.digest
+LANE_DIGEST_FAULTS := $(CHECKS)/bad/lane_digest
+lane_digest_on = python3 scripts/layout_digest.py --def $(1) --gds $(2) --expect $(3) > $(4)
+
+.PHONY: lane-unchanged lane-unchanged-faults
+lane-unchanged:
+	@mkdir -p $(CHECKS)
+	@$(call lane_digest_on,$(LANE)/final.def,$(LANE)/final.gds,$(LANE_DIGEST_EXPECT),$(CHECKS)/lane_digest.txt); \
+	  status=$$?; cat $(CHECKS)/lane_digest.txt; exit $$status
+
+# The lane held to digests with one digit changed, and to the expected ones with its GDS cut short: both fail.
+lane-unchanged-faults:
+	@mkdir -p $(LANE_DIGEST_FAULTS)
+	@sed '/^gds /s/\(.\)$$/\1x/' $(LANE_DIGEST_EXPECT) > $(LANE_DIGEST_FAULTS)/changed.digest
+	@if $(call lane_digest_on,$(LANE)/final.def,$(LANE)/final.gds,$(LANE_DIGEST_FAULTS)/changed.digest,$(LANE_DIGEST_FAULTS)/changed.txt); then \
+	  echo "lane-unchanged: passed on a changed digest"; exit 1; fi
+	@grep -q '^FAIL  gds ' $(LANE_DIGEST_FAULTS)/changed.txt \
+	  || { cat $(LANE_DIGEST_FAULTS)/changed.txt; echo "lane-unchanged: the changed digest failed elsewhere"; exit 1; }
+	@echo "changed digest: $$(grep -m1 '^FAIL' $(LANE_DIGEST_FAULTS)/changed.txt | cut -c1-120)"
+	@head -c 100000 $(LANE)/final.gds > $(LANE_DIGEST_FAULTS)/cut.gds
+	@if $(call lane_digest_on,$(LANE)/final.def,$(LANE_DIGEST_FAULTS)/cut.gds,$(LANE_DIGEST_EXPECT),$(LANE_DIGEST_FAULTS)/cut.txt); then \
+	  echo "lane-unchanged: passed on a GDS cut short"; exit 1; fi
+	@grep -q '^FAIL  layout digest could not run' $(LANE_DIGEST_FAULTS)/cut.txt \
+	  || { cat $(LANE_DIGEST_FAULTS)/cut.txt; echo "lane-unchanged: the cut GDS failed elsewhere"; exit 1; }
+	@echo "cut GDS: $$(cut -c1-120 $(LANE_DIGEST_FAULTS)/cut.txt)"
+
+# Hold buffers of each routed level: count, cell area and the most on one path (a report; it fails only when
+# it cannot read its inputs)
+HOLD_BUFFER_FAULTS := $(CHECKS)/bad/hold_buffers
+.PHONY: hold-buffers hold-buffers-faults
+hold-buffers:
+	@mkdir -p $(CHECKS)
+	python3 scripts/hold_buffers.py --def $(LANE)/final.def --lef $(KIT_LEFS) --out $(CHECKS)/hold_buffers_lane.txt
+	python3 scripts/hold_buffers.py --def $(TOP)/$(CHECK_TOP_STAGE).def --lef $(CHECK_LEFS) --out $(CHECKS)/hold_buffers_top.txt
+
+# the lane with one hold buffer's master renamed to a cell that no LEF gives: the report must stop
+hold-buffers-faults:
+	@mkdir -p $(HOLD_BUFFER_FAULTS)
+	@sed '0,/^\( *- hold[0-9]*\) BUFx2_ASAP7_75t_R /s//\1 NO_SUCH_BUFFER /' \
+	  $(LANE)/final.def > $(HOLD_BUFFER_FAULTS)/lane.def
+	@! cmp -s $(LANE)/final.def $(HOLD_BUFFER_FAULTS)/lane.def || { echo "hold-buffers-faults: nothing renamed"; exit 1; }
+	@if python3 scripts/hold_buffers.py --def $(HOLD_BUFFER_FAULTS)/lane.def --lef $(KIT_LEFS) \
+	  --out $(HOLD_BUFFER_FAULTS)/lane.txt 2> $(HOLD_BUFFER_FAULTS)/lane.log; then \
+	  echo "hold-buffers: passed a master that no LEF gives"; exit 1; fi
+	@grep -q 'no LEF gives NO_SUCH_BUFFER' $(HOLD_BUFFER_FAULTS)/lane.log \
+	  || { cat $(HOLD_BUFFER_FAULTS)/lane.log; echo "hold-buffers: the renamed master failed elsewhere"; exit 1; }
+	@echo "renamed master: $$(cat $(HOLD_BUFFER_FAULTS)/lane.log)"

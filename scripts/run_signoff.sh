@@ -74,6 +74,8 @@ step eco-trials make THREADS="$jobs" eco-trials
 step gate-id make sim-id
 step eco-trial-timing make eco-trial-timing
 step spare-pictures make spare-pictures
+step lane-unchanged make lane-unchanged
+step hold-buffers make hold-buffers
 
 # each own check once more on its bad inputs
 step gate-faults make sim-faults
@@ -84,6 +86,9 @@ step ir-column-faults make ir-column-faults
 step handoff-faults make handoff-faults
 step handoff-sdc-faults make handoff-sdc-faults
 step eco-faults make THREADS="$jobs" eco-faults
+step floorplan-check-faults make floorplan-check-faults
+step lane-unchanged-faults make lane-unchanged-faults
+step hold-buffers-faults make hold-buffers-faults
 
 echo
 for name in "${failures[@]}"; do

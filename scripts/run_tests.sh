@@ -49,6 +49,7 @@ step top-synth make "$placed_views" top-synth
 step top-place make "$placed_views" top-place
 step top-early make "$placed_views" top-early
 step floorplan-check make "$placed_views" floorplan-check
+step floorplan-check-faults make "$placed_views" floorplan-check-faults
 step level-figures-faults make "$placed_views" CHECK_TOP_STAGE=4_place level-figures-faults
 
 echo
