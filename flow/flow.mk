@@ -289,7 +289,13 @@ $(LANE)/pictures/release_spares.png: $(LANE)/final.def flow/common/picture.tcl
 $(TOP)/pictures/release_spares.png: $(TOP)/final.def flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/final.def,$@,,false,,0.5,$(LANE_LEF),,spare_*)
 
-.PHONY: lane-pictures top-pictures spare-pictures
+# the top's own scan chains on its release layout, one highlight colour a chain
+$(TOP)/pictures/release_chains.png: export PICTURE_CHAINS := own
+$(TOP)/pictures/release_chains.png: $(TOP)/final.def flow/common/picture.tcl
+	$(call draw_picture,$(TOP)/final.def,$@,,false,,0.5,$(LANE_LEF))
+
+.PHONY: lane-pictures top-pictures spare-pictures chain-picture
+chain-picture: $(TOP)/pictures/release_chains.png
 spare-pictures: $(LANE)/pictures/release_spares.png $(TOP)/pictures/release_spares.png
 lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)
 top-pictures: $(addprefix $(TOP)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png 6_route_channel.png)

@@ -3,6 +3,51 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
+# Scan chains to draw (PICTURE_CHAINS, chain numbers, or own for the top's last four): each chain is traced from its scan output back to its
+# scan input, through the scan flops' SI pins and any buffer or inverter between them.
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL"} { error "picture: no port scan_out\[$chain\]" }
+  set net [$port getNet]
+  set flops {}
+  while {1} {
+    if {$net eq "NULL"} { error "picture: chain $chain is open" }
+    # the net of a scan input port ends the chain
+    if {[llength $flops] && [llength [$net getBTerms]]} break
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { error "picture: net [$net getName] of chain $chain has no driver" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend flops [$inst getName]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {HB*} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "picture: chain $chain passes $master [$inst getName]"
+    }
+    if {[llength $flops] > 20000} { error "picture: chain $chain does not end" }
+  }
+  if {![llength $flops]} { error "picture: chain $chain has no scan flop" }
+  return $flops
+}
+set chain_groups {}
+if {[info exists ::env(PICTURE_CHAINS)]} {
+  set chains $::env(PICTURE_CHAINS)
+  if {$chains eq "own"} {
+    set count [llength [lsearch -all [lmap port [[ord::get_db_block] getBTerms] {$port getName}] {scan_in\[*}]]
+    set chains {}
+    for {set chain [expr {$count - 4}]} {$chain < $count} {incr chain} { lappend chains $chain }
+  }
+  foreach chain $chains {
+    set flops [chain_flops $chain]
+    puts "picture: chain $chain, [llength $flops] flops"
+    lappend chain_groups $flops
+  }
+}
+
 # the view is set up inside the window, which the display controls need
 gui::show {
   gui::fit
@@ -19,6 +64,12 @@ gui::show {
   # instances whose names match the pattern stand out in the highlight colour
   if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
+  # each chain's flops in a highlight colour of their own
+  set group 0
+  foreach flops $chain_groups {
+    foreach name $flops { select -type Inst -name [string map {[ \\[ ] \\]} $name] -highlight $group }
+    incr group
   }
   if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
     save_image -resolution $::env(PICTURE_RESOLUTION) -area $::env(PICTURE_AREA) $::env(PICTURE_PNG)
