@@ -273,12 +273,12 @@ are 0.
      - 4 ns
      - 4 ns
    * - scan on clk
-     - scan_en, scan_mode and scan_in[24:0] in, scan_out[24:0] out
+     - scan_en, scan_mode and scan_in[26:0] in, scan_out[26:0] out
      - clk
      - 10% of the period
      - 10% of the period
    * - scan on ring_clk
-     - scan_in[25] in, scan_out[25] out
+     - scan_in[27] in, scan_out[27] out
      - ring_clk
      - 4 ns
      - 4 ns
@@ -293,29 +293,50 @@ the top, which registers the lane's inputs and outputs beside its pins.
 Scan and Test Mode
 ==================
 
-The block has 4N+2 scan chains, 26 with six lanes. Chains 4i to 4i+3 are the
-four chains of lane i, and their outputs pass the lane's east clamps. Chain 24
-is the top's clk chain and chain 25 its ring_clk chain. No chain crosses a clock
-or power domain.
+The block has 4N+4 scan chains, 28 with six lanes. Chains 4i to 4i+3 are the
+four chains of lane i, and their outputs pass the lane's east clamps. Chains
+4N to 4N+2 (24 to 26) are the top's clk chains, one for each region of the top,
+and chain 4N+3 (27) is its ring_clk chain. No chain crosses a clock or power
+domain. The lanes' scan ports and the ring_clk chain's are on the north edge;
+each of the top's clk chains has its ports on the edge beside its region, as
+the table gives (y from the die's south edge, 800 um die).
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
+     - Region; ports
      - Flip-flops each
    * - 0 to 23 (lanes)
      - clk
+     - lane i for chains 4i to 4i+3; north edge
      - 1,647, inverting
    * - 24 (top)
      - clk
-     - 3,992
+     - west strip; west edge, y 634 to 694 um
+     - 1,494
    * - 25 (top)
+     - clk
+     - south half of the east strip by count; east edge, y 300 to 355 um
+     - 1,468
+   * - 26 (top)
+     - clk
+     - north half of the east strip by count; east edge, y 500 to 560 um
+     - 1,468
+   * - 27 (top)
      - ring_clk
+     - around the lane column; north edge, in above the west strip, out
+       above the east strip
      - 346
 
-A flush of the whole block takes 4,056 shifts (Testbench, Gate-Level and
-Four-State Runs). Shift runs at 100 MHz on both clocks with scan_en and
+The top's chain lengths follow its placement and are those of release 1.2
+(runs/ record 17); the gate-level flush fails if any of the top's chains is
+longer than a lane chain. In release 1.1 the top had one clk chain of 4,430
+flip-flops, which set the flush at 4,494 shifts.
+
+A flush of the whole block takes 1,711 shifts, set by the lane chains
+(Testbench, Gate-Level and Four-State Runs). Shift runs at 100 MHz on both clocks with scan_en and
 scan_mode high. scan_en also enables the clock gates. scan_mode is a static
 test input, high through shift and capture, and it opens the clamps to let the
 lane chains reach the top's ports. It may rise only while VDD_LZ is on. The
@@ -446,7 +467,7 @@ change of NUM_LANES changes these:
 
 - s_axis_tid and m_axis_tid name lanes 0 to N-1, and the lane fields of the
   registers and the NUM_LANES field of ID follow.
-- The scan ports are 4N+2 wide.
+- The scan ports are 4N+4 wide.
 - The UPF needs a domain and two isolation strategies for each lane, which are
   written out lane by lane. The UPF check fails on a lane in no domain.
 - The outline, the bumps over the column and the locked die area goal change,
@@ -527,15 +548,14 @@ A later change is made as follows.
    layout, and ``make eco-trial-timing`` shows the command line with
    ``-D layout=build/top/eco/<name>`` and an output folder of its own.
 4. Raise the version field of ID in the same change: move the loads of each
-   bit that goes from 0 to 1 to its spare inverter, whose input takes the
-   bit's tie.
+   bit that changes to its spare inverter, whose input takes the bit's tie.
 
 A spare flop is joined to the nearest leaf of the clock it needs, and its
 reset comes through the cluster's AND2. Two trial change sets on the top,
-``trial_version_03`` and ``trial_write_seen``, show both kinds of edit. They
+``trial_version_04`` and ``trial_write_seen``, show both kinds of edit. They
 are trials and are not part of the release.
 
 The version field is ID[15:8] and names the layout revision (Interface
-Specification, Register Map). It reads 0x02 in release 1.1, so ID resets to
-0x4C5A0206 with six lanes, and a later revision, one made in metal alone
-included, raises it by one.
+Specification, Register Map). It reads 0x03 in release 1.2 (0x02 in release
+1.1), so ID resets to 0x4C5A0306 with six lanes, and a later revision, one made
+in metal alone included, raises it by one.

@@ -183,15 +183,15 @@ Top-Level Ports
      - high through scan shift and capture, opens every clamp
    * - scan_in
      - in
-     - 4N+2
+     - 4N+4
      - clk, ring_clk
-     - north
+     - north; chains 4N to 4N+2 west and east
      - chain inputs
    * - scan_out
      - out
-     - 4N+2
+     - 4N+4
      - clk, ring_clk
-     - north
+     - north; chains 4N to 4N+2 west and east
      - chain outputs
 
 The external delays below are the specification's. Every input is driven by a
@@ -218,8 +218,13 @@ BUFx4_ASAP7_75t_R and every output drives 10 fF.
      - 4 ns
 
 Scan chain k runs from scan_in[k] to scan_out[k]. Chains 4i to 4i+3 are the
-four chains of lane i, and their outputs pass the lane's clamps. Chain 4N is the
-top's clk chain and chain 4N+1 its ring_clk chain. The chains are stitched after
+four chains of lane i, and their outputs pass the lane's clamps. Chains 4N to
+4N+2 are the top's clk chains: 4N over the west strip, with its ports on the west
+edge, and 4N+1 and 4N+2 over the south and north halves of the east strip, with
+their ports on the east edge, south and north of the m_axis band. Chain 4N+3 is
+the top's ring_clk chain, with its ports on the north edge. Each of the top's
+chains is no longer than a lane chain, so that the lane chains set the shift
+count. The chains are stitched after
 placement, so in the RTL scan_out is driven low and scan_in and scan_en are not
 read. In functional operation scan_en and scan_mode are held low, and scan_mode
 may rise only while VDD_LZ is on.
@@ -365,8 +370,8 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
    * - 0x00
      - ID
      - RO
-     - 0x4C5A0206
-     - [31:16] 0x4C5A, [15:8] version 0x02, [7:0] NUM_LANES (6 here)
+     - 0x4C5A0306
+     - [31:16] 0x4C5A, [15:8] version 0x03, [7:0] NUM_LANES (6 here)
    * - 0x04
      - ISOLATE
      - RW
@@ -423,11 +428,11 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
      - 0
      - [15:0] strips of lane i that left m_axis with TLAST and TUSER low, wrapping
 
-The version field of ID names the layout revision of the block. It is 0x02 in
-release 1.1 and rises by one with each later revision, including one made in
-metal alone, so software can tell revisions of the same RTL apart. Its bits come
-from tie cells that a metal change can rewire, and it does not change with
-NUM_LANES.
+The version field of ID names the layout revision of the block. It is 0x03 in
+release 1.2 (0x02 in release 1.1) and rises by one with each later revision,
+including one made in metal alone, so software can tell revisions of the same
+RTL apart. Its bits come from tie cells that a metal change can rewire, and it
+does not change with NUM_LANES.
 
 ISOLATE and LANE_RESET are held in the ring domain. Every other register shows
 clk-domain state through a copy kept current by handshakes, and a write to clear

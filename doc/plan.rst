@@ -508,8 +508,14 @@ Test
 ====
 
 Scan chains follow clock and power domains and never cross them. Each lane has
-four chains on clk, brought to top ports through the clamps, and the top has one
-chain on clk and one on ring_clk, so the top has 4N+2 scan inputs and outputs.
+four chains on clk, brought to top ports through the clamps. The top has three
+chains on clk and one on ring_clk, so it has 4N+4 scan inputs and outputs. The
+longest chain sets the tester's shift count, so none of the top's chains may be
+longer than a lane chain (1,647 flip-flops): the clk chains take the west strip
+and the south and north halves of the east strip by count, each with its ports
+on its strip's edge, and the ring_clk chain runs around the column. Release 1.1
+had one clk chain of 4,430 flip-flops at the top, whose flush took 4,494 shifts
+against the lanes' 1,711 (runs/ record 17).
 Flip-flops are replaced by scan flip-flops after the floorplan and the chains
 are stitched by location after a first global placement. scan_en gets a buffer
 tree at both levels.
@@ -664,18 +670,18 @@ Spare Cells
 Spare cells stand in clusters at the points of a regular grid over each
 level's logic area. A cluster contains the following cells.
 
-=========================  =====  ==========================================
-Cell                       Count  Use
-=========================  =====  ==========================================
-INVx2                      2      inversion, or a 2:1 mux with the AO22
-BUFx2                      1      buffering, a delay on a hold fix
-NAND2x1, NOR2x1            2 each two-input logic
-AOI21x1, OAI21x1           1 each complex gates
-AO22x1                     1      a 2:1 mux with one inverter
-AND2x2                     1      the synchronous reset of the flop
-SDFHx1                     1      a scan flop
-TIELOx1                    1      the cluster's tie for every input
-=========================  =====  ==========================================
+=========================  ======  ==========================================
+Cell                       Count   Use
+=========================  ======  ==========================================
+INVx2                      2       inversion, or a 2:1 mux with the AO22
+BUFx2                      1       buffering, a delay on a hold fix
+NAND2x1, NOR2x1            2 each  two-input logic
+AOI21x1, OAI21x1           1 each  complex gates
+AO22x1                     1       a 2:1 mux with one inverter
+AND2x2                     1       the synchronous reset of the flop
+SDFHx1                     1       a scan flop
+TIELOx1                    1       the cluster's tie for every input
+=========================  ======  ==========================================
 
 The kit has no MUX2 cell, so the mux is an AO22 with one inverter on the
 select. Its only scan flop has no reset, so a spare flop takes a synchronous
@@ -711,7 +717,8 @@ The version field of ID is driven by eight tie cells, one a bit, in
 ``grebe_revision``. They are kept untouched through synthesis and layout and
 grouped in one row beside their loads, with a spare tie and eight spare
 inverters two rows above. A bit is changed in metal by moving its loads to a
-spare inverter whose input takes the bit's own tie. Release 1.1 reads 0x02.
+spare inverter whose input takes the bit's own tie. Release 1.1 reads 0x02 and
+release 1.2 reads 0x03.
 
 Budgets
 =======
