@@ -1,19 +1,19 @@
 name,figure,value
 grebe_lzw,bench_eoi_latency_cycles,16
 grebe_lzw,bench_lane_bytes_per_cycle,0.999
-grebe_lzw,cell_area_um2,3543.52
+grebe_lzw,cell_area_um2,3585.08
 grebe_lzw,core_area_um2,274940
 grebe_lzw,die_area_um2,280000
 grebe_lzw,excepted_endpoints,2288
 grebe_lzw,exceptions,10
-grebe_lzw,hold_slack_ns,0.013353
+grebe_lzw,hold_slack_ns,0.013229
 grebe_lzw,max_delays_ns,11.111
 grebe_lzw,period_ns,1.111
-grebe_lzw,power_mw,165.452
-grebe_lzw,setup_slack_ns,0.043918
-grebe_lzw,synth_cells,16339
-grebe_lzw,timed_endpoints,36315
-grebe_lzw,wire_length_um,379318
+grebe_lzw,power_mw,165.397
+grebe_lzw,setup_slack_ns,0.114523
+grebe_lzw,synth_cells,16413
+grebe_lzw,timed_endpoints,36321
+grebe_lzw,wire_length_um,389819
 lzw_lane,bench_eoi_latency_cycles,16
 lzw_lane,bench_lane_bytes_per_cycle,0.999
 lzw_lane,cell_area_um2,5606.26
