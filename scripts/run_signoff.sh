@@ -74,6 +74,7 @@ step eco-trials make THREADS="$jobs" eco-trials
 step gate-id make sim-id
 step eco-trial-timing make eco-trial-timing
 step spare-pictures make spare-pictures
+step chain-picture make chain-picture
 step lane-unchanged make lane-unchanged
 step hold-buffers make hold-buffers
 
