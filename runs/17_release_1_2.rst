@@ -9,8 +9,11 @@ of both levels before and after, the path that limits the top now, and the relea
 
 Unless a row names another run, figures are from the build of the working tree at commit 00d9cf5, whose
 flow, constraints and RTL are those of the release commit (``make top-release`` with 15 threads, then
-``signoff run`` of the lane and of the top with ``--record``). The release runs on the clean clone are
-under Release runs below, and build the same layouts.
+``signoff run`` of the lane and of the top with ``--record``). The release run on a clean clone of
+ec05de3 built the same layouts (the top's DEF of every stage from the clock tree on has the same sha256,
+though that run builds the top with 8 threads) and gave the same sign-off figures; it is under Release
+runs below. The variants of the route stage in the second table ran outside the flow, each on a copy of
+the top's clock-tree database, and were not committed.
 
 The top's scan chains
 ---------------------
@@ -152,7 +155,7 @@ Sign-off's 20 worst setup paths at SS after the fix: 17 run from m_axis_tready t
 output registers (``m_axis_tdata[101]`` at +114.5 ps to ``m_axis_tdata[72]`` at +131.0 ps), and three
 from ``u_collector.g_lane[2].first_last`` to ``u_collector.g_lane[0].first_data`` (+131.3 to
 +131.8 ps). The worst path is the input buffer, an OR2, the three hold buffers of the first round
-(``hold4915`` to ``hold4917``, 100.3 ps at SS), an inverter, an AND2 that loads 42 enables through one
+(``hold4915`` to ``hold4917``, 100.6 ps at SS), an inverter, an AND2 that loads 42 enables through one
 buffer, and the register's AO331 input. Hold on m_axis_tready at FF is +15.9 ps, so the three buffers
 are what hold needs. They are needed because the collector's registers take the clock later at FF than
 the register that the port budget counts from; the input's budget gives the outside 0 ps at its hold
@@ -185,5 +188,83 @@ ID after a write frame       0x4C5A0306     0x4C5A0406          0x4C5A0706
 ===========================  =============  ==================  ==================
 
 ``make sim-id-faults`` reads the release netlist expecting trial_version_04's word and failed as it must
-("ID after reset: register 00 reads 4c5a0306, expected 4c5a0406"). Sign-off's slack and frozen checks on
-the trials are under Release runs.
+("ID after reset: register 00 reads 4c5a0306, expected 4c5a0406"). In the release run, sign-off's slack
+check on each trial's layout (``make eco-trial-timing``, each with its own ``--out``) passed 54 of 54
+items, and its frozen check against the release layout passed 6 of 6 on each, with no cell added,
+removed, resized or moved and 7 nets rerouted:
+
+===========================  =============  ==================  ==================
+Figure                       Release 1.2    trial_version_04    trial_write_seen
+===========================  =============  ==================  ==================
+Setup at SS, func            +114.5 ps      +114.5 ps           +114.5 ps
+Hold at FF, func             +13.2 ps       +13.2 ps            +13.2 ps
+Setup at SS, scan_shift      +4,140.3 ps    +4,140.3 ps         +4,067.6 ps
+===========================  =============  ==================  ==================
+
+Release runs
+------------
+
+1. Records, in the working tree: ``signoff run`` of the lane (SIGNOFF PASS, 29 passed, figures as in
+   release 1.1, so its rows of runs/signoff.csv did not change), then ``signoff run --record`` of the top
+   (SIGNOFF PASS, 29 passed), which wrote the top's rows (commit 2c64816)::
+
+       SIGNOFF PASS lzw_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+       SIGNOFF PASS grebe_lzw: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   A first whole run of the top before the lane's own run failed the levels check ("no run of its own has
+   judged this GDS"): streaming had written the lane's GDS again, with new time stamps, after the lane's
+   last sign-off, and the top's power then lacked the lanes' own (10.1 mW against 165.4). The lane's run
+   mended both.
+
+2. ``SIGNOFF_FLAGS=--release THREADS=15 make signoff`` on a clean clone of ec05de3 beside the project,
+   with the lock in place and an empty build folder: SIGNOFF PASS at both levels with the release bars,
+   and all 32 steps passed, among them flat timing, the hand-off and its SDC check, the trials with their
+   timing and ID read, the lane's digests, the hold-buffer report, and every check's bad inputs. It took
+   70 minutes::
+
+       SIGNOFF PASS lzw_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+       SIGNOFF PASS grebe_lzw: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+       32 passed, 0 failed
+
+   ``make lane-unchanged`` read the lane's DEF at sha256 d266666693d2... and its GDS, time stamps set to
+   zero, at 7174901da62d..., both release 1.1's (the digests of its clean-clone build); the two GDS files
+   differ only in the dates of their BGNLIB record and 215 BGNSTR records.
+
+Figures of the release layouts (the lane's from its run in step 2, equal to release 1.1's):
+
+=====================  ==================  ==================  ==================
+Figure                 Lane, 1.1 and 1.2   Top, release 1.1    Top, release 1.2
+=====================  ==================  ==================  ==================
+Cells                  37,266              24,467              25,003
+Spare cells            572                 386                 386
+Hold buffers           2,088               911                 1,410
+Cell area              5,606 um2           3,544 um2           3,585 um2
+Utilization, routed    54.2%               59.6%               59.6%
+Utilization, placed    52.7%
+SLVT share             0.51%               5.93%               6.08%
+Setup at SS            +72.8 ps            +43.9 ps            +114.5 ps
+Hold at FF             +13.3 ps            +13.4 ps            +13.2 ps
+Static drop, VDD_LZ    0.21%               2.02%               2.02%
+Static drop, VSS       0.18%               1.85%               1.85%
+Static drop, VDD                           1.42%               1.59%
+=====================  ==================  ==================  ==================
+
+Over all levels: 248,599 cells, 3,818 of them spares. Flat timing: +99.3 ps at SS, now inside the lanes
+(``u_engine.u_lookup.u_t1_queue.flight_target[6]`` in each), and +13.2 ps at FF in every mode. Across
+both levels the static drop at 1.25 times the lanes' power reads 2.80% VDD_LZ, 2.55% VSS and 1.99% VDD
+(release 1.1: 1.78%); the top's VDD drop rose with its worst point at an output buffer beside the east
+pins. The worst slew across the lane column is 104.0 ps (95.6 ps in release 1.1), against 320 ps. The
+hand-off SDC check passed 10 of 10 within 5 ps (largest 3.34 ps, the lane at SS; top 2.06 ps at FF).
+The drop and power figures rest on the SRAM's estimated power.
+
+What is open
+------------
+
+- The top's hold buffers rose from 911 to 1,410 with the new tree, where the lanes' registers come 3 to
+  11 ps before the top's mean at FF; the route stage's fix adds 29 of them. Balancing the lanes' pins
+  against the top's registers at FF as well as at SS is untried.
+- The lane's route stage keeps the old order of reading its constraints (see The top's setup margin);
+  the lane was kept as release 1.1's layout.
+- The route stage re-reads input delays that carry a reference pin; the helper warns that OpenSTA has
+  crashed after such a delay is deleted. The layout tool ran it to the end in every run here.
+- The top's worst path keeps three hold buffers that FF hold needs; see The top's limiting paths.

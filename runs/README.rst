@@ -31,6 +31,10 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 16 release 1.1               top    sign-off   +43.9     0         +13.4              0      3,544 um2  59.6%        24,467/-         5.9%
 16 trial_version_03          top    sign-off   +44.5     0         +13.4
 16 trial_write_seen          top    sign-off   +43.9     0         +13.4
+17 release 1.2               lane   sign-off   +72.8     0         +13.3              0      5,606 um2  54.2%        37,266/-         0.5%
+17 release 1.2               top    sign-off   +114.5    0         +13.2              0      3,585 um2  59.6%        25,003/-         6.1%
+17 trial_version_04          top    sign-off   +114.5    0         +13.2
+17 trial_write_seen          top    sign-off   +114.5    0         +13.2
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
@@ -38,5 +42,6 @@ extracted wires with the clock tree propagated and hold repaired, and their util
 fillers. The top rests on the placed lane's abstract up to record 08 and on the routed lane's views from
 record 10, and every figure on the typical-only SRAM view with its 10% derate, so all are estimates.
 Utilization at the top counts the lanes as macros and has no target. Row 13 was timed by sign-off on a
-trial layout whose global route log was not kept, and the lane of row 14 is the layout of record 09. Rows 15 count cells only; both are sign-off runs with --record at 0713d12. Rows 16 are the release runs on a clean clone (record 16); the trial rows
-come from sign-off's slack check alone on each trial's layout.
+trial layout whose global route log was not kept, and the lane of row 14 is the layout of record 09. Rows 15 count cells only; both are sign-off runs with --record at 0713d12. Rows 16 are the release runs on a clean clone (record 16), and rows 17 those of
+release 1.2 (record 17), whose lane is release 1.1's layout; the trial rows come from sign-off's slack
+check alone on each trial's layout.
