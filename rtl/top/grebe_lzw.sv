@@ -1,5 +1,7 @@
 module grebe_lzw #(
   parameter int          NUM_LANES = 6,
+  // the top's own scan chains on clk; one more runs on ring_clk
+  parameter int          CLK_CHAINS = 3,
   parameter logic [15:0] RING_BASE = 16'h0100
 ) (
   input  logic                     clk,
@@ -35,12 +37,13 @@ module grebe_lzw #(
 
   input  logic                     scan_en,
   input  logic                     scan_mode,
-  // The top's own chains, at the four highest bits, are stitched after synthesis: three on clk, one for
-  // each region of the top, so that none is longer than a lane's chains, and the highest on ring_clk.
+  // The top's own chains, at the CLK_CHAINS + 1 highest bits, are stitched after synthesis: CLK_CHAINS on
+  // clk, one for each region of the top, so that none is longer than a lane's chains, and the highest on
+  // ring_clk.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [4*NUM_LANES+3:0]   scan_in,
+  input  logic [4*NUM_LANES+CLK_CHAINS:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [4*NUM_LANES+3:0]   scan_out
+  output logic [4*NUM_LANES+CLK_CHAINS:0] scan_out
 );
 
   logic                        core_rst_n;
@@ -322,6 +325,6 @@ module grebe_lzw #(
     assign scan_out[4*lane +: 4] = lane_scan_out[lane];
   end
 
-  assign scan_out[4*NUM_LANES +: 4] = 4'b0000;
+  assign scan_out[4*NUM_LANES +: CLK_CHAINS+1] = '0;
 
 endmodule
