@@ -20,8 +20,8 @@ define stream_level
 endef
 
 # $(1) level, $(2) its variable, $(3) change set, $(4) top module, $(5) settings of the level, $(6) further
-# LEFs, $(7) block GDS, $(8) equivalence settings, $(9) RTL; the change set's folder is eco/$(1)/$(3) unless
-# $(2)_ECO_SOURCE_$(3) names another
+# LEFs, $(7) block GDS, $(8) equivalence settings, $(9) RTL, $(10) the target's prefix if not $(1); the change
+# set's folder is eco/$(1)/$(3) unless $(2)_ECO_SOURCE_$(3) names another
 define eco_rules
 $(2)_ECO_$(3) := $$($(2))/eco/$(3)
 $(2)_ECO_SOURCE_$(3) ?= eco/$(1)/$(3)
@@ -72,8 +72,8 @@ $$($(2)_ECO_$(3))/base_layers.txt: $$($(2)_ECO_$(3))/final.gds $$($(2)_ECO_BASE_
 	  || { tail -20 $$($(2)_ECO_$(3))/logs/base_layers.log; exit 1; }
 	@mv $$@.new $$@
 
-.PHONY: $(1)-eco-$(3)
-$(1)-eco-$(3): $$($(2)_ECO_$(3))/final.gds $$($(2)_ECO_$(3))/eco_report.txt $$($(2)_ECO_$(3))/equivalence.ok \
+.PHONY: $(or $(10),$(1))-eco-$(3)
+$(or $(10),$(1))-eco-$(3): $$($(2)_ECO_$(3))/final.gds $$($(2)_ECO_$(3))/eco_report.txt $$($(2)_ECO_$(3))/equivalence.ok \
   $$(if $$(filter metal_only,$$($(2)_ECO_MODE_$(3))),$$($(2)_ECO_$(3))/base_layers.txt)
 endef
 
@@ -85,6 +85,11 @@ top_synth_parameters = $(TOP_PARAMETERS)
 $(foreach name,$(LANE_ECOS),$(eval $(call eco_rules,lane,LANE,$(name),lzw_lane,$(LANE_SETTINGS),,,,$(LANE_RTL))))
 $(foreach name,$(TOP_ECOS),$(eval $(call eco_rules,top,TOP,$(name),grebe_lzw,$(TOP_SETTINGS),$(LANE_LEF),$(LANE_GDS),\
   SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(LANE_SLOW_LIB)' EQUIVALENCE_CLOCKS='clk ring_clk',$(TOP_RTL))))
+
+# The eight-lane derivative takes the top's spare-cell change set on its own routed layout.
+TOP8_RELEASE_ECO := spares
+$(eval $(call eco_rules,top,TOP8,spares,grebe_lzw8,$(TOP8_SETTINGS),$(LANE_LEF),$(LANE_GDS),\
+  SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(LANE_SLOW_LIB)' EQUIVALENCE_CLOCKS='clk ring_clk',$(TOP8_RTL),top8))
 
 # The release layout of each level: the release change set's outputs, once it has proved equal to the RTL.
 release_files := odb def v sdc spef gds figures
@@ -101,7 +106,15 @@ $(TOP)/eco/$(TOP_RELEASE_ECO)/final.def $(TOP)/eco/$(TOP_RELEASE_ECO)/final.v \
   $(TOP)/eco/$(TOP_RELEASE_ECO)/final.sdc $(TOP)/eco/$(TOP_RELEASE_ECO)/final.spef \
   $(TOP)/eco/$(TOP_RELEASE_ECO)/final.figures: $(TOP)/eco/$(TOP_RELEASE_ECO)/final.odb
 
-.PHONY: lane-release top-release eco-trials
+$(addprefix $(TOP8)/final.,$(release_files)): $(TOP8)/final.%: $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.% \
+  | $(TOP8)/eco/$(TOP8_RELEASE_ECO)/equivalence.ok $(TOP8)/eco/$(TOP8_RELEASE_ECO)/eco_report.txt
+	cp $< $@
+$(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.def $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.v \
+  $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.sdc $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.spef \
+  $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.figures: $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.odb
+
+.PHONY: lane-release top-release top8-release eco-trials
+top8-release: $(addprefix $(TOP8)/final.,$(release_files))
 lane-release: $(addprefix $(LANE)/final.,$(release_files))
 top-release: $(addprefix $(TOP)/final.,$(release_files))
 eco-trials: $(foreach name,$(filter trial_%,$(TOP_ECOS)),top-eco-$(name))

@@ -149,86 +149,105 @@ lane-early: $(LANE)/4_place.checked
 # LANE_VIEWS=$(LANE)/views takes the placed lane's abstract instead, so that CI reaches the top's placement
 # and early sign-off without routing the lane. The top's clock tree refuses them, since they carry no clock
 # tree and so no insertion delay.
-TOP := $(BUILD)/top
-TOP_RTL = rtl/common/lzw_pkg.sv $(filter-out rtl/common/lzw_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
-TOP_SDC := constraints/grebe_lzw.func.sdc
-TOP_MODES := func lanes_off scan_shift
-TOP_SDC_ALL := $(foreach mode,$(TOP_MODES),constraints/grebe_lzw.$(mode).sdc)
-TOP_SDC_FILES := $(wildcard constraints/grebe_lzw.*.sdc)
 LANE_VIEWS ?= $(ROUTED_VIEWS)
 LANE_LEF := $(LANE_VIEWS)/lzw_lane.lef
 LANE_SLOW_LIB := $(LANE_VIEWS)/lzw_lane_ss.lib
 LANE_FAST_LIB := $(LANE_VIEWS)/lzw_lane_ff.lib
 LANE_TYPICAL_LIB := $(LANE_VIEWS)/lzw_lane_tt.lib
 LANE_GDS := $(LANE)/final.gds
+TOP_MODES := func lanes_off scan_shift
+TOP_SDC := constraints/grebe_lzw.func.sdc
+TOP_SDC_ALL := $(foreach mode,$(TOP_MODES),constraints/grebe_lzw.$(mode).sdc)
+TOP_SDC_FILES := $(wildcard constraints/grebe_lzw.*.sdc)
+
+# Two top levels share the flow: grebe_lzw with six lanes (build/top, make targets top-*) and the eight-lane
+# derivative grebe_lzw8 (build/top8, top8-*). Both take the same constraints, and the layout scripts read the
+# level's settings from TOP_LEVEL. The derivative's top module is written from grebe_lzw's source.
+TOP_RTL = rtl/common/lzw_pkg.sv $(filter-out rtl/common/lzw_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
+TOP8_RTL = $(filter-out rtl/top/grebe_lzw.sv,$(TOP_RTL)) rtl/derivative/grebe_lzw8.sv
 NUM_LANES ?=
 TOP_PARAMETERS := $(if $(NUM_LANES),NUM_LANES=$(NUM_LANES))
-TOP_SETTINGS = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP) ADDITIONAL_LEFS='$(SRAM_LEF) $(LANE_LEF)' \
-  SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(LANE_SLOW_LIB)' FAST_LIB_FILES='$(FAST_LIB_FILES) $(LANE_FAST_LIB)'
+TOP8_PARAMETERS :=
 
-$(TOP)/parameters: FORCE
-	@mkdir -p $(@D)
-	@echo '$(TOP_PARAMETERS)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+rtl/derivative/grebe_lzw8.sv: rtl/top/grebe_lzw.sv scripts/derive_top.py
+	python3 scripts/derive_top.py $@
 
-$(TOP)/1_synth.sum: $(TOP_RTL) $(TOP_SDC_FILES) $(LANE_SLOW_LIB) $(TOP)/parameters tools/synth.tcl FORCE
-	$(stamp)
-$(TOP)/1_synth.v: $(TOP)/1_synth.sum
-	$(call run_synthesis,grebe_lzw,$(TOP_RTL),$(TOP_SDC),$@,$(TOP)/synth,$(LANE_SLOW_LIB),$(TOP_PARAMETERS))
+# $(1) the level's variable, $(2) its top module, $(3) its build folder and target prefix
+define top_flow
+$(1) := $$(BUILD)/$(3)
+$(1)_SETTINGS = SDC_FILE=$$(TOP_SDC) RESULTS_DIR=$$($(1)) TOP_LEVEL=$(2) ADDITIONAL_LEFS='$$(SRAM_LEF) $$(LANE_LEF)' \
+  SLOW_LIB_FILES='$$(SLOW_LIB_FILES) $$(LANE_SLOW_LIB)' FAST_LIB_FILES='$$(FAST_LIB_FILES) $$(LANE_FAST_LIB)'
 
-$(TOP)/2_floorplan.sum: $(TOP)/1_synth.sum $(LANE_LEF) flow/top/setup.tcl flow/top/floorplan.tcl $(COMMON_TCL) FORCE
-	$(stamp)
-$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum | $(TOP)/1_synth.v
-	$(call run_layout,flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log,NETLIST=$(TOP)/1_synth.v $(TOP_SETTINGS))
+$$($(1))/parameters: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$($(1)_PARAMETERS)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(TOP)/3_pdn.sum: $(TOP)/2_floorplan.sum flow/top/pdn.tcl FORCE
-	$(stamp)
-$(TOP)/3_pdn.odb: $(TOP)/3_pdn.sum | $(TOP)/2_floorplan.odb
-	$(call run_layout,flow/top/pdn.tcl,$(TOP)/logs/3_pdn.log,$(TOP_SETTINGS))
+$$($(1))/1_synth.sum: $$($(1)_RTL) $$(TOP_SDC_FILES) $$(LANE_SLOW_LIB) $$($(1))/parameters tools/synth.tcl FORCE
+	$$(stamp)
+$$($(1))/1_synth.v: $$($(1))/1_synth.sum
+	$$(call run_synthesis,$(2),$$($(1)_RTL),$$(TOP_SDC),$$@,$$($(1))/synth,$$(LANE_SLOW_LIB),$$($(1)_PARAMETERS))
 
-$(TOP)/4_place.sum: $(TOP)/3_pdn.sum $(LANE_FAST_LIB) flow/top/place.tcl FORCE
-	$(stamp)
-$(TOP)/4_place.odb: $(TOP)/4_place.sum | $(TOP)/3_pdn.odb
-	$(call run_layout,flow/top/place.tcl,$(TOP)/logs/4_place.log,$(TOP_SETTINGS))
+$$($(1))/2_floorplan.sum: $$($(1))/1_synth.sum $$(LANE_LEF) flow/top/setup.tcl $$(wildcard flow/top/$(2).tcl) \
+  flow/top/floorplan.tcl $$(COMMON_TCL) FORCE
+	$$(stamp)
+$$($(1))/2_floorplan.odb: $$($(1))/2_floorplan.sum | $$($(1))/1_synth.v
+	$$(call run_layout,flow/top/floorplan.tcl,$$($(1))/logs/2_floorplan.log,NETLIST=$$($(1))/1_synth.v $$($(1)_SETTINGS))
 
-$(TOP)/4_place.checked: $(TOP)/4_place.odb flow/common/check_design.tcl $(TOP_SDC_FILES)
-	$(call check_placed,top,$(TOP),$(TOP_SDC_ALL),$(TOP_SETTINGS))
+$$($(1))/3_pdn.sum: $$($(1))/2_floorplan.sum flow/top/pdn.tcl FORCE
+	$$(stamp)
+$$($(1))/3_pdn.odb: $$($(1))/3_pdn.sum | $$($(1))/2_floorplan.odb
+	$$(call run_layout,flow/top/pdn.tcl,$$($(1))/logs/3_pdn.log,$$($(1)_SETTINGS))
+
+$$($(1))/4_place.sum: $$($(1))/3_pdn.sum $$(LANE_FAST_LIB) flow/top/place.tcl FORCE
+	$$(stamp)
+$$($(1))/4_place.odb: $$($(1))/4_place.sum | $$($(1))/3_pdn.odb
+	$$(call run_layout,flow/top/place.tcl,$$($(1))/logs/4_place.log,$$($(1)_SETTINGS))
+
+$$($(1))/4_place.checked: $$($(1))/4_place.odb flow/common/check_design.tcl $$(TOP_SDC_FILES)
+	$$(call check_placed,top,$$($(1)),$$(TOP_SDC_ALL),$$($(1)_SETTINGS))
 
 # clock tree, routing and finish, each from the database of the stage before
-$(TOP)/5_cts.sum: $(TOP)/4_place.sum flow/top/cts.tcl flow/top/lane_clock.tcl flow/common/sram_clock.tcl FORCE
-	$(stamp)
-$(TOP)/5_cts.odb: $(TOP)/5_cts.sum | $(TOP)/4_place.checked
-	$(if $(filter $(ROUTED_VIEWS),$(LANE_VIEWS)),,$(error the top's clock tree needs the routed lane's views, not $(LANE_VIEWS)))
-	$(call run_layout,flow/top/cts.tcl,$(TOP)/logs/5_cts.log,$(TOP_SETTINGS))
+$$($(1))/5_cts.sum: $$($(1))/4_place.sum flow/top/cts.tcl flow/top/lane_clock.tcl flow/common/sram_clock.tcl FORCE
+	$$(stamp)
+$$($(1))/5_cts.odb: $$($(1))/5_cts.sum | $$($(1))/4_place.checked
+	$$(if $$(filter $$(ROUTED_VIEWS),$$(LANE_VIEWS)),,$$(error the top's clock tree needs the routed lane's views, not $$(LANE_VIEWS)))
+	$$(call run_layout,flow/top/cts.tcl,$$($(1))/logs/5_cts.log,$$($(1)_SETTINGS))
 
-$(TOP)/6_route.sum: $(TOP)/5_cts.sum flow/top/route.tcl FORCE
-	$(stamp)
-$(TOP)/6_route.odb: $(TOP)/6_route.sum | $(TOP)/5_cts.odb
-	$(call run_layout,flow/top/route.tcl,$(TOP)/logs/6_route.log,$(TOP_SETTINGS))
+$$($(1))/6_route.sum: $$($(1))/5_cts.sum flow/top/route.tcl FORCE
+	$$(stamp)
+$$($(1))/6_route.odb: $$($(1))/6_route.sum | $$($(1))/5_cts.odb
+	$$(call run_layout,flow/top/route.tcl,$$($(1))/logs/6_route.log,$$($(1)_SETTINGS))
 
-$(TOP)/7_finish.sum: $(TOP)/6_route.sum flow/top/finish.tcl FORCE
-	$(stamp)
-$(TOP)/7_finish.odb: $(TOP)/7_finish.sum | $(TOP)/6_route.odb
-	$(call run_layout,flow/top/finish.tcl,$(TOP)/logs/7_finish.log,$(TOP_SETTINGS))
-$(addprefix $(TOP)/7_finish.,def v sdc spef): $(TOP)/7_finish.odb
+$$($(1))/7_finish.sum: $$($(1))/6_route.sum flow/top/finish.tcl FORCE
+	$$(stamp)
+$$($(1))/7_finish.odb: $$($(1))/7_finish.sum | $$($(1))/6_route.odb
+	$$(call run_layout,flow/top/finish.tcl,$$($(1))/logs/7_finish.log,$$($(1)_SETTINGS))
+$$(addprefix $$($(1))/7_finish.,def v sdc spef): $$($(1))/7_finish.odb
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-early top-cts top-route top-finish
-top-synth: $(TOP)/1_synth.v
-top-floorplan: $(TOP)/2_floorplan.odb
-top-pdn: $(TOP)/3_pdn.odb
-top-place: $(TOP)/4_place.checked
-top-cts: $(TOP)/5_cts.odb
-top-route: $(TOP)/6_route.odb
-top-finish: $(TOP)/7_finish.odb
+.PHONY: $(3)-synth $(3)-floorplan $(3)-pdn $(3)-place $(3)-early $(3)-cts $(3)-route $(3)-finish
+$(3)-synth: $$($(1))/1_synth.v
+$(3)-floorplan: $$($(1))/2_floorplan.odb
+$(3)-pdn: $$($(1))/3_pdn.odb
+$(3)-place: $$($(1))/4_place.checked
+$(3)-cts: $$($(1))/5_cts.odb
+$(3)-route: $$($(1))/6_route.odb
+$(3)-finish: $$($(1))/7_finish.odb
 
-top-early: $(TOP)/4_place.checked $(LANE_TYPICAL_LIB)
-	signoff run signoff/grebe_lzw.toml --early $(TOP)/4_place.def -D lane_views=$(LANE_VIEWS) --out $(TOP)/early
+$(3)-early: $$($(1))/4_place.checked $$(LANE_TYPICAL_LIB)
+	signoff run signoff/$(2).toml --early $$($(1))/4_place.def -D lane_views=$$(LANE_VIEWS) --out $$($(1))/early
+endef
+
+$(eval $(call top_flow,TOP,grebe_lzw,top))
+$(eval $(call top_flow,TOP8,grebe_lzw8,top8))
 
 # floorplan and scan targets of both placed levels
 .PHONY: floorplan-check
-floorplan-check: $(LANE)/4_place.checked $(TOP)/4_place.checked
+floorplan-check: $(LANE)/4_place.checked $(TOP)/4_place.checked $(TOP8)/4_place.checked
 	python3 scripts/check_floorplan.py --level lane --settings flow/lane/setup.tcl --def $(LANE)/4_place.def --lef $(KIT_LEFS)
 	python3 scripts/check_floorplan.py --level top --settings flow/top/setup.tcl --def $(TOP)/4_place.def --lef $(KIT_LEFS) $(LANE_LEF)
+	python3 scripts/check_floorplan.py --level top --settings flow/top/setup.tcl flow/top/grebe_lzw8.tcl \
+	  --def $(TOP8)/4_place.def --lef $(KIT_LEFS) $(LANE_LEF)
 
 # The top's scan ports held to copies of its settings that move one chain to another edge or span: the placed
 # top must fail each with the fault named.
@@ -240,8 +259,22 @@ FLOORPLAN_SEEN_north_span := FAIL  pin sides: .*of chain 26 (north) at y .*, out
 floorplan_check_top = python3 scripts/check_floorplan.py --level top --settings $(1) --def $(TOP)/4_place.def \
   --lef $(KIT_LEFS) $(LANE_LEF) > $(2)
 
+# The derivative's settings with its north-east chain moved to the west edge: its placed top must fail.
+FLOORPLAN8_EDIT := 's/^  east_north  clk      right north/  east_north  clk      left  north/'
+FLOORPLAN8_SEEN := FAIL  pin sides: .*of chain 36 (east_north) on the east edge, not west
+
 .PHONY: floorplan-check-faults
-floorplan-check-faults: $(TOP)/4_place.checked
+floorplan-check-faults: $(TOP)/4_place.checked $(TOP8)/4_place.checked
+	@mkdir -p $(FLOORPLAN_FAULTS)
+	@sed $(FLOORPLAN8_EDIT) flow/top/grebe_lzw8.tcl > $(FLOORPLAN_FAULTS)/grebe_lzw8_east_on_west.tcl
+	@if cmp -s flow/top/grebe_lzw8.tcl $(FLOORPLAN_FAULTS)/grebe_lzw8_east_on_west.tcl; then \
+	  echo "floorplan-check-faults: grebe_lzw8_east_on_west changed nothing"; exit 1; fi
+	@if python3 scripts/check_floorplan.py --level top --settings flow/top/setup.tcl \
+	  $(FLOORPLAN_FAULTS)/grebe_lzw8_east_on_west.tcl --def $(TOP8)/4_place.def --lef $(KIT_LEFS) $(LANE_LEF) \
+	  > $(FLOORPLAN_FAULTS)/grebe_lzw8_east_on_west.txt; then echo "floorplan-check: passed grebe_lzw8_east_on_west"; exit 1; fi
+	@grep -q -e '$(FLOORPLAN8_SEEN)' $(FLOORPLAN_FAULTS)/grebe_lzw8_east_on_west.txt \
+	  || { cat $(FLOORPLAN_FAULTS)/grebe_lzw8_east_on_west.txt; echo "floorplan-check: grebe_lzw8_east_on_west failed elsewhere"; exit 1; }
+	@echo "grebe_lzw8_east_on_west: $$(grep -m1 -e '$(FLOORPLAN8_SEEN)' $(FLOORPLAN_FAULTS)/grebe_lzw8_east_on_west.txt | cut -c1-160)"
 	@mkdir -p $(FLOORPLAN_FAULTS)
 	@$(foreach fault,west_on_east north_span,\
 	  sed $(FLOORPLAN_EDIT_$(fault)) flow/top/setup.tcl > $(FLOORPLAN_FAULTS)/$(fault).tcl; \
@@ -294,7 +327,17 @@ $(TOP)/pictures/release_chains.png: export PICTURE_CHAINS := own
 $(TOP)/pictures/release_chains.png: $(TOP)/final.def flow/common/picture.tcl
 	$(call draw_picture,$(TOP)/final.def,$@,,false,,0.5,$(LANE_LEF))
 
-.PHONY: lane-pictures top-pictures spare-pictures chain-picture
+# the eight-lane derivative: its routed layout, its release layout's own chains and its spare cells
+$(TOP8)/pictures/6_route.png: $(TOP8)/6_route.odb flow/common/picture.tcl
+	$(call draw_picture,$(TOP8)/6_route.def,$@,M2 M3 M4 M5 M6 M7 M9,true,,1.2,$(LANE_LEF))
+$(TOP8)/pictures/release_chains.png: export PICTURE_CHAINS := own
+$(TOP8)/pictures/release_chains.png: $(TOP8)/final.def flow/common/picture.tcl
+	$(call draw_picture,$(TOP8)/final.def,$@,,false,,0.5,$(LANE_LEF))
+$(TOP8)/pictures/release_spares.png: $(TOP8)/final.def flow/common/picture.tcl
+	$(call draw_picture,$(TOP8)/final.def,$@,,false,,0.5,$(LANE_LEF),,spare_*)
+
+.PHONY: lane-pictures top-pictures top8-pictures spare-pictures chain-picture
+top8-pictures: $(addprefix $(TOP8)/pictures/,6_route.png release_chains.png release_spares.png)
 chain-picture: $(TOP)/pictures/release_chains.png
 spare-pictures: $(LANE)/pictures/release_spares.png $(TOP)/pictures/release_spares.png
 lane-pictures: $(addprefix $(LANE)/pictures/,4_place.png 4_place_congestion.png 3_pdn.png 6_route.png)

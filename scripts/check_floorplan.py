@@ -283,6 +283,19 @@ def check_lane(check, design, lefs, settings):
     check.report("pin sides", faults, f"west and east pins between y {band[0]:.2f} and {band[1]:.2f} um")
 
 
+def auto_span(own, name, boxes, span):
+    """A chain's port span where the settings give "auto": the chains on one edge split the lane column's
+    height evenly from south to north in the order listed, and each chain's ports stand within span of the
+    end of its part that the chain names."""
+    edge = next(chain[2] for chain in own if chain[0] == name)
+    end = next(chain[3] for chain in own if chain[0] == name)
+    on_edge = [chain[0] for chain in own if chain[2] == edge]
+    south, north = boxes[0][1], boxes[-1][3]
+    part = (north - south) / len(on_edge)
+    low = south + on_edge.index(name) * part
+    return (low + part - span, low + part) if end == "north" else (low, low + span)
+
+
 def check_top(check, design, lefs, settings):
     settings["macro_halo"] = settings["lane_halo"]
     cells, lanes, core, core_area, used = check_common(check, design, lefs, settings, settings["lane_master"])
@@ -330,32 +343,56 @@ def check_top(check, design, lefs, settings):
     else:
         sides = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
         middle = (design.die[1] + design.die[3]) / 2
+        lane_boxes = {lane[0]: box_of(lane, lefs) for lane in lanes}
         for k in range(chains):
             name, clock, edge, end, low, high = own[k - first_own] if k >= first_own else ("lane", "", "top", "-", "-", "-")
             if edge not in sides:
                 faults.append(f"chain {k} ({name}) on an unknown edge {edge}")
                 continue
+            if k < first_own and settings.get("lane_chain_ports") == "beside":
+                # beside its lane: in on the west edge and out on the east, within the lane's height
+                lane = lane_boxes.get(f"g_lane[{k // 4}].u_lane")
+                if lane is None:
+                    faults.append(f"chain {k}: no lane g_lane[{k // 4}].u_lane")
+                    continue
+                for way, side in (("in", "west"), ("out", "east")):
+                    pin = pins[f"scan_{way}[{k}]"]
+                    if pin_side(pin, design.die) != side:
+                        faults.append(f"{pin[0]} of lane chain {k} on the {pin_side(pin, design.die)} edge, not {side}")
+                    elif not lane[1] <= pin[3] <= lane[3]:
+                        faults.append(f"{pin[0]} of lane chain {k} at y {pin[3]:.2f}, outside its lane's "
+                                      f"{lane[1]:.2f} to {lane[3]:.2f}")
+                continue
+            if end == "-":
+                span = None
+            elif low == "auto":
+                span = auto_span(own, name, boxes, float(settings["chain_port_span"]))
+            else:
+                span = (middle + float(low), middle + float(high))
             for way in ("in", "out"):
                 pin = pins[f"scan_{way}[{k}]"]
                 if pin_side(pin, design.die) != sides[edge]:
                     faults.append(f"{pin[0]} of chain {k} ({name}) on the {pin_side(pin, design.die)} edge, not {sides[edge]}")
-                elif end != "-" and not middle + float(low) <= pin[3] <= middle + float(high):
-                    faults.append(f"{pin[0]} of chain {k} ({name}) at y {pin[3]:.2f}, outside {middle + float(low):.2f}"
-                                  f" to {middle + float(high):.2f}")
+                elif span and not span[0] <= pin[3] <= span[1]:
+                    faults.append(f"{pin[0]} of chain {k} ({name}) at y {pin[3]:.2f}, outside {span[0]:.2f}"
+                                  f" to {span[1]:.2f}")
+    where = "beside their lanes" if settings.get("lane_chain_ports") == "beside" else "north"
     check.report("pin sides", faults, f"streams west and east, ring and test controls north, {chains} scan chains "
-                 f"({first_own} of the lanes north, the top's own on the edges of their regions)")
+                 f"({first_own} of the lanes {where}, the top's own on the edges of their regions)")
     check.report("utilization", [], f"{100.0 * used / core_area:.1f}% (no target at the top)")
 
 
 def main():
     parser = argparse.ArgumentParser(description="hold a placed design and its flow settings to the floorplan")
     parser.add_argument("--level", choices=["lane", "top"], required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, each over the one before")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         lefs = read_lefs(args.lef)
         design = Def(args.def_file)
     except (OSError, KeyError, ValueError) as error:

@@ -3,7 +3,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# Scan chains to draw (PICTURE_CHAINS, chain numbers, or own for the top's last four): each chain is traced from its scan output back to its
+# Scan chains to draw (PICTURE_CHAINS, chain numbers, or own for the top's own, after the lanes' chains): each chain is traced from its scan output back to its
 # scan input, through the scan flops' SI pins and any buffer or inverter between them.
 proc chain_flops {chain} {
   set block [ord::get_db_block]
@@ -37,9 +37,11 @@ set chain_groups {}
 if {[info exists ::env(PICTURE_CHAINS)]} {
   set chains $::env(PICTURE_CHAINS)
   if {$chains eq "own"} {
+    # the top's own chains follow the lanes' four each
     set count [llength [lsearch -all [lmap port [[ord::get_db_block] getBTerms] {$port getName}] {scan_in\[*}]]
+    set lanes [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] lzw_lane]]
     set chains {}
-    for {set chain [expr {$count - 4}]} {$chain < $count} {incr chain} { lappend chains $chain }
+    for {set chain [expr {4 * $lanes}]} {$chain < $count} {incr chain} { lappend chains $chain }
   }
   foreach chain $chains {
     set flops [chain_flops $chain]

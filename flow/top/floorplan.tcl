@@ -80,7 +80,35 @@ set chains [llength [get_ports {scan_in[*]}]]
 set chain [expr {$chains - [llength $own_chains] / 6}]
 set north [get_ports $north_pins]
 for {set lane_chain 0} {$lane_chain < $chain} {incr lane_chain} {
+  if {[info exists lane_chain_ports] && $lane_chain_ports eq "beside"} {
+    # level with the lane, whose chains enter on its west edge and leave on its east edge
+    set box [[$block findInst [lindex $lanes [expr {$lane_chain / 4}]]] getBBox]
+    set low [ord::dbu_to_microns [$box yMin]]
+    set high [ord::dbu_to_microns [$box yMax]]
+    set_io_pin_constraint -pin_names [get_ports "scan_in\[$lane_chain\]"] -region left:$low-$high
+    set_io_pin_constraint -pin_names [get_ports "scan_out\[$lane_chain\]"] -region right:$low-$high
+    continue
+  }
   lappend north [get_ports "scan_in\[$lane_chain\]"] [get_ports "scan_out\[$lane_chain\]"]
+}
+# A span of "auto" puts a chain's ports at the end of its part of the column: the chains on one edge split
+# the column's height evenly from south to north in the order listed.
+set column_south [expr {$core_margin}]
+proc auto_span {own_chains column_south column_height span name} {
+  set edge_chains {}
+  set this_edge ""
+  foreach {chain_name clock edge end low high} $own_chains {
+    if {$chain_name eq $name} { set this_edge $edge; set this_end $end }
+  }
+  foreach {chain_name clock edge end low high} $own_chains {
+    if {$edge eq $this_edge} { lappend edge_chains $chain_name }
+  }
+  set part [expr {double($column_height) / [llength $edge_chains]}]
+  set index [lsearch $edge_chains $name]
+  set south [expr {$column_south + $index * $part}]
+  set north [expr {$south + $part}]
+  if {$this_end eq "north"} { return [list [expr {$north - $span}] $north] }
+  return [list $south [expr {$south + $span}]]
 }
 foreach {name clock edge end low high} $own_chains {
   set in [get_ports "scan_in\[$chain\]"]
@@ -88,6 +116,10 @@ foreach {name clock edge end low high} $own_chains {
   if {$end eq "-"} {
     set_io_pin_constraint -pin_names $in -region $edge:0-$column_west
     set_io_pin_constraint -pin_names $out -region $edge:$column_east-$die_width
+  } elseif {$low eq "auto"} {
+    lassign [auto_span $own_chains $column_south $column_height $chain_port_span $name] span_low span_high
+    set_io_pin_constraint -pin_names [list $in $out] -region $edge:$span_low-$span_high
+    puts [format "scan chain %d (%s): ports from y %.2f to %.2f" $chain $name $span_low $span_high]
   } else {
     set_io_pin_constraint -pin_names [list $in $out] -region $edge:[expr {$middle + $low}]-[expr {$middle + $high}]
   }

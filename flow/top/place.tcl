@@ -10,8 +10,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Scan chains: the top's own chains take the last scan ports (own_chains in the settings). The clk flops
-# split at the column's middle into the west strip and the east strip, and the east strip at its median
-# height into a south and a north part. Each clk chain runs from its ports along the outer half of its strip,
+# split at the column's middle into the west strip and the east strip, and each strip by height
+# into as many parts as it has chains. Each clk chain runs from its ports along the outer half of its strip,
 # away from them, and back along the inner half. The ring_clk chain goes down the outer half of the west
 # strip and up its inner half, across the north band, then down and up the east strip. No hop is long or
 # crosses the lanes, over which no buffer can stand. Global placement still leaves some flops over the
@@ -52,15 +52,25 @@ foreach inst [scan_flops clk] {
     lappend east_flops $inst
   }
 }
-lassign [split_by_height $east_flops 2] south_flops north_flops
+# The clk chains on one edge share its strip, cut by height into parts of equal count from south to north
+# in the order that own_chains lists them.
+set parts [dict create left {} right {}]
+foreach {name clock edge end low high} $own_chains {
+  if {$name ne "ring"} { dict lappend parts $edge $name }
+}
+foreach {edge flops} [list left $west_flops right $east_flops] {
+  set names [dict get $parts $edge]
+  set groups [expr {[llength $names] > 1 ? [split_by_height $flops [llength $names]] : [list $flops]}]
+  foreach name $names group $groups { set part_flops($name) $group }
+}
 set chain [expr {[llength [get_ports {scan_in[*]}]] - [llength $own_chains] / 6}]
 foreach {name clock edge end low high} $own_chains {
   if {$name eq "ring"} {
     set flops [scan_flops $clock]
     set key [list around_column $lines $north]
   } else {
-    set flops [set ${name}_flops]
-    set key [expr {$name eq "west" ? [list out_and_back 1 $west_half $end] : [list out_and_back 0 $east_half $end]}]
+    set flops $part_flops($name)
+    set key [expr {$edge eq "left" ? [list out_and_back 1 $west_half $end] : [list out_and_back 0 $east_half $end]}]
   }
   set count [stitch_chain $flops scan_in\[$chain\] scan_out\[$chain\] $key $synchronizer_first_stage]
   puts "scan chain $chain on $clock ($name): $count flops"

@@ -113,3 +113,8 @@ set macro_orientations {R0}
 
 # the version field's tie cells, one a bit, kept together for a change in metal
 set revision_ties {u_ring.u_revision.g_bit*.u_tie}
+
+# Another top level of the same design (TOP_LEVEL) takes its own settings over these.
+if {[info exists ::env(TOP_LEVEL)] && $::env(TOP_LEVEL) ne $design} {
+  source [file join [file dirname [info script]] $::env(TOP_LEVEL).tcl]
+}

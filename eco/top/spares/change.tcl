@@ -5,10 +5,12 @@ set eco_reason {spare cells for later metal-only changes, as the spare-cell plan
 
 source [file join $flow_dir common spares.tcl]
 
-# A grid of 7 by 12 over the core, less the points on the lanes and in their channels, leaves columns in the
-# west and east strips and a row in the north band.
+# A grid of 7 columns over the core and rows about 66 um apart (12 over the six-lane top's core, 16 over the
+# eight-lane one's), less the points on the lanes and in their channels, leaves columns in the west and east
+# strips and a row in the north band.
 set index 0
-foreach point [spare_points 7 12 [expr {$lane_channel / 2 + $lane_halo}]] {
+set rows [expr {round([ord::dbu_to_microns [[$block getCoreArea] dy]] / 66.3)}]
+foreach point [spare_points 7 $rows [expr {$lane_channel / 2 + $lane_halo}]] {
   lassign $point x y
   spare_cluster [format spare_%02d $index] $x $y
   incr index

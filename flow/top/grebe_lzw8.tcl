@@ -1,0 +1,23 @@
+# The eight-lane derivative: the settings of grebe_lzw, with these over them. The outline, the column, the
+# strips, the grid and the bump columns follow from the lane count and the lane's size in the scripts.
+set design grebe_lzw8
+
+# Scan: the top's 5,636 clk flip-flops (1,843 in the west strip and 3,793 in the east, where the collector
+# stands) make five chains of the top's own, each below a lane chain's 1,647: the west strip cut at its
+# median height into two parts, and the east strip into three of equal count. A chain's ports stand on its
+# strip's edge at the end of its part of the column ("auto"), within chain_port_span of it; the chains on an
+# edge split the column's height evenly in the order listed. The middle of both edges holds the streams.
+set own_chains {
+  west_south  clk      left  south auto auto
+  west_north  clk      left  north auto auto
+  east_south  clk      right south auto auto
+  east_middle clk      right south auto auto
+  east_north  clk      right north auto auto
+  ring        ring_clk top   -     -    -
+}
+set chain_port_span 60.0
+
+# The lanes' chains have their ports beside their lanes, scan_in on the west edge and scan_out on the east,
+# within the lane's height: from the two southern lanes the north edge lies 900 um away, and their scan
+# outputs, timed in the functional modes too, missed the clock by 40 ps on global routes.
+set lane_chain_ports beside
