@@ -52,6 +52,10 @@
   ],
   "bench": {
     "top": "grebe_lzw_tb",
+    "defines": {
+      "GREBE_DUT": "grebe_lzw8",
+      "GREBE_LANES": 8
+    },
     "files": [
       "tb/grebe_tb_pkg.sv",
       "tb/grebe_tb_traffic_pkg.sv",
@@ -73,8 +77,8 @@
       "+test=short",
       "+test=latency",
       "+test=backpressure",
-      "+test=resets",
-      "+test=isolation",
+      "+test=resets +stalled_lane=7 +boundary_lane=6",
+      "+test=isolation +isolated_lane=6",
       "+test=bist",
       "+test=ring"
     ]

@@ -19,12 +19,60 @@ BENCH_FILES := $(BENCH_CELLS) tb/models/fakeram_256x64.v $(BENCH_RTL) $(BENCH_SO
 BENCH_GATE_FAULT := tests/cases/bench/clock_gate_inverted.patch
 BENCH_GATE_MESSAGE := g_lane[5].u_lane.u_engine.u_lookup.u_t2_valid.g_group[25].u_gate.u_icg.u_clock_gate_check rose
 
-.PHONY: bench-faults
+# the eight-lane top with the bench's own files
+BENCH8_RTL := $(filter-out rtl/top/grebe_lzw.sv,$(BENCH_RTL)) rtl/derivative/grebe_lzw8.sv
+BENCH8_FILES := $(BENCH_CELLS) tb/models/fakeram_256x64.v $(BENCH8_RTL) \
+  $(filter-out tb/grebe_tb_clock_gate_check.sv,$(BENCH_SOURCES))
+BENCH8_DEFINES := +define+GREBE_DUT=grebe_lzw8 +define+GREBE_LANES=8
+BENCH8_RESETS := +test=resets +stalled_lane=7 +boundary_lane=6
+BENCH8_ISOLATION := +test=isolation +isolated_lane=6
 
-bench-faults:
+# ID of the eight-lane top read by a bench built for six lanes
+BENCH_ID_DEFINES := +define+GREBE_DUT=grebe_lzw8 +define+GREBE_LANES=6
+BENCH_ID_MESSAGE := ID reads 4c5a0308, expected 4c5a0306
+
+# lanes beyond the top's count
+BENCH_STALLED_RUN := +test=resets +stalled_lane=8 +boundary_lane=6
+BENCH_STALLED_MESSAGE := lane resets on lanes 8 and 6, of 8 lanes
+BENCH_BOUNDARY_RUN := +test=resets +stalled_lane=7 +boundary_lane=8
+BENCH_BOUNDARY_MESSAGE := lane resets on lanes 7 and 8, of 8 lanes
+BENCH_ISOLATED_RUN := +test=isolation +isolated_lane=8
+BENCH_ISOLATED_MESSAGE := lane 8 isolated, of 8 lanes
+
+# The mixed sets below are strips of the short set, too short to be under way when a reset or an isolation comes.
+BENCH_MID_STRIP_CASES := $(BENCH_FAULTS)/short_to_32_bytes
+BENCH_MID_STRIP_RUN := $(BENCH8_RESETS) +case_dir=$(BENCH_MID_STRIP_CASES)
+BENCH_MID_STRIP_MESSAGE := rst_n alone: lane 7 had no strip under way
+BENCH_FINISHED_CASES := $(BENCH_FAULTS)/short_1_to_3_bytes
+BENCH_FINISHED_RUN := $(BENCH8_ISOLATION) +case_dir=$(BENCH_FINISHED_CASES)
+BENCH_FINISHED_MESSAGE := lane 6 finished its strip before it could be isolated behind a stopped m_axis
+
+# collector whose abort flag never sets
+BENCH_ABORT_FAULT := tests/cases/bench/collector_abort_never_set.patch
+BENCH_ABORT_RUN := $(BENCH8_ISOLATION)
+BENCH_ABORT_MESSAGE := lane 6 was isolated behind a stopped m_axis, and its packet was not closed with TUSER
+
+# a run on a bad input must end with the bench's verdict and the check's message: $(1) file list, $(2) log,
+# $(3) message, $(4) arguments
+define bench_expect_failure
+	@if $(bench_simulate) $(1) grebe_lzw_tb $(2) $(BENCH_TIME_LIMIT) $(4) > /dev/null; then \
+	  echo "$(2): passed on a bad input"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(2) && grep -q -F '$(3)' $(2) \
+	  || { echo "$(2): failed without '$(3)'"; tail -5 $(2); exit 1; }
+	@echo "$(2): failed as expected, $$(grep -m1 -F '$(3)' $(2))"
+endef
+
+# a case folder whose mixed set is the strips of the short set that an index lists: $(1) index, $(2) folder
+bench_case_folder = mkdir -p $(2) && cp $(1) $(2)/mixed.idx.hex && cp tests/cases/short.in.hex $(2)/mixed.in.hex \
+  && cp tests/cases/short.out.hex $(2)/mixed.out.hex
+
+.PHONY: bench-faults bench-faults8 bench-cells
+
+bench-cells:
 	@mkdir -p $(BENCH_FAULTS)
 	python3 tb/gate/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(BENCH_CELLS)
 
+bench-faults: bench-cells bench-faults8
 	@printf '%s\n' $(BENCH_FILES) > $(BENCH_FAULTS)/design.f
 	@$(bench_simulate) $(BENCH_FAULTS)/design.f grebe_lzw_tb $(BENCH_FAULTS)/design.log $(BENCH_TIME_LIMIT) +test=short
 
@@ -36,3 +84,27 @@ bench-faults:
 	@grep -q -F '$(BENCH_GATE_MESSAGE)' $(BENCH_FAULTS)/clock_gate.log \
 	  || { echo "$(BENCH_FAULTS)/clock_gate.log: failed without '$(BENCH_GATE_MESSAGE)'"; exit 1; }
 	@echo "$(BENCH_FAULTS)/clock_gate.log: failed as expected, $$(grep -m1 '^BENCH FAIL' $(BENCH_FAULTS)/clock_gate.log)"
+
+bench-faults8: bench-cells
+	@printf '%s\n' $(BENCH8_DEFINES) $(BENCH8_FILES) > $(BENCH_FAULTS)/design8.f
+	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_short.log $(BENCH_TIME_LIMIT) +test=short
+	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_resets.log $(BENCH_TIME_LIMIT) \
+	  $(BENCH8_RESETS)
+	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_isolation.log $(BENCH_TIME_LIMIT) \
+	  $(BENCH8_ISOLATION)
+
+	@printf '%s\n' $(BENCH_ID_DEFINES) $(BENCH8_FILES) > $(BENCH_FAULTS)/id.f
+	$(call bench_expect_failure,$(BENCH_FAULTS)/id.f,$(BENCH_FAULTS)/id.log,$(BENCH_ID_MESSAGE),+test=short)
+	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/stalled_lane.log,$(BENCH_STALLED_MESSAGE),$(BENCH_STALLED_RUN))
+	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/boundary_lane.log,$(BENCH_BOUNDARY_MESSAGE),$(BENCH_BOUNDARY_RUN))
+	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/isolated_lane.log,$(BENCH_ISOLATED_MESSAGE),$(BENCH_ISOLATED_RUN))
+
+	@$(call bench_case_folder,tests/cases/bench/short_to_32_bytes.idx.hex,$(BENCH_MID_STRIP_CASES))
+	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/mid_strip.log,$(BENCH_MID_STRIP_MESSAGE),$(BENCH_MID_STRIP_RUN))
+	@$(call bench_case_folder,tests/cases/bench/short_1_to_3_bytes.idx.hex,$(BENCH_FINISHED_CASES))
+	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/finished.log,$(BENCH_FINISHED_MESSAGE),$(BENCH_FINISHED_RUN))
+
+	patch -s -o - rtl/top/grebe_collector.sv $(BENCH_ABORT_FAULT) > $(BENCH_FAULTS)/grebe_collector.sv
+	@printf '%s\n' $(BENCH8_DEFINES) $(subst rtl/top/grebe_collector.sv,$(BENCH_FAULTS)/grebe_collector.sv,$(BENCH8_FILES)) \
+	  > $(BENCH_FAULTS)/collector.f
+	$(call bench_expect_failure,$(BENCH_FAULTS)/collector.f,$(BENCH_FAULTS)/collector.log,$(BENCH_ABORT_MESSAGE),$(BENCH_ABORT_RUN))

@@ -1,10 +1,20 @@
+// The design description's bench defines name the top and its lane count, the six-lane top by default.
+`ifndef GREBE_DUT
+`define GREBE_DUT grebe_lzw
+`endif
+`ifndef GREBE_LANES
+`define GREBE_LANES 6
+`endif
+
 module grebe_lzw_tb;
   timeunit 1ns;
   timeprecision 1ps;
   import grebe_tb_pkg::*;
   import grebe_tb_traffic_pkg::*;
 
-  localparam int SCAN_BITS = 4 * MAX_LANES + 4;
+  localparam int EXPECTED_LANES = `GREBE_LANES;
+  // wide enough for eight lanes and eight top chains, and a smaller top takes the low bits
+  localparam int SCAN_BITS = 4 * MAX_LANES + 8;
   localparam int WINDOW_CYCLES = 8192;
   localparam int WARMUP_CYCLES = 128;
   localparam int LATENCY_LIMIT = 18;
@@ -112,7 +122,7 @@ module grebe_lzw_tb;
   logic [SCAN_BITS-1:0] scan_in = '0;
   logic [SCAN_BITS-1:0] scan_out;
 
-  grebe_lzw dut (
+  `GREBE_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tvalid(s_axis_tvalid),
@@ -439,8 +449,8 @@ module grebe_lzw_tb;
       @(posedge clk);
     end
     reg_read(REG_ID, id);
-    if (id[31:16] != ID_MAGIC || id[15:8] != ID_VERSION || id[7:0] < 6 || id[7:0] > 8) begin
-      fail($sformatf("ID reads %08h", id));
+    if (id[31:16] != ID_MAGIC || id[15:8] != ID_VERSION || id[7:0] != 8'(EXPECTED_LANES)) begin
+      fail($sformatf("ID reads %08h, expected %08h", id, {ID_MAGIC, ID_VERSION, 8'(EXPECTED_LANES)}));
     end else begin
       num_lanes = int'(id[7:0]);
       board.num_lanes = num_lanes;
@@ -723,7 +733,7 @@ module grebe_lzw_tb;
     check_strips_done(name);
   endtask
 
-  // Every strip of a case in order on lanes 0 and 1, so that each strip meets
+  // Every strip of a case in order on every lane, so that each strip meets
   // the SRAM rows and queue slots that the strip before it left behind.
   task automatic run_in_order(string name);
     int first;
@@ -731,8 +741,9 @@ module grebe_lzw_tb;
 
     store.load(case_dir, name, first, count);
     for (int strip = first; strip < first + count; strip++) begin
-      queue_plain(0, strip, SHAPE_FULL);
-      queue_plain(1, strip, SHAPE_RANDOM);
+      for (int lane = 0; lane < num_lanes; lane++) begin
+        queue_plain(lane, strip, (lane % 2 == 0) ? SHAPE_FULL : SHAPE_RANDOM);
+      end
     end
     wait_idle(100000, name);
     check_strips_done(name);
@@ -948,13 +959,41 @@ module grebe_lzw_tb;
     return first;
   endfunction
 
-  // resets in mid-traffic
+  // Every lane must be inside a strip when a reset meant for mid-traffic
+  // comes, so each lane's position is checked and printed.
+  task automatic check_mid_strip(logic [31:0] lanes, string what);
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      int serial;
+      int left;
+      if (!lanes[lane]) begin
+        continue;
+      end
+      if (board.expected[lane].size() == 0 || !board.first_cycle.exists(board.expected[lane][0])) begin
+        fail($sformatf("%s: lane %0d had no strip under way", what, lane));
+        continue;
+      end
+      serial = board.expected[lane][0];
+      left = 0;
+      for (int i = 0; i < source.beats[lane].size(); i++) begin
+        if (source.beats[lane][i].serial == serial) begin
+          left += traffic_source::ones(source.beats[lane][i].keep);
+        end
+      end
+      note($sformatf("%s: lane %0d inside %s, %0d bytes taken at s_axis", what, lane, board.label(serial),
+                     store.in_length[board.strip_of[serial]] - left));
+    end
+  endtask
+
+  // Resets in mid-traffic. The lane resets fall on lanes 3 and 2, or on those
+  // that +stalled_lane and +boundary_lane give.
   task automatic run_resets();
     int first;
     int count;
     int serial;
     int probe;
     int id;
+    int stalled_lane;
+    int boundary_lane;
     logic [31:0] value;
     frame_t result;
 
@@ -963,12 +1002,21 @@ module grebe_lzw_tb;
       return;
     end
     start_dut(all_lanes());
+    stalled_lane = 3;
+    boundary_lane = 2;
+    void'($value$plusargs("stalled_lane=%d", stalled_lane));
+    void'($value$plusargs("boundary_lane=%d", boundary_lane));
+    if (stalled_lane < 0 || stalled_lane >= num_lanes || boundary_lane < 0 || boundary_lane >= num_lanes) begin
+      fail($sformatf("lane resets on lanes %0d and %0d, of %0d lanes", stalled_lane, boundary_lane, num_lanes));
+      return;
+    end
 
     // rst_n alone
     for (int lane = 0; lane < num_lanes; lane++) begin
       queue_plain(lane, store.at_least(first, count, 250, lane));
     end
     wait_cycles(150);
+    check_mid_strip(all_lanes(), "rst_n alone");
     reset_cycles_left = 8;
     while (rst_n) begin
       @(posedge clk);
@@ -990,6 +1038,7 @@ module grebe_lzw_tb;
       queue_plain(lane, store.at_least(first, count, 250, lane + 3));
     end
     wait_cycles(150);
+    check_mid_strip(all_lanes(), "ring_rst_n alone");
     for (int lane = 0; lane < num_lanes; lane++) begin
       stop_lane(lane);
     end
@@ -1018,7 +1067,7 @@ module grebe_lzw_tb;
 
     // lane reset with a stalled beat
     probe = store.at_least(first, count, 700, 0);
-    serial = source.queue_strip(3, probe, SHAPE_FULL, 0, 1);
+    serial = source.queue_strip(stalled_lane, probe, SHAPE_FULL, 0, 1);
     wait_cycles(100);
     ready_mode = READY_NEVER;
     begin
@@ -1028,19 +1077,20 @@ module grebe_lzw_tb;
       deadline = cycle + 5000;
       while (stalled < 8 && cycle < deadline) begin
         @(posedge clk);
-        stalled = (source.presenting && source.present_tid == 3 && !s_axis_tready) ? stalled + 1 : 0;
+        stalled = (source.presenting && source.present_tid == stalled_lane && !s_axis_tready) ? stalled + 1 : 0;
       end
       if (stalled < 8) begin
-        fail("lane 3 never held back s_axis");
+        fail($sformatf("lane %0d never held back s_axis", stalled_lane));
       end
     end
     for (int lane = 0; lane < num_lanes; lane++) begin
-      if (lane != 3) begin
+      if (lane != stalled_lane) begin
         queue_plain(lane, store.at_least(first, count, 100, lane + 2));
       end
     end
-    stop_lane(3);
-    reg_write(REG_LANE_RESET, 32'h8);
+    check_mid_strip(32'd1 << stalled_lane, "lane reset with a stalled beat");
+    stop_lane(stalled_lane);
+    reg_write(REG_LANE_RESET, 32'd1 << stalled_lane);
     ready_mode = READY_ALWAYS;
     begin
       longint deadline;
@@ -1051,40 +1101,40 @@ module grebe_lzw_tb;
         @(posedge clk);
         others_busy = 0;
         for (int lane = 0; lane < num_lanes; lane++) begin
-          if (lane != 3 && (board.expected[lane].size() > 0 || source.beats[lane].size() > 0)) begin
+          if (lane != stalled_lane && (board.expected[lane].size() > 0 || source.beats[lane].size() > 0)) begin
             others_busy = 1;
           end
         end
       end
       if (others_busy) begin
-        source.report("other lanes while lane 3 is held in reset");
+        source.report($sformatf("other lanes while lane %0d is held in reset", stalled_lane));
       end
     end
-    wait_quiet(10000, "lane 3 reset");
+    wait_quiet(10000, $sformatf("lane %0d reset", stalled_lane));
     reg_read(REG_DROPPED, value);
-    if (!value[3]) begin
-      fail($sformatf("DROPPED reads %02h after beats of lane 3 met its reset", value));
+    if (!value[stalled_lane]) begin
+      fail($sformatf("DROPPED reads %02h after beats of lane %0d met its reset", value, stalled_lane));
     end
-    settle_lanes(32'h8, "lane 3 reset");
+    settle_lanes(32'd1 << stalled_lane, $sformatf("lane %0d reset", stalled_lane));
     if (board.completed_serial[serial]) begin
-      fail("the strip on lane 3 completed although its beat was stalled when the lane was reset");
+      fail($sformatf("the strip on lane %0d completed although its beat was stalled when the lane was reset",
+                     stalled_lane));
     end
-    check_aborted("lane 3 reset");
+    check_aborted($sformatf("lane %0d reset", stalled_lane));
 
     // Release with a one-beat strip offered at once, which is delivered or
     // dropped whole, then the restarted strip, which is delivered since it is
     // accepted more than 8 cycles after the capturing edge.
     id = ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(REG_LANE_RESET), 32'h0});
     ring_wait_capture(id);
-    serial = source.queue_strip(3, tiny_strip(first, count), SHAPE_FULL, 0, 1);
-    source.delay_strip(3, source.queue_strip(3, probe, SHAPE_FULL), 9);
-    source.hold[3] = 0;
-    wait_quiet(10000, "lane 3 restart");
-    settle_lanes(32'h8, "lane 3 restart");
-    if (!board.completed_serial[serial]) begin
-      note("the strip offered as lane 3 left reset was dropped whole");
-    end
-    check_strips_done("after the lane 3 reset");
+    serial = source.queue_strip(stalled_lane, tiny_strip(first, count), SHAPE_FULL, 0, 1);
+    source.delay_strip(stalled_lane, source.queue_strip(stalled_lane, probe, SHAPE_FULL), 9);
+    source.hold[stalled_lane] = 0;
+    wait_quiet(10000, $sformatf("lane %0d restart", stalled_lane));
+    settle_lanes(32'd1 << stalled_lane, $sformatf("lane %0d restart", stalled_lane));
+    note($sformatf("lane %0d reset with a stalled beat: the strip offered as it left reset delivered %0b", stalled_lane,
+                   board.completed_serial[serial]));
+    check_strips_done($sformatf("after the lane %0d reset", stalled_lane));
 
     // lane reset near a strip boundary
     begin
@@ -1097,48 +1147,50 @@ module grebe_lzw_tb;
       longint deadline;
       strip_a = store.at_least(first, count, 600, 0);
       strip_b = store.at_least(first, count, 250, 3);
-      done_before = board.completed[2];
-      serial_a = source.queue_strip(2, strip_a, SHAPE_FULL, 0, 1);
-      serial_b = source.queue_strip(2, strip_b, SHAPE_FULL, 0, 1);
+      done_before = board.completed[boundary_lane];
+      serial_a = source.queue_strip(boundary_lane, strip_a, SHAPE_FULL, 0, 1);
+      serial_b = source.queue_strip(boundary_lane, strip_b, SHAPE_FULL, 0, 1);
       while (!board.first_cycle.exists(serial_b)) begin
         @(posedge clk);
       end
-      stop_lane(2);
-      reg_write(REG_LANE_RESET, 32'h4);
+      check_mid_strip(32'd1 << boundary_lane, "lane reset near a strip boundary");
+      stop_lane(boundary_lane);
+      reg_write(REG_LANE_RESET, 32'd1 << boundary_lane);
 
       // count read once idle
       deadline = cycle + 5000;
       do begin
         wait_cycles(COPY_CYCLES);
         reg_read(REG_STATUS, value);
-      end while (value[2] && cycle < deadline);
-      if (value[2]) begin
-        fail($sformatf("STATUS reads %08h long after lane 2 was reset", value));
+      end while (value[boundary_lane] && cycle < deadline);
+      if (value[boundary_lane]) begin
+        fail($sformatf("STATUS reads %08h long after lane %0d was reset", value, boundary_lane));
       end
-      reg_read(REG_STRIPS_DONE + 8'd8, value);
+      reg_read(REG_STRIPS_DONE + 8'(4 * boundary_lane), value);
       done_now = int'(value[15:0]);
-      wait_quiet(5000, "lane 2 reset near a strip boundary");
-      settle_lanes(32'h4, "lane 2 reset");
-      if (done_now != board.completed[2]) begin
-        fail($sformatf("STRIPS_DONE of lane 2 reads %0d after the reset, and %0d strips left complete", done_now,
-                       board.completed[2]));
+      wait_quiet(5000, $sformatf("lane %0d reset near a strip boundary", boundary_lane));
+      settle_lanes(32'd1 << boundary_lane, $sformatf("lane %0d reset", boundary_lane));
+      if (done_now != board.completed[boundary_lane]) begin
+        fail($sformatf("STRIPS_DONE of lane %0d reads %0d after the reset, and %0d strips left complete", boundary_lane,
+                       done_now, board.completed[boundary_lane]));
       end
-      note($sformatf("lane 2 reset near a strip boundary: %0d of strips A and B completed", done_now - done_before));
+      note($sformatf("lane %0d reset near a strip boundary: %0d of strips A and B completed", boundary_lane,
+                     done_now - done_before));
       if (board.completed_serial[serial_b] && !board.completed_serial[serial_a]) begin
-        fail("strip B completed on lane 2 although strip A ahead of it was aborted");
+        fail($sformatf("strip B completed on lane %0d although strip A ahead of it was aborted", boundary_lane));
       end
 
       // resend uncounted strips
       reg_write(REG_LANE_RESET, 0);
       wait_cycles(SETTLE_CYCLES);
-      source.hold[2] = 0;
+      source.hold[boundary_lane] = 0;
       if (done_now - done_before < 1) begin
-        queue_plain(2, strip_a);
+        queue_plain(boundary_lane, strip_a);
       end
       if (done_now - done_before < 2) begin
-        queue_plain(2, strip_b);
+        queue_plain(boundary_lane, strip_b);
       end
-      wait_idle(10000, "lane 2 strips sent again");
+      wait_idle(10000, $sformatf("lane %0d strips sent again", boundary_lane));
     end
     check_aborted("end of resets");
     check_strips_done("end of resets");
@@ -1201,10 +1253,13 @@ module grebe_lzw_tb;
     wait_idle(10000, what);
   endtask
 
+  // Lane 4, or the lane that +isolated_lane gives, is isolated in mid-strip.
   task automatic run_isolation();
     int first;
     int count;
     int serial;
+    int lane_off;
+    logic [31:0] lane_bit;
     logic [31:0] value;
 
     store.load(case_dir, "mixed", first, count);
@@ -1212,39 +1267,78 @@ module grebe_lzw_tb;
       return;
     end
     start_dut(all_lanes());
+    lane_off = 4;
+    void'($value$plusargs("isolated_lane=%d", lane_off));
+    if (lane_off < 0 || lane_off >= num_lanes) begin
+      fail($sformatf("lane %0d isolated, of %0d lanes", lane_off, num_lanes));
+      return;
+    end
+    lane_bit = 32'd1 << lane_off;
 
     // isolation mid-strip
     ready_mode = READY_RANDOM;
     ready_percent = 40;
-    serial = source.queue_strip(4, store.longest(first, count), SHAPE_FULL, 0, 1);
+    serial = source.queue_strip(lane_off, store.longest(first, count), SHAPE_FULL, 0, 1);
     for (int lane = 0; lane < num_lanes; lane++) begin
-      if (lane != 4) begin
+      if (lane != lane_off) begin
         queue_plain(lane, store.at_least(first, count, 250, lane));
       end
     end
-    while (!board.packet_open[4] && !board.completed_serial[serial]) begin
+    while (!board.packet_open[lane_off] && !board.completed_serial[serial]) begin
       @(posedge clk);
     end
     if (board.completed_serial[serial]) begin
-      fail("lane 4 finished its strip before it could be isolated");
+      fail($sformatf("lane %0d finished its strip before it could be isolated", lane_off));
     end
-    stop_lane(4);
-    reg_write(REG_ISOLATE, 32'h10);
-    if (scan_out[19:16] != 4'd0) begin
-      fail($sformatf("scan_out of isolated lane 4 reads %h", scan_out[19:16]));
+    check_mid_strip(lane_bit, "isolation mid-strip");
+    stop_lane(lane_off);
+    reg_write(REG_ISOLATE, lane_bit);
+    if (scan_out[4 * lane_off +: 4] != 4'd0) begin
+      fail($sformatf("scan_out of isolated lane %0d reads %h", lane_off, scan_out[4 * lane_off +: 4]));
     end
     ready_mode = READY_ALWAYS;
-    wait_quiet(10000, "lane 4 isolated");
-    if (board.aborted[4] == 0) begin
-      fail("lane 4 was isolated with its packet open, and the packet was not closed with TUSER");
+    wait_quiet(10000, $sformatf("lane %0d isolated", lane_off));
+    if (board.aborted[lane_off] == 0) begin
+      fail($sformatf("lane %0d was isolated with its packet open, and the packet was not closed with TUSER", lane_off));
     end
-    settle_lanes(32'h10, "lane 4 isolated");
-    check_aborted("lane 4 isolated");
+    settle_lanes(lane_bit, $sformatf("lane %0d isolated", lane_off));
+    check_aborted($sformatf("lane %0d isolated", lane_off));
     reg_read(REG_STATUS, value);
-    if (value[4] || value[12]) begin
-      fail($sformatf("STATUS reads %08h with lane 4 isolated and idle", value));
+    if (value[lane_off] || value[8 + lane_off]) begin
+      fail($sformatf("STATUS reads %08h with lane %0d isolated and idle", value, lane_off));
     end
-    release_isolation(32'h10, first, count, "lane 4 released");
+    release_isolation(lane_bit, first, count, $sformatf("lane %0d released", lane_off));
+
+    // The lane is isolated again while m_axis is stopped and every lane has
+    // beats waiting, so that its closing beat waits beside theirs.
+    reg_write(REG_ISOLATE, 0);
+    wait_cycles(SETTLE_CYCLES);
+    serial = source.queue_strip(lane_off, store.longest(first, count), SHAPE_FULL, 0, 1);
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      if (lane != lane_off) begin
+        queue_plain(lane, store.at_least(first, count, 250, 3));
+      end
+    end
+    while (!board.packet_open[lane_off] && !board.completed_serial[serial]) begin
+      @(posedge clk);
+    end
+    if (board.completed_serial[serial]) begin
+      fail($sformatf("lane %0d finished its strip before it could be isolated behind a stopped m_axis", lane_off));
+    end
+    ready_mode = READY_NEVER;
+    wait_cycles(200);
+    check_mid_strip(lane_bit, "isolation behind a stopped m_axis");
+    stop_lane(lane_off);
+    reg_write(REG_ISOLATE, lane_bit);
+    wait_cycles(SETTLE_CYCLES);
+    ready_mode = READY_ALWAYS;
+    wait_quiet(10000, $sformatf("lane %0d isolated behind a stopped m_axis", lane_off));
+    if (board.aborted[lane_off] == 0) begin
+      fail($sformatf("lane %0d was isolated behind a stopped m_axis, and its packet was not closed with TUSER", lane_off));
+    end
+    settle_lanes(lane_bit, $sformatf("lane %0d isolated behind a stopped m_axis", lane_off));
+    check_aborted($sformatf("lane %0d isolated behind a stopped m_axis", lane_off));
+    source.hold[lane_off] = 0;
 
     // lanes off
     reg_write(REG_ISOLATE, all_lanes());
@@ -1470,7 +1564,13 @@ module grebe_lzw_tb;
       fail($sformatf("BIST_STATE reads %08h 3,000 cycles after a start on every lane", state));
     end
     for (int lane = 0; lane < num_lanes; lane++) begin
-      expect_reg(REG_BIST_FAIL + 8'(4 * lane), 0, 32'hFFFF_FFFF, "BIST fail bits after a run on every lane");
+      logic [31:0] fail_bits;
+      reg_read(REG_BIST_FAIL + 8'(4 * lane), fail_bits);
+      note($sformatf("BIST on every lane: lane %0d done %0b, BIST_FAIL reads %08h", lane, state[8 + lane], fail_bits));
+      if (fail_bits != 0) begin
+        fail($sformatf("BIST fail bits after a run on every lane: register %02h reads %08h, expected 00000000",
+                       REG_BIST_FAIL + 8'(4 * lane), fail_bits));
+      end
     end
     for (int lane = 0; lane < num_lanes; lane++) begin
       queue_plain(lane, held_first + HELD_LONG - 1 - lane, SHAPE_RANDOM);
@@ -1606,6 +1706,7 @@ module grebe_lzw_tb;
     // TIDs naming no lane
     for (int tid = num_lanes; tid < TIDS; tid += 3) begin
       queue_plain(tid, first + tid % count, SHAPE_SINGLE);
+      note($sformatf("TID %0d names no lane: %0d beats sent", tid, source.beats[tid].size()));
     end
     wait_quiet(5000, "beats with a TID naming no lane");
     wait_cycles(COPY_CYCLES);
@@ -1627,6 +1728,9 @@ module grebe_lzw_tb;
     wait_idle(20000, "strips on every lane");
     wait_cycles(COPY_CYCLES);
     check_strips_done("ring");
+    for (int lane = 0; lane < num_lanes; lane++) begin
+      note($sformatf("TID %0d: %0d strips complete on lane %0d", lane, board.completed[lane], lane));
+    end
 
     // open strip in STATUS
     void'(source.queue_strip(num_lanes - 1, store.at_least(first, count, 40, 0), SHAPE_FULL));
