@@ -234,6 +234,12 @@ $(3)-cts: $$($(1))/5_cts.odb
 $(3)-route: $$($(1))/6_route.odb
 $(3)-finish: $$($(1))/7_finish.odb
 
+# placed timing of the distributor's and collector's trunks, with their reach from the pins' coordinates
+.PHONY: $(3)-trunks
+$(3)-trunks: $$($(1))/4_place.odb
+	$$(call run_layout,flow/top/trunk_timing.tcl,$$($(1))/logs/4_place_trunks.log,$$($(1)_SETTINGS))
+	@cat $$($(1))/reports/4_place_trunks.rpt
+
 $(3)-early: $$($(1))/4_place.checked $$(LANE_TYPICAL_LIB)
 	signoff run signoff/$(2).toml --early $$($(1))/4_place.def -D lane_views=$$(LANE_VIEWS) --out $$($(1))/early
 endef

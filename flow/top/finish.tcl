@@ -38,3 +38,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 report_clock_skew > $results/reports/7_final_clock.rpt
 report_clock_skew -hold >> $results/reports/7_final_clock.rpt
 write_figures $results/7_finish.figures finish
+
+# each lane's clock pin against the top registers' mean arrival at both corners, on the extracted wires
+source [file join $flow_dir common sram_clock.tcl]
+source [file join $flow_dir top lane_clock.tcl]
+set report [open $results/reports/7_final_lane_clock.rpt w]
+puts $report [report_lane_clock $lane_master clk]
+close $report

@@ -21,3 +21,10 @@ set chain_port_span 60.0
 # within the lane's height: from the two southern lanes the north edge lies 900 um away, and their scan
 # outputs, timed in the functional modes too, missed the clock by 40 ps on global routes.
 set lane_chain_ports beside
+
+# Trunks: the stream pins stand 460 to 520 um from the farthest lanes. Global placement puts each stage where
+# its pins and its loads pull it, which meets the clock with both trunks' two stages. Moving the lane port
+# stages level with their lanes' pins (lane_port_stages 1) took the route stage's setup slack from +107.9
+# to +43.0 ps, and the repair inserted 2,222 hold buffers against 1,603, since the stages' valid and credit
+# logic stays at the arbiter.
+set lane_port_stages 0

@@ -9,6 +9,79 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Trunk stages at the lanes' pins (lane_port_stages in the settings): each register that drives a lane's
+# input pin, and each register behind a clamp gate on a lane's output pin, moves level with that pin, so that
+# the trunk's long wires run between the stages and not between a lane and its port stage.
+if {[info exists lane_port_stages] && $lane_port_stages} {
+  proc is_flop {inst} { string match {SDF*} [[$inst getMaster] getName] }
+  proc is_repeater {inst} { regexp {^(INV|BUF)} [[$inst getMaster] getName] }
+  proc net_driver {net} {
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { return [$other getInst] } }
+    return ""
+  }
+  proc inst_net {inst output} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal] == $output} {
+        return [$iterm getNet]
+      }
+    }
+    return "NULL"
+  }
+  # the register that drives a net, through inverters and buffers
+  proc driving_flop {net} {
+    for {set hops 0} {$hops < 3 && $net ne "NULL"} {incr hops} {
+      set driver [net_driver $net]
+      if {$driver eq ""} { return "" }
+      if {[is_flop $driver]} { return $driver }
+      if {![is_repeater $driver]} { return "" }
+      set net [inst_net $driver 0]
+    }
+    return ""
+  }
+  # the registers that a net feeds, through up to two gates of one load each (a repeater or a register's
+  # synchronous reset)
+  proc loaded_flops {net {depth 2}} {
+    set flops {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[is_flop $inst]} { lappend flops $inst; continue }
+      set out [inst_net $inst 1]
+      if {$depth > 0 && $out ne "NULL" && [llength [$out getITerms]] <= 2} {
+        lappend flops {*}[loaded_flops $out [expr {$depth - 1}]]
+      }
+    }
+    return $flops
+  }
+  set moved 0
+  foreach lane [[ord::get_db_block] getInsts] {
+    if {[[$lane getMaster] getName] ne $lane_master} continue
+    foreach iterm [$lane getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+      set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+      set stages {}
+      if {[$iterm isInputSignal]} {
+        set flop [driving_flop $net]
+        if {$flop ne ""} { lappend stages $flop }
+      } else {
+        # through the clamp gate on the lane's output
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [$load getInst] eq $lane} continue
+          set out [inst_net [$load getInst] 1]
+          if {$out ne "NULL"} { lappend stages {*}[loaded_flops $out] }
+        }
+      }
+      foreach inst $stages {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+        incr moved
+      }
+    }
+  }
+  puts "trunk port stages moved level with their lane pins: $moved"
+}
+
 # Scan chains: the top's own chains take the last scan ports (own_chains in the settings). The clk flops
 # split at the column's middle into the west strip and the east strip, and each strip by height
 # into as many parts as it has chains. Each clk chain runs from its ports along the outer half of its strip,
