@@ -16,7 +16,16 @@ estimate_parasitics -placement
 # Trees for clk and ring_clk. Each lane's clk pin is a sink that carries the lane's own insertion delay,
 # which the tree builder takes from the clock tree path arcs of the lane's slow timing view, so the top's
 # registers are balanced against the lanes' registers and not against their clock pins.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+if {[info exists lane_clock_lead]} {
+  # each lane's clock pin asked lane_clock_lead ps before the balance with the top's registers
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} continue
+    set_clock_latency -clock clk [expr {-$lane_clock_lead}] [get_pins [$inst getName]/clk]
+  }
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -latency_as_skew
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -28,3 +28,11 @@ set lane_chain_ports beside
 # to +43.0 ps, and the repair inserted 2,222 hold buffers against 1,603, since the stages' valid and credit
 # logic stays at the arbiter.
 set lane_port_stages 0
+
+# Clock. With grebe_lzw's skew bound of 30 ps the lanes' registers came 16 to 43 ps after the top registers'
+# mean at SS and -4 to +24 ps at FF (extracted, finish stage), and the routed top held 1,603 hold buffers,
+# most on the paths from the earliest lane into the collector. A bound of 15 ps keeps them 24 to 38 ps late at
+# SS and 3 to 16 ps late at FF, none early, with 1,534. Asking each lane's pin 25 ps earlier
+# (lane_clock_lead) put them within -1 to +9 ps at SS and -10 to -3 ps at FF, which took 2,769 hold buffers:
+# as in grebe_lzw, a lane early at FF costs hold delay on its outputs into the collector.
+set clock_max_skew 15
