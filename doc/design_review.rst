@@ -6,8 +6,10 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R15
 are the faults found then. Rows S1 to S4 come from a second reading of the plan
 that worked lane resets, isolation and BIST through traffic, and every one of
-its cases held against the plan as written. Each fix is part of the Grebe-LZW
-Specification and the Grebe-LZW Interface Specification.
+its cases held against the plan as written. Rows D1 to D4 come from the review
+of the plan's eight-lane derivative, ``grebe_lzw8``, before its build. Each fix
+is part of the Grebe-LZW Specification and the Grebe-LZW Interface
+Specification.
 
 The last column names the run that covers the case. Testbench runs are named as
 in the specification's Verification section, model tests are under tests/model,
@@ -205,3 +207,44 @@ and flow runs are recorded under runs/.
        honoured.
      - bist run, start raced against the first beat of a strip over a range of
        offsets
+   * - D1
+     - none (rejected)
+     - The derivative's limits carry cells = 30,000, below the 30,168 placed
+       instances of the eight-lane trial, so it seemed the derivative could
+       never pass its size check.
+     - No change. The size check holds the synthesized netlist to 1.5 times
+       cells (45,000) and counts no placed cell. The plan now says so.
+     - the derivative's size check and its synth_cells figure: 20,862 cells
+       synthesized (sign-off of grebe_lzw8, runs/ record 18)
+   * - D2
+     - major
+     - The plan placed the released lane in the derivative as it is, yet no
+       GDS, netlist or parasitics of the lane are committed, so a clean
+       checkout would have no lane for the derivative's GDS merge, LVS and
+       flat timing, and no lane run in the same sign-off.
+     - ``make signoff`` builds the lane from its frozen sources for both tops,
+       signs it off in the same run and holds its layout to release 1.2's,
+       time stamps aside.
+     - ``make lane-unchanged`` in the release run on a clean clone (runs/
+       record 18)
+   * - D3
+     - none (rejected)
+     - The derivative's limits have no power table, so its VDD_LZ drop might
+       leave out the SRAMs' power or the lanes'.
+     - No change. Each lane copy counts at the top with its own sign-off run's
+       power, in which the lane's limits set each SRAM at 1.5 mW, as in
+       ``grebe_lzw``. The top's VDD_LZ total must read about eight times a
+       lane's power (about 220 mW).
+     - the derivative's first power and static drop run with the lane's run
+       in place: VDD_LZ total against eight lanes' power (runs/ record 18)
+   * - D4
+     - minor
+     - The plan gave the north band as 71.5 um "that the six-lane top gives"
+       (it gives 67.8 um) and the trunk reach as half the column (490 um),
+       while the stream pins at the middle of the edges stand about 30 um north
+       of the column's centre.
+     - Figures corrected: the trunks reach about 460 um south and 400 um north,
+       as the pins' and the lane pins' coordinates give, and each stage stands
+       where its pins and loads place it.
+     - placed timing of both trunks at SS and hold at FF (``make
+       top8-trunks``, runs/ record 18)

@@ -5,7 +5,8 @@ Grebe-LZW Interface Specification
 Grebe-LZW (``grebe_lzw``) compresses the strips of a rendered band into TIFF
 LZW. A strip arrives as one packet on a 128-bit AXI4-Stream input, and the
 packet's TID names the lane that compresses it. Each of the NUM_LANES lanes
-(``lzw_lane``, six in this build) takes one byte a cycle. The packed codes of
+(``lzw_lane``, six in ``grebe_lzw`` and eight in its derivative ``grebe_lzw8``,
+section Eight-Lane Derivative) takes one byte a cycle. The packed codes of
 a strip leave as one packet on a 128-bit AXI4-Stream output, with TID set to
 the lane. Control and status are reached over a register ring on its own clock.
 The lanes are placed on the switched rail VDD_LZ, the top on the always-on rail
@@ -790,3 +791,62 @@ stream, which the lane rules of the Grebe-LZW Specification define exactly.
      - They act in ring order.
    * - Beats from several lanes ready for m_axis
      - Round robin, one beat at a time.
+
+
+Eight-Lane Derivative
+=====================
+
+``grebe_lzw8`` is the same design as ``grebe_lzw`` with eight lanes (N = 8) and
+five clk scan chains of the top's own, built beside it from the same sources
+and the same lane layout. Its ports, registers and rules are those above with
+N = 8, except as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``grebe_lzw``
+     - ``grebe_lzw8``
+   * - lanes (N)
+     - 6
+     - 8
+   * - ID reset value
+     - 0x4C5A0306
+     - 0x4C5A0308
+   * - TID reaching a lane
+     - 0 to 5
+     - 0 to 7
+   * - TID dropped and counted in BAD_TID
+     - 6 to 15
+     - 8 to 15
+   * - scan_in, scan_out width
+     - 4N+4 = 28
+     - 4N+6 = 38
+   * - top's own clk chains
+     - 3 (chains 24 to 26)
+     - 5 (chains 32 to 36)
+   * - ring_clk chain
+     - 27
+     - 37
+   * - lane chains' ports
+     - north edge
+     - beside each lane: scan_in on the west edge and scan_out on the east
+       edge, within the lane's height
+   * - [N-1:0] register fields
+     - 6 bits
+     - 8 bits
+
+Lane i stands i places from the north end of the column in both tops. In
+``grebe_lzw8`` chains 4i to 4i+3 of lane i enter on the west edge and leave on
+the east edge level with the lane. Chains 32 and 33 serve the south and north
+halves of the west strip, with their ports on the west edge at the column's
+south and north ends. Chains 34, 35 and 36 serve the east strip in three parts
+of equal count, with their ports on the east edge at the column's south end,
+at the south end of its middle third and at its north end. Chain 37 is the
+ring_clk chain, with its ports on the north edge. Each of the top's chains is
+shorter than a lane chain (1,647 flip-flops), so the lane chains set the shift
+count in both tops.
+
+The streams, the register ring, the resets, the power-down rules and the
+latency and throughput definitions are unchanged. With eight lanes at one
+byte a cycle the collector must carry up to 96 of m_axis's 128 bits a cycle.

@@ -10,6 +10,9 @@ nearest 191,000. First synthesis gave 31,553 cells a lane against an estimate
 of 22,000, so six lanes (about 237,000 placed instances) come nearest, and
 throughput follows at six bytes a cycle. The design is built in ASAP7 with the kit's stock corners (SS 0.63 V 100 C, TT, FF).
 
+A derivative top ``grebe_lzw8`` places eight lanes beside it (Eight-Lane
+Derivative).
+
 There are two hardened levels. The lane ``lzw_lane`` is placed NUM_LANES times
 on the rail VDD_LZ, which the board regulator switches off between jobs. The top
 ``grebe_lzw`` is on the always-on rail VDD and holds the distributor, the
@@ -509,7 +512,8 @@ Test
 
 Scan chains follow clock and power domains and never cross them. Each lane has
 four chains on clk, brought to top ports through the clamps. The top has three
-chains on clk and one on ring_clk, so it has 4N+4 scan inputs and outputs. The
+chains on clk and one on ring_clk, so it has 4N+4 scan inputs and outputs (five
+on clk and 4N+6 in ``grebe_lzw8``, section Eight-Lane Derivative). The
 longest chain sets the tester's shift count, so none of the top's chains may be
 longer than a lane chain (1,647 flip-flops): the clk chains take the west strip
 and the south and north halves of the east strip by count, each with its ports
@@ -1036,6 +1040,136 @@ three lanes' bundles, about 220 wires, pass any point of a half column. On M5
 alone (48 nm pitch) that is about 15 um of tracks at full use and 30 um at half
 use, M7 (64 nm pitch, shared with the straps) adds room, and the rest of each
 50 um strip holds the registers, clamps and repeaters.
+
+
+Eight-Lane Derivative
+=====================
+
+The specification's nominal configuration is eight lanes, 96 SRAMs as placed
+and eight bytes a cycle at s_axis. Beside the six-lane release, which is kept
+as released, a second top level ``grebe_lzw8`` places eight copies of the
+unchanged lane for a printer line with a faster rasterizer. It is the same
+design with other parameters, built from the same checkout, and its ports,
+registers and rules are those of ``grebe_lzw`` with N = 8 (Grebe-LZW Interface
+Specification, Eight-Lane Derivative). Clocks, modes, supplies, resets and port
+prefixes are those of ``grebe_lzw``.
+
+Build
+-----
+
+The lane is built once from its frozen sources and both tops take its GDS, LEF,
+timing views, netlist and parasitics. ``make signoff`` signs it off in the same
+run as both tops and holds its layout to release 1.2's, time stamps aside.
+``grebe_lzw8``'s top module is written by ``scripts/derive_top.py`` from
+``grebe_lzw``'s source with only the module name and two parameter defaults
+changed: NUM_LANES = 8 and CLK_CHAINS = 5, the number of the top's own clk
+scan chains, which is 3 in ``grebe_lzw``. Every unit has one source.
+
+Both tops run through the same layout scripts. They find the lanes, pins and
+bump columns by query and derive the outline, the column, the strips, the grid
+and the chains' port spans from the lane count and the lane's size, and each
+top's own settings (``flow/top/setup.tcl``, with ``flow/top/grebe_lzw8.tcl``
+over it for the derivative) hold only what differs: the scan chains, the lane
+chains' port edges and the clock tree's skew bound. ``grebe_lzw``'s release
+layout rebuilds byte for byte from the shared scripts.
+
+Outline and Floorplan
+---------------------
+
+The column is 8 x 116.640 + 7 x 6.48 = 978.48 um tall, from y = 2.16 to
+980.64 um, and the outline is 350 x 1,050 um on the 50 um bump grid (367,500
+um2, the limit of the die area goal). The strips are 60.5 um west and 60.8 um
+east of the 228.744 um lanes, as in ``grebe_lzw``. The die is 71.5 um taller
+than the column (67.8 um in ``grebe_lzw``), and with the column 2.16 um above the
+south edge the north band is 69.4 um (65.6 um). The lanes stand in one column, all R0, lane 0 at the
+north, with channels of 6.48 um, each with 16 rows of repeaters, so that no wire
+crosses the column whole.
+
+s_axis, clk and rst_n are within 40 um of the middle of the west edge (485 to
+565 um), and m_axis within 40 um of the middle of the east edge. The ring and
+test controls are on the north edge.
+
+Trunks
+------
+
+On the placed top the stream pins' middles stand at y = 521.9 um (west) and
+515.5 um (east), and the lanes' stream pins run from 46.5 to 934.7 um (in_*)
+and from 47.1 to 916.1 um (out_*). The distributor's trunk thus reaches 475 um
+south and 413 um north, and the collector's 469 um south and 401 um north,
+against 360 and 282 um, and 349 and 274 um, in ``grebe_lzw``.
+
+Each trunk keeps its two stages. Placement puts each stage where its pins and
+loads pull it: the broadcast stage and the collector's landing and output
+stages beside the stream pins, the distributor's lane port stage between y =
+157 and 819 um, and the collector's first stage between 316 and 584 um. The
+placed timing of every stage at SS, with hold at FF (``make top8-trunks``,
+placement estimates, ideal clocks), leaves the smallest setup slack of +123.6
+ps from the lane port stage into the lanes, so no stage is added, and the
+End-of-Information latency stays 16 cycles (Latency). Moving the lane port
+stages level with their lanes' pins lost 65 ps of setup at the route stage and
+took more hold buffers, since their valid and credit logic stays at the
+arbiter, and is not used.
+
+Clock Tree
+----------
+
+clk enters at the west edge among the s_axis pins, and its tree spans the
+1,050 um column. The tree is balanced against each lane's insertion delay as in
+``grebe_lzw``, with a skew bound of 15 ps against ``grebe_lzw``'s 30. With the
+30 ps bound the lanes' registers came 16 to 43 ps after the top registers' mean
+at SS and -4 to +24 ps at FF, on the extracted wires of the finish stage. With
+15 ps they come 24 to 38 ps after it at SS and 3 to 16 ps after it at FF, and
+none is early at FF. A lane whose registers are early at FF needs hold delay on
+its outputs into the collector: asking each lane's clock pin 25 ps earlier put
+the lanes within -10 to -3 ps at FF and raised the top's hold buffers from 1,534
+to 2,769. The finish stage reports each lane's arrival against the top's mean at
+both corners.
+
+Grid and Bumps
+--------------
+
+The grid is ``grebe_lzw``'s, derived from the outline: an M8 and M9 mesh over
+the die, M9 straps under every bump column, VDD_LZ and VSS over the column and
+VDD and VSS in the strips and the north band. The bumps stand at (25 + 50i, 25
++ 50j) um, 7 columns by 21 rows, with VDD_LZ and VSS over the five columns above
+the lanes: 24 bumps of VDD, 47 of VDD_LZ and 76 of VSS. The lanes stand at a
+pitch of 123.12 um, which meets the 50 um bump grid at more offsets than six
+lanes do, so each lane's supply node sees the bumps at another distance.
+
+Scan
+----
+
+The lane chains keep their 1,647 flip-flops and set the shift count. The top's
+5,636 clk flip-flops lie about 1,840 in the west strip and 3,800 in the east,
+where the collector stands, so four chains by strip would leave two of about
+1,900 in the east. Five chains split the west strip by count into a south and
+a north part (918 and 917 flip-flops) and the east strip into three (1,267
+each), and the ring_clk chain (436) runs around the column as in
+``grebe_lzw``. Each runs out from its ports along the outer
+half of its strip and back along the inner half. Their ports stand on their
+strip's edge at the end of their part of the column, the chains of one edge
+dividing its height evenly. The lane chains' ports stand beside their lanes,
+scan_in on the west edge and scan_out on the east edge: from the two southern
+lanes the north edge lies 900 um away, and those scan outputs, timed in the
+functional modes too, missed the clock by 39 ps on global routes with their
+ports on the north edge.
+
+ID, Cells and SRAMs
+-------------------
+
+ID reads 0x4C5A0308: version 0x03, as the RTL is release 1.2's, and NUM_LANES =
+8. The top synthesizes to 20,795 cells (16,413 with six lanes) and its release
+layout holds 32,020 cells, 490 of them spare cells in 37 clusters on a grid of
+7 by 16 over its core. The eight lanes hold 96 SRAMs.
+
+Latency and Output Band
+-----------------------
+
+The latency path of Latency has no stage that depends on the lane count, and
+the bench's latency run gives 16 cycles on the derivative too. On random data
+eight lanes need 96 of m_axis's 128 bits a cycle (75%). The collector's round
+robin and its landing buffers sustain it: in the sustained random-data run with
+all eight lanes offered at once, the smallest lane takes 0.998 bytes a cycle.
 
 
 Model Checking
