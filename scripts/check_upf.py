@@ -97,6 +97,7 @@ def tcl_list(text):
 class PowerIntent:
     def __init__(self, path):
         self.variables = {}
+        self.design_top = None
         self.nets = []
         self.domains = {}
         self.strategies = {}
@@ -157,6 +158,9 @@ class PowerIntent:
         if len(positionals) != POSITIONALS.get(name, 1):
             raise Unparsed(f"{name} takes {POSITIONALS.get(name, 1)} names, {len(positionals)} given")
         getattr(self, "on_" + name, lambda *_: None)(positionals, options)
+
+    def on_set_design_top(self, names, options):
+        self.design_top = names[0]
 
     def on_set(self, names, options):
         self.variables[names[0]] = names[1]
@@ -483,11 +487,13 @@ def strategy_of(intent, domain_name, instance, port):
     return chosen[0]
 
 
-def check_netlist(check, intent, netlist, functions, outputs, label, test_port):
+def check_netlist(check, intent, netlist, functions, outputs, label, test_port, module):
     lanes = sorted(name for name, master in netlist.masters.items() if master == LANE_MASTER)
 
     # domains against lane instances
     faults = []
+    if intent.design_top != module:
+        faults.append(f"set_design_top names {intent.design_top}, but {label} holds {module}")
     domain_of = {}
     for name, domain in intent.domains.items():
         for element in domain["elements"]:
@@ -596,7 +602,7 @@ def main():
         outputs = [bit for port, kind in lane.ports.items() if kind == "output" for bit in lane.widths[port]]
         for path in args.top_netlist:
             top = next(iter(read_verilog(path).values()))
-            check_netlist(check, intent, Netlist(top, lane, lefs), functions, outputs, path, args.test_port)
+            check_netlist(check, intent, Netlist(top, lane, lefs), functions, outputs, path, args.test_port, top.name)
     except (OSError, KeyError, ValueError, IndexError, StopIteration) as error:
         print(f"FAIL  check could not run: {type(error).__name__}: {error}")
         sys.exit(1)

@@ -42,7 +42,9 @@ def commit_state():
 
 def main():
     parser = argparse.ArgumentParser(description="gather the hand-off views of both levels with a manifest")
-    parser.add_argument("--build", required=True, help="build folder that holds lane/ and top/")
+    parser.add_argument("--build", required=True, help="build folder that holds lane/ and the top's folder")
+    parser.add_argument("--design", default="grebe_lzw", help="the top level's module")
+    parser.add_argument("--top-dir", default="top", help="the top level's folder in the build folder")
     parser.add_argument("--lane-run", required=True, help="whole sign-off run of the lane")
     parser.add_argument("--top-run", required=True, help="whole sign-off run of the top")
     parser.add_argument("--views", required=True, help="the top's timing views and abstract")
@@ -55,7 +57,8 @@ def main():
     runs = {"lane": read_run(args.lane_run), "top": read_run(args.top_run)}
     lane = os.path.join(args.build, "lane")
     lane_views = os.path.join(lane, "routed_views")
-    top = os.path.join(args.build, "top")
+    design = args.design
+    top = os.path.join(args.build, args.top_dir)
     top_views = f"make handoff, flow/top/views.tcl on {os.path.abspath(top)}/final.odb"
 
     # destination, source, where it came from, and the run whose recorded input it must equal
@@ -64,29 +67,32 @@ def main():
         ("lzw_lane/lzw_lane.lef", os.path.join(lane_views, "lzw_lane.lef"), "lane layout",
          "build/lane/routed_views/lzw_lane.lef"),
         ("lzw_lane/lzw_lane.v", os.path.join(args.lane_run, "layout", "final.v"), "lane sign-off", None),
-        ("grebe_lzw/grebe_lzw.gds", os.path.join(top, "final.gds"), "top layout", "build/top/final.gds"),
-        ("grebe_lzw/grebe_lzw.lef", os.path.join(args.views, "grebe_lzw.lef"), top_views, None),
-        ("grebe_lzw/grebe_lzw.v", os.path.join(args.top_run, "layout", "final.v"), "top sign-off", None),
-        ("grebe_lzw/grebe_lzw.upf", args.upf, "repository", None),
+        (f"{design}/{design}.gds", os.path.join(top, "final.gds"), "top layout", f"build/{args.top_dir}/final.gds"),
+        (f"{design}/{design}.lef", os.path.join(args.views, f"{design}.lef"), top_views, None),
+        (f"{design}/{design}.v", os.path.join(args.top_run, "layout", "final.v"), "top sign-off", None),
+        (f"{design}/{design}.upf", args.upf, "repository", None),
     ]
     for corner in CORNERS:
         files.append((f"lzw_lane/lzw_lane_{corner}.lib", os.path.join(lane_views, f"lzw_lane_{corner}.lib"),
                       "lane layout", f"build/lane/routed_views/lzw_lane_{corner}.lib"))
-        files.append((f"grebe_lzw/grebe_lzw_{corner}.lib", os.path.join(args.views, f"grebe_lzw_{corner}.lib"),
+        files.append((f"{design}/{design}_{corner}.lib", os.path.join(args.views, f"{design}_{corner}.lib"),
                       top_views + f" with the top sign-off's {corner.upper()} parasitics", None))
     for corner in SPEF_CORNERS:
-        for level, run in (("lzw_lane", args.lane_run), ("grebe_lzw", args.top_run)):
+        for level, run in (("lzw_lane", args.lane_run), (design, args.top_run)):
             files.append((f"{level}/{level}_{corner}.spef", os.path.join(run, "parasitics", f"{corner}.spef"),
                           f"{'lane' if level == 'lzw_lane' else 'top'} sign-off", None))
-    for level in ("lzw_lane", "grebe_lzw"):
+    for level in ("lzw_lane", design):
         constraints = sorted(glob.glob(os.path.join(args.constraints, f"{level}.*.sdc")))
         if not constraints:
             raise SystemExit(f"FAIL  handoff: no hand-off SDC {level}.*.sdc in {args.constraints}")
         for path in constraints:
+            # both top levels take grebe_lzw's constraints
+            project = os.path.basename(path) if level == "lzw_lane" else \
+                "grebe_lzw" + os.path.basename(path)[len(level):]
             files.append((f"{level}/{os.path.basename(path)}", path, f"make handoff-sdc, from the project's "
-                          f"constraints/{os.path.basename(path)} on the {'lane' if level == 'lzw_lane' else 'top'} "
+                          f"constraints/{project} on the {'lane' if level == 'lzw_lane' else 'top'} "
                           "sign-off's netlist and parasitics", None))
-    pictures = {"lzw_lane": ["lane/*.png"], "grebe_lzw": ["top/*.png", "column/*.png", "column/*.txt"]}
+    pictures = {"lzw_lane": ["lane/*.png"], design: ["top/*.png", "column/*.png", "column/*.txt"]}
     for level, patterns in pictures.items():
         found = [path for pattern in patterns for path in sorted(glob.glob(os.path.join(args.ir, pattern)))]
         if not found:
@@ -119,7 +125,7 @@ def main():
     if stale:
         raise SystemExit("FAIL  handoff: " + "; ".join(stale))
 
-    for level in ("lzw_lane", "grebe_lzw"):
+    for level in ("lzw_lane", design):
         shutil.rmtree(os.path.join(args.out, level), ignore_errors=True)
     for target, _, source, _, _ in rows:
         os.makedirs(os.path.dirname(os.path.join(args.out, target)), exist_ok=True)

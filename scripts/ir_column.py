@@ -152,6 +152,7 @@ def main():
     parser.add_argument("--upf", required=True, help="power intent with the supplies' voltages")
     parser.add_argument("--limit-pct", type=float, required=True, help="allowed drop at the scaled power")
     parser.add_argument("--power-scale", type=float, required=True, help="power of the limit over the run's power")
+    parser.add_argument("--lanes", type=int, help="lane count of the top level")
     parser.add_argument("--out", required=True, help="folder for the figures and the picture")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -168,6 +169,8 @@ def main():
                 raise Fault(f"{args.upf} gives no voltage for {rail}")
         supply = max(voltages.values())
         places = lane_places(os.path.join(args.top_run, "layout", "final.def"))
+        if args.lanes is not None and len(places) != args.lanes:
+            raise Fault(f"the top run's layout holds {len(places)} lanes, not {args.lanes}")
 
         # The sum holds only if the top drew from each lane the power that the lane's own run drew.
         lane_mw = power_figure(os.path.join(args.lane_run, "report.json"), "power_mw")

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# builds both levels to GDS, runs the sign-off command on each level whole and then the project's own checks,
-# and closes with one count line; every step runs even when an earlier one failed, except those that need
-# a layout that could not be built
+# builds the lane and both top levels to GDS, runs the sign-off command on each level whole and then the
+# project's own checks on each top level, and closes with one count line; every step runs even when an
+# earlier one failed, except those that need a layout that could not be built
 set -u
 cd "$(dirname "$0")/.."
 
@@ -54,12 +54,14 @@ half=$(( (jobs + 1) / 2 ))
 ) &
 lane_run=$!
 step top-layout make THREADS="$half" top-release
+step top8-layout make THREADS="$half" top8-release
 wait "$lane_run"
 read -r lane_passed lane_failed lane_failures < "$out/lane-signoff.count"
 passed=$((passed + lane_passed))
 failed=$((failed + lane_failed))
 failures+=($lane_failures)
 step top-signoff signoff_level signoff/grebe_lzw.toml
+step top8-signoff signoff_level signoff/grebe_lzw8.toml
 step flat-timing make THREADS="$jobs" flat-timing FLAT_LANE_RUN=$out/lzw_lane FLAT_TOP_RUN=$out/grebe_lzw
 step clamp-check make clamp-check
 step upf-check make upf-check
@@ -78,6 +80,22 @@ step chain-picture make chain-picture
 step lane-unchanged make lane-unchanged
 step hold-buffers make hold-buffers
 
+# the same checks on the eight-lane derivative, whose results go to build/checks8, build/sims8 and
+# build/handoff8
+level8=CHECK_LEVEL=grebe_lzw8
+step flat-timing-8 make "$level8" THREADS="$jobs" flat-timing FLAT_LANE_RUN=$out/lzw_lane FLAT_TOP_RUN=$out/grebe_lzw8
+step clamp-check-8 make "$level8" clamp-check
+step upf-check-8 make "$level8" upf-check
+step level-figures-8 make "$level8" level-figures
+step ir-maps-8 make "$level8" ir-maps
+step ir-column-8 make "$level8" ir-column
+step crossing-slews-8 make "$level8" crossing-slews
+step gate-runs-8 make "$level8" sim-gates
+step handoff-8 make "$level8" -j 6 THREADS="$jobs" handoff
+step handoff-sdc-check-8 make "$level8" -j 10 handoff-sdc-check
+step gate-id-8 make "$level8" sim-id
+step hold-buffers-8 make "$level8" hold-buffers
+
 # each own check once more on its bad inputs
 step gate-faults make sim-faults
 step gate-id-faults make sim-id-faults
@@ -90,6 +108,22 @@ step eco-faults make THREADS="$jobs" eco-faults
 step floorplan-check-faults make floorplan-check-faults
 step lane-unchanged-faults make lane-unchanged-faults
 step hold-buffers-faults make hold-buffers-faults
+step flat-timing-faults make THREADS="$jobs" flat-timing-faults
+step clamp-check-faults make clamp-check-faults
+step ir-maps-faults make ir-maps-faults
+step crossing-slews-faults make crossing-slews-faults
+step gate-faults-8 make "$level8" sim-faults
+step gate-id-faults-8 make "$level8" sim-id-faults
+step level-figures-faults-8 make "$level8" level-figures-faults
+step upf-check-faults-8 make "$level8" upf-check-faults
+step ir-column-faults-8 make "$level8" ir-column-faults
+step handoff-faults-8 make "$level8" handoff-faults
+step handoff-sdc-faults-8 make "$level8" handoff-sdc-faults
+step flat-timing-faults-8 make "$level8" THREADS="$jobs" flat-timing-faults
+step clamp-check-faults-8 make "$level8" clamp-check-faults
+step ir-maps-faults-8 make "$level8" ir-maps-faults
+step crossing-slews-faults-8 make "$level8" crossing-slews-faults
+step hold-buffers-faults-8 make "$level8" hold-buffers-faults
 
 echo
 for name in "${failures[@]}"; do

@@ -7,6 +7,8 @@ set lane_netlist $::env(FLAT_LANE_NETLIST)
 set lane_spef $::env(FLAT_LANE_SPEF)
 set clocks $::env(FLAT_CLOCKS)
 set report $::env(FLAT_REPORT)
+set design $::env(FLAT_DESIGN)
+set expected_lanes $::env(FLAT_LANES)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 
 foreach path [list $sdc $top_netlist $lane_netlist $lane_spef] {
@@ -23,7 +25,7 @@ foreach lib $libs { read_liberty $lib }
 # takes the lane's own netlist. Fillers and taps have no timing and stay empty boxes.
 read_verilog $lane_netlist
 read_verilog $top_netlist
-link_design grebe_lzw
+link_design $design
 
 # linked: every lane instance holds the lane netlist, and no other cell is an empty box
 set lanes {}
@@ -45,8 +47,10 @@ foreach lane $lanes {
   if {![string match {g_lane\[*\].u_lane} $lane]} { puts "fault: hierarchical instance $lane is no lane" }
   lappend lane_cells [llength [get_cells $lane/*]]
 }
-if {![llength $lanes]} { puts "fault: no lane instance holds the lane netlist" }
-if {[dict size $empty] || ![llength $lanes] || [llength [lsort -unique $lane_cells]] != 1} {
+if {[llength $lanes] != $expected_lanes} {
+  puts "fault: [llength $lanes] lane instances hold the lane netlist, $design has $expected_lanes"
+}
+if {[dict size $empty] || [llength $lanes] != $expected_lanes || [llength [lsort -unique $lane_cells]] != 1} {
   error "the netlists do not link: [llength $lanes] lane instances with [lsort -unique $lane_cells] cells"
 }
 
@@ -147,6 +151,7 @@ set result [expr {[llength $faults] ? "FAIL [join $faults {, }]" : "PASS"}]
 # report
 file mkdir [file dirname $report]
 set out [open $report w]
+puts $out "design $design"
 puts $out "mode $mode"
 puts $out "corner $corner"
 puts $out "top_netlist $top_netlist"

@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 file mkdir $views
 read_spef $::env(VIEW_SPEF)
 set tag [dict get {slow ss typical tt fast ff} $corner]
-write_timing_model -corner $corner -library_name grebe_lzw_$tag $views/grebe_lzw_$tag.lib
+write_timing_model -corner $corner -library_name ${design}_$tag $views/${design}_$tag.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/grebe_lzw.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -1,14 +1,19 @@
 include tools/tools.mk
 
+# The runs take the top level that CHECK_LEVEL names, with the level's variables of scripts/checks.mk: its
+# build folder, RTL, lane count, own scan chains and ID. The benches take the top's module and sizes as
+# defines.
 FLOW_HOME ?= /opt/orfs/flow
-GATE := build/sims
+GATE := $(level_sims_$(CHECK_LEVEL))
 GATE_LOGS := $(GATE)/logs
 GATE_TIME_LIMIT ?= 900
 SIM_THREADS ?= 4
 export SIM_THREADS SIMULATOR
+GATE_DEFINES := +define+GREBE_DUT=$(CHECK_LEVEL) +define+GREBE_LANES=$(CHECK_LANES) \
+  +define+GREBE_TOP_CHAINS=$(CHECK_TOP_CHAINS)
 
-# netlists: the top's routed netlist once it exists, else its placed one
-GATE_TOP_NETLIST ?= $(firstword $(wildcard build/top/final.v) build/top/4_place.v)
+# netlists: the top's release netlist once it exists, else its routed or its placed one
+GATE_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP)/final.v $(CHECK_TOP)/7_finish.v) $(CHECK_TOP)/4_place.v)
 GATE_LANE_NETLIST ?= build/lane/final.v
 GATE_STDCELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -25,7 +30,7 @@ GATE_CORE := $(GATE)/lzw_lane_core.sv
 GATE_SRAM_MODEL := tb/models/fakeram_256x64.v
 GATE_RTL_COMMON := rtl/common/lzw_pkg.sv $(filter-out rtl/common/lzw_pkg.sv,$(wildcard rtl/common/*.sv))
 GATE_RTL_LANE := $(wildcard rtl/lane/*.sv)
-GATE_RTL_TOP := $(wildcard rtl/top/*.sv)
+GATE_RTL_TOP := $(CHECK_RTL)
 GATE_BENCH := tb/grebe_tb_pkg.sv tb/gate/gate_supply_pkg.sv tb/gate/gate_top_tb.sv
 GATE_SWITCHED_LANE := $(filter-out rtl/lane/lzw_lane.sv,$(GATE_RTL_LANE)) $(GATE_CORE) tb/gate/lzw_lane_switched.sv
 GATE_SCAN_BENCH := tb/gate/gate_scan_shifter.sv
@@ -40,7 +45,7 @@ GATE_LANE_SCAN_FILES := $(GATE_CELLS) $(GATE_SRAM_MODEL) $(GATE_LANE) $(GATE_SCA
 GATE_TOP_SCAN_FILES := $(GATE_CELLS) $(GATE_SRAM_MODEL) $(GATE_LANE) $(GATE_TOP) $(GATE_SCAN_BENCH) tb/gate/scan_flush_top_tb.sv
 
 # write a file list: $(1) list, $(2) files
-gate_file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+gate_file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(GATE_DEFINES) $(2) > $(1)
 
 # a run on a bad input must fail with the bench's message: $(1) list, $(2) bench, $(3) log, $(4) message,
 # $(5) arguments
@@ -100,18 +105,19 @@ sim-scan-flush: gate-netlists
 	@$(call gate_file_list,$(GATE)/lane_scan.f,$(GATE_LANE_SCAN_FILES))
 	@$(gate_simulate) $(GATE)/lane_scan.f scan_flush_lane_tb $(GATE_LOGS)/scan_lane.log $(GATE_TIME_LIMIT) \
 	  +chains=$(GATE)/chains_lane.hex
-	$(gate_netlist) chains --top grebe_lzw --cells $(GATE_CELLS) --output $(GATE)/chains_top.hex $(GATE_TOP) $(GATE_LANE)
+	$(gate_netlist) chains --top $(CHECK_LEVEL) --cells $(GATE_CELLS) --output $(GATE)/chains_top.hex $(GATE_TOP) $(GATE_LANE)
 	@$(call gate_file_list,$(GATE)/top_scan.f,$(GATE_TOP_SCAN_FILES))
 	@$(gate_simulate) $(GATE)/top_scan.f scan_flush_top_tb $(GATE_LOGS)/scan_top.log $(GATE_TIME_LIMIT) \
 	  +chains=$(GATE)/chains_top.hex
 
 # ID read through the ring on the top's release netlist and on each metal-only trial's: the version field
-# 0x03, 0x04 in trial_version_04, and 0x03 turning 0x07 after a write frame in trial_write_seen (ID bit 10)
-GATE_ID_WORD := 4C5A0306
+# 0x03, 0x04 in trial_version_04, and 0x03 turning 0x07 after a write frame in trial_write_seen (ID bit 10).
+# The derivative has no trials.
+GATE_ID_WORD := $(CHECK_ID)
 GATE_ID_VERSION_04_WORD := 4C5A0406
 GATE_ID_WRITE_SEEN_WORD := 4C5A0706
-GATE_ID_RUNS := release trial_version_04 trial_write_seen
-gate_id_netlist_release := build/top/final.v
+GATE_ID_RUNS := release $(if $(filter grebe_lzw,$(CHECK_LEVEL)),trial_version_04 trial_write_seen)
+gate_id_netlist_release := $(GATE_TOP_NETLIST)
 gate_id_netlist_trial_version_04 := build/top/eco/trial_version_04/final.v
 gate_id_netlist_trial_write_seen := build/top/eco/trial_write_seen/final.v
 gate_id_args_release := +id=$(GATE_ID_WORD) +id_after_write=$(GATE_ID_WORD)
@@ -129,13 +135,16 @@ $(addprefix sim-id-,$(GATE_ID_RUNS)): sim-id-%: gate-models
 	@$(call gate_file_list,$(GATE)/id_$*.f,$(subst $(GATE_LANE),$(GATE)/netlists/lane_id.v,$(subst $(GATE_TOP),$(GATE)/netlists/top_$*.v,$(GATE_NETLIST_FILES))))
 	@$(gate_simulate) $(GATE)/id_$*.f gate_top_tb $(GATE_LOGS)/id_$*.log $(GATE_TIME_LIMIT) +test=id $(gate_id_args_$*)
 
-# the release netlist read as if it were trial_version_04 must fail
+# The release netlist read as if it were trial_version_04 must fail, and the derivative's read as if it had
+# six lanes.
+GATE_ID_FAULT_WORD := $(if $(filter grebe_lzw,$(CHECK_LEVEL)),$(GATE_ID_VERSION_04_WORD),$(level_id_grebe_lzw))
+GATE_ID_SEEN := $(shell echo $(GATE_ID_WORD) | tr A-F a-f)
 sim-id-faults: sim-id-release
 	@mkdir -p $(GATE_FAULTS)
-	$(call gate_expect_failure,$(GATE)/id_release.f,gate_top_tb,$(GATE_FAULTS)/id.log,ID after reset: register 00 reads 4c5a0306,+test=id +id=$(GATE_ID_VERSION_04_WORD))
+	$(call gate_expect_failure,$(GATE)/id_release.f,gate_top_tb,$(GATE_FAULTS)/id.log,ID after reset: register 00 reads $(GATE_ID_SEEN),+test=id +id=$(GATE_ID_FAULT_WORD))
 
 # each check on its bad input, which it must reject; the top's scan case reads the chains of sim-scan-flush, with
-# chain 24 given 1,700 flops, more than a lane chain's
+# the top's first own chain (24, or 32 in the derivative) given 1,700 flops, more than a lane chain's
 GATE_FAULTS := $(GATE)/faults
 GATE_SCAN_FAULT_FLOP ?= u_packer.store_count*
 GATE_CLAMP_FAULT ?= g_lane?2?.u_east_clamp.g_bit?87?.u_and
@@ -167,7 +176,7 @@ sim-faults: gate-netlists
 
 	@test -f $(GATE)/chains_top.hex || { echo "sim-faults: no $(GATE)/chains_top.hex, run sim-scan-flush first"; exit 1; }
 	python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); words = [i for i, line in enumerate(lines) if line and not line.startswith("//")]; \
-	  k = words[24]; lines[k] = "%08x" % (1700 * 2 + int(lines[k], 16) % 2); open(sys.argv[2], "w").write("\n".join(lines))' \
+	  k = words[4 * $(CHECK_LANES)]; lines[k] = "%08x" % (1700 * 2 + int(lines[k], 16) % 2); open(sys.argv[2], "w").write("\n".join(lines))' \
 	  $(GATE)/chains_top.hex $(GATE_FAULTS)/chains_top_long.hex
-	@! cmp -s $(GATE)/chains_top.hex $(GATE_FAULTS)/chains_top_long.hex || { echo "sim-faults: chain 24 unchanged"; exit 1; }
+	@! cmp -s $(GATE)/chains_top.hex $(GATE_FAULTS)/chains_top_long.hex || { echo "sim-faults: the top's first chain unchanged"; exit 1; }
 	$(call gate_expect_failure,$(GATE)/top_scan.f,scan_flush_top_tb,$(GATE_FAULTS)/scan_top_long.log,sets the shift count,+chains=$(GATE_FAULTS)/chains_top_long.hex)

@@ -1,11 +1,22 @@
+// The top's module, its lane count and its own scan chains come from defines, the six-lane top by default.
+`ifndef GREBE_DUT
+`define GREBE_DUT grebe_lzw
+`endif
+`ifndef GREBE_LANES
+`define GREBE_LANES 6
+`endif
+`ifndef GREBE_TOP_CHAINS
+`define GREBE_TOP_CHAINS 4
+`endif
+
 module gate_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
   import grebe_tb_pkg::*;
   import gate_supply_pkg::*;
 
-  localparam int LANES = 6;
-  localparam int SCAN_BITS = 4 * LANES + 4;
+  localparam int LANES = `GREBE_LANES;
+  localparam int SCAN_BITS = 4 * LANES + `GREBE_TOP_CHAINS;
   localparam int CASE_BYTES = 1 << 16;
   localparam int CASE_WORDS = 1 << 10;
   localparam int SETTLE_CYCLES = 40;
@@ -64,7 +75,7 @@ module gate_top_tb;
   logic [SCAN_BITS-1:0] scan_in = '0;
   logic [SCAN_BITS-1:0] scan_out;
 
-  grebe_lzw dut (
+  `GREBE_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .s_axis_tvalid  (s_axis_tvalid),
@@ -344,7 +355,7 @@ module gate_top_tb;
 
     // STATUS is a ring copy, current within 8 ring_clk cycles
     wait_cycles(100);
-    expect_reg(REG_STATUS, 32'h0, 32'h3F3F, {what, ", lanes idle"});
+    expect_reg(REG_STATUS, 32'h0, {16'h0, 8'(ALL_LANES), 8'(ALL_LANES)}, {what, ", lanes idle"});
   endtask
 
   // reset sequence: both resets from time 0, ring_rst_n for 3 ring_clk cycles and rst_n for 40 clk cycles

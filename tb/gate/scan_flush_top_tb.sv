@@ -1,8 +1,19 @@
+`ifndef GREBE_DUT
+`define GREBE_DUT grebe_lzw
+`endif
+`ifndef GREBE_LANES
+`define GREBE_LANES 6
+`endif
+`ifndef GREBE_TOP_CHAINS
+`define GREBE_TOP_CHAINS 4
+`endif
+
 module scan_flush_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 28;
+  localparam int TOP_CHAINS = `GREBE_TOP_CHAINS;
+  localparam int CHAINS = 4 * `GREBE_LANES + TOP_CHAINS;
 
   logic              clk = 0;
   logic [CHAINS-1:0] scan_in;
@@ -24,7 +35,7 @@ module scan_flush_top_tb;
   // both clocks shift at 100 MHz, in phase
   always #5 clk = ~clk;
 
-  grebe_lzw dut (
+  `GREBE_DUT dut (
     .clk            (clk),
     .rst_n          (1'b0),
     .s_axis_tvalid  (1'b0),
@@ -58,10 +69,10 @@ module scan_flush_top_tb;
     .scan_out       (scan_out)
   );
 
-  // the top's own four chains may be no longer than the lanes' chains, which then set the shift count
+  // the top's own chains may be no longer than the lanes' chains, which then set the shift count
   gate_scan_shifter #(
     .CHAINS       (CHAINS),
-    .BOUNDED_FROM (CHAINS - 4)
+    .BOUNDED_FROM (CHAINS - TOP_CHAINS)
   ) u_shifter (
     .clk      (clk),
     .scan_in  (scan_in),
