@@ -385,6 +385,15 @@ sources.VDD_LZ = [
   ["M9", 69.4, 879.0],
   ["M9", 69.4, 881.0],
   ["M9", 69.4, 883.0],
+  ["M9", 69.4, 967.0],
+  ["M9", 69.4, 969.0],
+  ["M9", 69.4, 971.0],
+  ["M9", 69.4, 973.0],
+  ["M9", 69.4, 975.0],
+  ["M9", 69.4, 977.0],
+  ["M9", 69.4, 979.0],
+  ["M9", 69.4, 981.0],
+  ["M9", 69.4, 983.0],
   ["M9", 119.4, 17.0],
   ["M9", 119.4, 19.0],
   ["M9", 119.4, 21.0],
@@ -556,6 +565,15 @@ sources.VDD_LZ = [
   ["M9", 169.4, 879.0],
   ["M9", 169.4, 881.0],
   ["M9", 169.4, 883.0],
+  ["M9", 169.4, 967.0],
+  ["M9", 169.4, 969.0],
+  ["M9", 169.4, 971.0],
+  ["M9", 169.4, 973.0],
+  ["M9", 169.4, 975.0],
+  ["M9", 169.4, 977.0],
+  ["M9", 169.4, 979.0],
+  ["M9", 169.4, 981.0],
+  ["M9", 169.4, 983.0],
   ["M9", 219.4, 17.0],
   ["M9", 219.4, 19.0],
   ["M9", 219.4, 21.0],
@@ -727,6 +745,15 @@ sources.VDD_LZ = [
   ["M9", 269.4, 879.0],
   ["M9", 269.4, 881.0],
   ["M9", 269.4, 883.0],
+  ["M9", 269.4, 967.0],
+  ["M9", 269.4, 969.0],
+  ["M9", 269.4, 971.0],
+  ["M9", 269.4, 973.0],
+  ["M9", 269.4, 975.0],
+  ["M9", 269.4, 977.0],
+  ["M9", 269.4, 979.0],
+  ["M9", 269.4, 981.0],
+  ["M9", 269.4, 983.0],
 ]
 sources.VSS = [
   ["M9", 27.4, 67.0],
@@ -909,15 +936,6 @@ sources.VSS = [
   ["M9", 77.4, 929.0],
   ["M9", 77.4, 931.0],
   ["M9", 77.4, 933.0],
-  ["M9", 77.4, 967.0],
-  ["M9", 77.4, 969.0],
-  ["M9", 77.4, 971.0],
-  ["M9", 77.4, 973.0],
-  ["M9", 77.4, 975.0],
-  ["M9", 77.4, 977.0],
-  ["M9", 77.4, 979.0],
-  ["M9", 77.4, 981.0],
-  ["M9", 77.4, 983.0],
   ["M9", 77.4, 1017.0],
   ["M9", 77.4, 1019.0],
   ["M9", 77.4, 1021.0],
@@ -1107,15 +1125,6 @@ sources.VSS = [
   ["M9", 177.4, 929.0],
   ["M9", 177.4, 931.0],
   ["M9", 177.4, 933.0],
-  ["M9", 177.4, 967.0],
-  ["M9", 177.4, 969.0],
-  ["M9", 177.4, 971.0],
-  ["M9", 177.4, 973.0],
-  ["M9", 177.4, 975.0],
-  ["M9", 177.4, 977.0],
-  ["M9", 177.4, 979.0],
-  ["M9", 177.4, 981.0],
-  ["M9", 177.4, 983.0],
   ["M9", 177.4, 1017.0],
   ["M9", 177.4, 1019.0],
   ["M9", 177.4, 1021.0],
@@ -1305,15 +1314,6 @@ sources.VSS = [
   ["M9", 277.4, 929.0],
   ["M9", 277.4, 931.0],
   ["M9", 277.4, 933.0],
-  ["M9", 277.4, 967.0],
-  ["M9", 277.4, 969.0],
-  ["M9", 277.4, 971.0],
-  ["M9", 277.4, 973.0],
-  ["M9", 277.4, 975.0],
-  ["M9", 277.4, 977.0],
-  ["M9", 277.4, 979.0],
-  ["M9", 277.4, 981.0],
-  ["M9", 277.4, 983.0],
   ["M9", 277.4, 1017.0],
   ["M9", 277.4, 1019.0],
   ["M9", 277.4, 1021.0],

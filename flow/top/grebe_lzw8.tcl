@@ -36,3 +36,10 @@ set lane_port_stages 0
 # (lane_clock_lead) put them within -1 to +9 ps at SS and -10 to -3 ps at FF, which took 2,769 hold buffers:
 # as in grebe_lzw, a lane early at FF costs hold delay on its outputs into the collector.
 set clock_max_skew 15
+
+# Grid. The M8 mesh carries VDD_LZ, VSS and VDD in turn, each net once a pitch, and the lanes stand 123.12 um
+# apart. At grebe_lzw's pitch of 25 um each lane met the mesh at another phase: the top lane's M7 straps
+# crossed four VDD_LZ straps against five for the others, and its static drop read 2.13% against 2.1%. An
+# offset that gave every lane five VDD_LZ straps left four lanes with four VSS straps (VSS 2.29%). At a fifth
+# of the lane pitch every lane meets the mesh as the southern lane does, with five straps of each net.
+set strap_m8 {-width 1.600 -spacing 6.000 -pitch 24.624}

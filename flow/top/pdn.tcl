@@ -127,6 +127,77 @@ foreach bterm [[$block findNet $power_net] getBTerms] {
 }
 puts "VDD pieces on M9 removed from the column: $removed"
 
+# A bump row whose 16 um pads reach across the column's north edge lands beyond the ends of the VDD_LZ
+# straps, which stop at the last M8 strap inside the top lane, and short of the north band's VDD straps. There
+# the VDD_LZ straps go on over those pads, and the VDD straps, with their vias and pins, start 2 um clear of
+# them. Where no pad reaches across the edge the grid stays as drawn.
+set bump_pad 16.0
+set column_top [ord::dbu_to_microns $column_y1]
+set reach ""
+for {set y [expr {$bump_pitch / 2}]} {$y - $bump_pad / 2 < $column_top} {set y [expr {$y + $bump_pitch}]} {
+  if {$y + $bump_pad / 2 > $column_top} { set reach [expr {$y + $bump_pad / 2 + 1.0}] }
+}
+if {$reach ne ""} {
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set clear_dbu [ord::microns_to_dbu [expr {$reach + 2.0}]]
+  set tops {}
+  set lane_swire [lindex [[$block findNet $lane_power_net] getSWires] 0]
+  foreach swire [[$block findNet $lane_power_net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      set key [list [$box xMin] [$box xMax]]
+      if {![dict exists $tops $key] || [dict get $tops $key] < [$box yMax]} { dict set tops $key [$box yMax] }
+    }
+  }
+  set spans {}
+  dict for {key top} $tops {
+    lassign $key x0 x1
+    if {$top >= $reach_dbu || $top < $column_y0} continue
+    odb::dbSBox_create $lane_swire $m9 $x0 $top $x1 $reach_dbu STRIPE
+    lappend spans $key
+  }
+  proc over_spans {spans box y0 y1} {
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} { return 0 }
+    foreach span $spans {
+      lassign $span x0 x1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1} { return 1 }
+    }
+    return 0
+  }
+  set trimmed 0
+  foreach swire [[$block findNet $power_net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![over_spans $spans $box $column_y1 $clear_dbu]} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[$via getTopLayer] ne $m9} continue
+        odb::dbSBox_destroy $box
+      } elseif {[$box getTechLayer] eq $m9} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        odb::dbSBox_destroy $box
+        if {$y1 > $clear_dbu} { odb::dbSBox_create $swire $m9 $x0 $clear_dbu $x1 $y1 STRIPE }
+      } else {
+        continue
+      }
+      incr trimmed
+    }
+  }
+  foreach bterm [[$block findNet $power_net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $m9 || ![over_spans $spans $box $column_y1 $clear_dbu]} continue
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        odb::dbBox_destroy $box
+        if {$y1 > $clear_dbu} { odb::dbBox_create $bpin $m9 $x0 $clear_dbu $x1 $y1 }
+        incr trimmed
+      }
+    }
+  }
+  puts [format "VDD_LZ straps carried over the pads across the column's north edge to y %.2f: %d; VDD shapes trimmed: %d" \
+    $reach [llength $spans] $trimmed]
+}
+
 foreach net [list $power_net $lane_power_net $ground_net] { check_power_grid -net $net }
 
 write_db $results/3_pdn.odb
