@@ -14,6 +14,21 @@ grebe_lzw,setup_slack_ns,0.114523
 grebe_lzw,synth_cells,16413
 grebe_lzw,timed_endpoints,36321
 grebe_lzw,wire_length_um,389819
+grebe_lzw8,bench_eoi_latency_cycles,16
+grebe_lzw8,bench_lane_bytes_per_cycle,0.998
+grebe_lzw8,cell_area_um2,4663.86
+grebe_lzw8,core_area_um2,361361
+grebe_lzw8,die_area_um2,367500
+grebe_lzw8,excepted_endpoints,2960
+grebe_lzw8,exceptions,10
+grebe_lzw8,hold_slack_ns,0.006461
+grebe_lzw8,max_delays_ns,11.111
+grebe_lzw8,period_ns,1.111
+grebe_lzw8,power_mw,220.471
+grebe_lzw8,setup_slack_ns,0.080333
+grebe_lzw8,synth_cells,20795
+grebe_lzw8,timed_endpoints,46155
+grebe_lzw8,wire_length_um,532300
 lzw_lane,bench_eoi_latency_cycles,16
 lzw_lane,bench_lane_bytes_per_cycle,0.999
 lzw_lane,cell_area_um2,5606.26
