@@ -559,3 +559,94 @@ The version field is ID[15:8] and names the layout revision (Interface
 Specification, Register Map). It reads 0x03 in release 1.2 (0x02 in release
 1.1), so ID resets to 0x4C5A0306 with six lanes, and a later revision, one made
 in metal alone included, raises it by one.
+
+
+Eight-Lane Derivative
+=====================
+
+``grebe_lzw8`` is a second block built from the same sources: the same lane
+layout eight times in one column, with the ports, registers, clocks, modes,
+supplies, resets and port budgets of ``grebe_lzw`` and N = 8 (Interface
+Specification, Eight-Lane Derivative). What differs for integration is below;
+everything else in these notes holds for both blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``grebe_lzw``
+     - ``grebe_lzw8``
+   * - outline
+     - 350 x 800 um
+     - 350 x 1,050 um
+   * - lanes, SRAMs
+     - 6, 72
+     - 8, 96
+   * - bumps (7 columns)
+     - 16 rows: VDD 19, VDD_LZ 37, VSS 56
+     - 21 rows: VDD 24, VDD_LZ 50, VSS 73
+   * - scan ports
+     - 28 each way
+     - 38 each way
+   * - ID
+     - 0x4C5A0306
+     - 0x4C5A0308
+
+The bumps follow the same chessboard, VDD_LZ and VSS over the column and VDD
+and VSS elsewhere. The row at y = 975 um reaches across the column's north edge,
+and its VDD_LZ bumps land on the VDD_LZ straps, which go on over those pads
+while the north band's VDD straps start 2 um clear of them. The top's M8 mesh is
+laid at a pitch of 24.624 um a net, a fifth of the lane pitch, against 25 um in
+``grebe_lzw``, so that every lane crosses five straps of VDD_LZ and of VSS.
+
+Scan chains of ``grebe_lzw8`` (y from the die's south edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Region; ports
+     - Flip-flops each
+   * - 0 to 31 (lanes)
+     - clk
+     - lane i for chains 4i to 4i+3; scan_in on the west edge and scan_out
+       on the east edge, within the lane's height (lane 0 at the north)
+     - 1,647, inverting
+   * - 32 (top)
+     - clk
+     - south half of the west strip; west edge, y 2 to 62 um
+     - 918
+   * - 33 (top)
+     - clk
+     - north half of the west strip; west edge, y 921 to 981 um
+     - 917
+   * - 34 (top)
+     - clk
+     - south third of the east strip by count; east edge, y 2 to 62 um
+     - 1,267
+   * - 35 (top)
+     - clk
+     - middle third of the east strip by count; east edge, y 328 to 388 um
+     - 1,267
+   * - 36 (top)
+     - clk
+     - north third of the east strip by count; east edge, y 921 to 981 um
+     - 1,267
+   * - 37 (top)
+     - ring_clk
+     - around the lane column; north edge
+     - 436
+
+The flush takes 1,711 shifts, set by the lane chains, as in ``grebe_lzw``. The
+east strip's flip-flops gather around the collector in the middle of the
+column, so chains 34 and 36 run up to about 300 um from their ports to their
+first flip-flop; shift runs at 100 MHz and the scan_shift mode times those
+wires.
+
+``make handoff CHECK_LEVEL=grebe_lzw8`` gathers the derivative's views under
+``build/handoff8/``, as ``make handoff`` does for ``grebe_lzw``, with Liberty
+views named ``grebe_lzw8_ss``, ``_tt`` and ``_ff``, the abstract
+``grebe_lzw8.lef``, the UPF ``upf/grebe_lzw8.upf`` with a domain for each of
+its eight lanes, and the hand-off SDC of each mode with its check. The lane's
+views are the same for both blocks.

@@ -1128,13 +1128,29 @@ both corners.
 Grid and Bumps
 --------------
 
-The grid is ``grebe_lzw``'s, derived from the outline: an M8 and M9 mesh over
-the die, M9 straps under every bump column, VDD_LZ and VSS over the column and
-VDD and VSS in the strips and the north band. The bumps stand at (25 + 50i, 25
-+ 50j) um, 7 columns by 21 rows, with VDD_LZ and VSS over the five columns above
-the lanes: 24 bumps of VDD, 47 of VDD_LZ and 76 of VSS. The lanes stand at a
-pitch of 123.12 um, which meets the 50 um bump grid at more offsets than six
-lanes do, so each lane's supply node sees the bumps at another distance.
+The grid is ``grebe_lzw``'s, derived from the outline: M7 straps onto the
+lanes' M6 pins, an M8 and M9 mesh over the die, M9 straps under every bump
+column, VDD_LZ and VSS over the column and VDD and VSS in the strips and the
+north band. The bumps stand at (25 + 50i, 25 + 50j) um, 7 columns by 21 rows,
+in the same chessboard: 24 bumps of VDD, 50 of VDD_LZ and 73 of VSS.
+
+Two things were designed at the lanes' supply nodes from the six-lane drop
+maps, where the worst VDD_LZ drop lies at the lane whose straps meet the mesh
+least well. First, the M8 mesh carries VDD_LZ, VSS and VDD in turn, one strap
+of each net a pitch, and the lanes stand 123.12 um apart. At ``grebe_lzw``'s
+pitch of 25 um the eight lanes met the mesh at eight phases, and the top lane's
+M7 straps crossed four VDD_LZ straps against five for the others: its static
+drop read 2.37% (2.14% once the second change below was in), against the 2.1%
+of the top's budget. An offset that gave every lane five VDD_LZ straps left
+four lanes with four VSS straps, and VSS read 2.29%. The derivative's mesh is
+therefore laid at 24.624 um, a fifth of the lane pitch, so that every lane meets
+it as the southern lane does, with five straps of each net. Second, the bump
+row at y = 975 um reaches across the column's north edge, where the VDD_LZ
+straps ended at the top lane's last M8 strap and the north band's VDD straps
+began. Its VDD_LZ bumps landed on no strap and were taken as VSS. The VDD_LZ
+straps now go on over those pads, and the VDD straps start 2 um clear of them.
+Neither change touches ``grebe_lzw``, whose grid has no pad across the
+column's edge and keeps its pitch.
 
 Scan
 ----
