@@ -343,6 +343,26 @@ lane-unchanged:
 	@$(call lane_digest_on,$(LANE)/final.def,$(LANE)/final.gds,$(LANE_DIGEST_EXPECT),$(CHECKS)/lane_digest.txt); \
 	  status=$$?; cat $(CHECKS)/lane_digest.txt; exit $$status
 
+# grebe_lzw's release layout held to release 1.2's digests, as the lane's is to release 1.1's, since the
+# derivative shares its scripts; the digest script is the lane's, seen failing there
+TOP_DIGEST_EXPECT := tests/cases/top_layout/release_1_2.digest
+TOP_DIGEST_FAULTS := $(BUILD)/checks/bad/top_digest
+.PHONY: top-unchanged top-unchanged-faults
+top-unchanged:
+	@mkdir -p $(BUILD)/checks
+	@$(call lane_digest_on,$(TOP)/final.def,$(TOP)/final.gds,$(TOP_DIGEST_EXPECT),$(BUILD)/checks/top_digest.txt); \
+	  status=$$?; cat $(BUILD)/checks/top_digest.txt; exit $$status
+
+# the top's DEF digest with one digit changed must fail
+top-unchanged-faults:
+	@mkdir -p $(TOP_DIGEST_FAULTS)
+	@sed '/^def /s/\(.\)$$/\1x/' $(TOP_DIGEST_EXPECT) > $(TOP_DIGEST_FAULTS)/changed.digest
+	@if $(call lane_digest_on,$(TOP)/final.def,$(TOP)/final.gds,$(TOP_DIGEST_FAULTS)/changed.digest,$(TOP_DIGEST_FAULTS)/changed.txt); then \
+	  echo "top-unchanged: passed on a changed digest"; exit 1; fi
+	@grep -q '^FAIL  def ' $(TOP_DIGEST_FAULTS)/changed.txt \
+	  || { cat $(TOP_DIGEST_FAULTS)/changed.txt; echo "top-unchanged: the changed digest failed elsewhere"; exit 1; }
+	@echo "changed digest: $$(grep -m1 '^FAIL' $(TOP_DIGEST_FAULTS)/changed.txt | cut -c1-120)"
+
 # The lane held to digests with one digit changed, and to the expected ones with its GDS cut short: both fail.
 lane-unchanged-faults:
 	@mkdir -p $(LANE_DIGEST_FAULTS)

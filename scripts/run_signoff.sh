@@ -78,6 +78,9 @@ step eco-trial-timing make eco-trial-timing
 step spare-pictures make spare-pictures
 step chain-picture make chain-picture
 step lane-unchanged make lane-unchanged
+step top-unchanged make top-unchanged
+step top8-trunks make THREADS="$jobs" top8-trunks
+step top8-pictures make top8-pictures
 step hold-buffers make hold-buffers
 
 # the same checks on the eight-lane derivative, whose results go to build/checks8, build/sims8 and
@@ -107,6 +110,7 @@ step handoff-sdc-faults make handoff-sdc-faults
 step eco-faults make THREADS="$jobs" eco-faults
 step floorplan-check-faults make floorplan-check-faults
 step lane-unchanged-faults make lane-unchanged-faults
+step top-unchanged-faults make top-unchanged-faults
 step hold-buffers-faults make hold-buffers-faults
 step flat-timing-faults make THREADS="$jobs" flat-timing-faults
 step clamp-check-faults make clamp-check-faults
