@@ -198,6 +198,43 @@ if {$reach ne ""} {
     $reach [llength $spans] $trimmed]
 }
 
+# Where a core strap on M8 meets the edge of a channel the grid clips it, and a clip under 0.3 um wide
+# can stand 60 nm from a clip of another net (M8.S.5). Such slivers carry no current of note; they go, with
+# any via on them.
+set m8 [[ord::get_db_tech] findLayer M8]
+set sliver [ord::microns_to_dbu 0.3]
+set slivers {}
+foreach net [list $power_net $lane_power_net $ground_net] {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8} continue
+      if {min([$box dx], [$box dy]) < $sliver} { lappend slivers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+}
+set removed 0
+foreach net [list $power_net $lane_power_net $ground_net] {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      foreach area $slivers {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          if {[$via getTopLayer] ne $m8 && [$via getBottomLayer] ne $m8} continue
+        } elseif {[$box getTechLayer] ne $m8} {
+          continue
+        }
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+}
+if {$removed} { puts "M8 slivers under 0.3 um removed: [llength $slivers], with their vias: $removed shapes" }
+
 foreach net [list $power_net $lane_power_net $ground_net] { check_power_grid -net $net }
 
 write_db $results/3_pdn.odb
