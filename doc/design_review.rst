@@ -92,7 +92,7 @@ and flow runs are recorded under runs/.
      - scan_mode, static and high through shift and capture, opens every clamp.
        scan_mode rises only while VDD_LZ is on.
      - scan flush run on the netlists (make sim-scan-flush): every one of
-       the 28 chains, lane chains through their east clamps, shifts its
+       the 28 chains (38 in ``grebe_lzw8``), lane chains through their east clamps, shifts its
        pattern out after its traced length. The isolation run checks that an
        isolated lane's scan_out reads 0 in functional mode
    * - R8

@@ -371,7 +371,8 @@ decoded at the head of the buffer, where the beat is launched, dropped or held.
 A lane has one credit, so a beat is launched only when no other beat is on its
 way to that lane. The trunk has two stages: a broadcast stage with a valid bit
 for each lane, running north and south along the column's west side, and a stage
-beside each lane's input pins in the west strip.
+for each lane's input pins in the west strip, which placement puts between the
+broadcast stage and the lane (Eight-Lane Derivative, Trunks).
 
 The drop and drain rules, which make a lane receive either a whole strip or
 nothing of it, are given in the Interface Specification (Input Stream). After
@@ -382,8 +383,9 @@ STARTUP_CYCLES) while the ring values cross again and the lanes complete their
 Collector
 ---------
 
-The collector takes each lane's words into a register beside the lane's output
-pins in the east strip (three credits per lane) and then into a landing buffer
+The collector takes each lane's words into a register of the lane's own in the
+east strip (three credits per lane), which placement puts between the lane's
+output pins and the arbiter, and then into a landing buffer
 of three words beside the arbiter. Two words of one strip make a beat, and so
 does the strip's last word alone. The third credit lets a strip's last word
 enter while the two words of the beat before it still wait for the arbiter,
@@ -1117,13 +1119,15 @@ clk enters at the west edge among the s_axis pins, and its tree spans the
 1,050 um column. The tree is balanced against each lane's insertion delay as in
 ``grebe_lzw``, with a skew bound of 15 ps against ``grebe_lzw``'s 30. With the
 30 ps bound the lanes' registers came 16 to 43 ps after the top registers' mean
-at SS and -4 to +24 ps at FF, on the extracted wires of the finish stage. With
-15 ps they come 24 to 38 ps after it at SS and 3 to 16 ps after it at FF, and
-none is early at FF. A lane whose registers are early at FF needs hold delay on
-its outputs into the collector: asking each lane's clock pin 25 ps earlier put
-the lanes within -10 to -3 ps at FF and raised the top's hold buffers from 1,534
-to 2,769. The finish stage reports each lane's arrival against the top's mean at
-both corners.
+at SS and -4 to +24 ps at FF, on the extracted wires of the finish stage, and
+with 15 ps 24 to 38 ps and 3 to 16 ps, none early at FF (runs/ record 18). A
+lane whose registers are early at FF needs hold delay on its outputs into the
+collector: asking each lane's clock pin 25 ps earlier put the lanes within -10
+to -3 ps at FF and raised the top's hold buffers from 1,534 to 2,769 on the same
+placement. On the release layout, whose tree was built again after the grid
+change below, the lanes come 19 to 34 ps after the top's mean at SS and 8 to 16
+ps after it at FF, and the top holds 1,820 hold buffers. The finish stage
+reports each lane's arrival against the top's mean at both corners.
 
 Grid and Bumps
 --------------
