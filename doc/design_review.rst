@@ -214,7 +214,7 @@ and flow runs are recorded under runs/.
        never pass its size check.
      - No change. The size check holds the synthesized netlist to 1.5 times
        cells (45,000) and counts no placed cell. The plan now says so.
-     - the derivative's size check and its synth_cells figure: 20,862 cells
+     - the derivative's size check and its synth_cells figure: 20,795 cells
        synthesized (sign-off of grebe_lzw8, runs/ record 18)
    * - D2
      - major

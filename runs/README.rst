@@ -35,6 +35,9 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 17 release 1.2               top    sign-off   +114.5    0         +13.2              0      3,585 um2  59.6%        25,003/-         6.1%
 17 trial_version_04          top    sign-off   +114.5    0         +13.2
 17 trial_write_seen          top    sign-off   +114.5    0         +13.2
+18 release 1.3               lane   sign-off   +72.8     0         +13.3              0      5,606 um2  54.2%        37,266/-         0.5%
+18 release 1.3               top    sign-off   +114.5    0         +13.2              0      3,585 um2  59.6%        25,003/-         6.1%
+18 release 1.3, grebe_lzw8   top    sign-off   +80.3     0         +6.5               0      4,664 um2  60.4%        32,586/-         8.3%
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
@@ -44,4 +47,6 @@ record 10, and every figure on the typical-only SRAM view with its 10% derate, s
 Utilization at the top counts the lanes as macros and has no target. Row 13 was timed by sign-off on a
 trial layout whose global route log was not kept, and the lane of row 14 is the layout of record 09. Rows 15 count cells only; both are sign-off runs with --record at 0713d12. Rows 16 are the release runs on a clean clone (record 16), and rows 17 those of
 release 1.2 (record 17), whose lane is release 1.1's layout; the trial rows come from sign-off's slack
-check alone on each trial's layout.
+check alone on each trial's layout. Rows 18 come from the whole sign-off runs with --record on a clean
+clone of 7a7348c, the first run of release 1.3 (record 18): its lane is release 1.1's layout and its
+``grebe_lzw`` release 1.2's, both held to their digests.
