@@ -11,8 +11,9 @@ release runs.
 Unless a row names another run, the derivative's figures come from the working tree's build at e5ef4f2
 (``make top8-release`` with 10 to 15 threads) and from ``signoff run --record`` of grebe_lzw8 on that
 layout (every check but DRC, LVS, coverage and mutants, commit 5c3b401). The trials named below ran in a
-build folder of their own (``make top8-... TOP8=build/top8_trial``) and were not kept. The release run
-on a clean clone is under Release runs.
+build folder of their own (``make top8-... TOP8=build/top8_trial``) and were not kept. The release runs
+on clean clones are under Release runs; the release of record, on a clean clone of 7a7348c, read every
+figure of the tables below again unchanged, the grid's M8 slivers being all that its layout changed.
 
 One source, two tops
 --------------------
@@ -190,8 +191,9 @@ of ``grebe_lzw``. The worst scan_shift setup path runs from ring_in_addr[1] to `
 Release runs
 ------------
 
-``SIGNOFF_FLAGS=--release THREADS=15 make signoff`` on a clean clone of 2948fe4 beside the project, with
-the lock in place and an empty build folder, took 110 minutes and passed 65 of 66 steps::
+The first release run, ``SIGNOFF_FLAGS=--release THREADS=15 make signoff`` on a clean clone of 2948fe4
+beside the project, with the lock in place and an empty build folder, took 110 minutes and passed 65 of
+66 steps::
 
     SIGNOFF PASS lzw_lane (lane-signoff step)
     SIGNOFF PASS grebe_lzw (top-signoff step)
@@ -200,29 +202,46 @@ the lock in place and an empty build folder, took 110 minutes and passed 65 of 6
       (174.80, 247.00) in grebe_lzw8; stock blocks have none
     65 passed, 1 failed
 
-Every own check of both tops passed with its bad inputs, among them ``top-unchanged`` (grebe_lzw's DEF
-and GDS digests equal release 1.2's) and ``lane-unchanged``; the derivative's flat timing read +80.1 ps at
-SS and +6.5 ps at FF in every mode, its crossing slews 100.2 ps at worst, its drop across levels 2.78%
-VDD_LZ, 2.66% VSS and 2.36% VDD, its hold buffers 1,820, and its record check passed 17 of 17.
-
-The two markers lie at channel edges, where the grid clips core M8 straps of VDD_LZ and VSS to 0.1 um
+The two markers lay at channel edges, where the grid clipped core M8 straps of VDD_LZ and VSS to 0.1 um
 slivers 60 nm apart; at the 25 um pitch the clips had been 0.4 um wide. The power grid stage now removes
-M8 slivers under 0.3 um with their vias (9 slivers, 216 shapes; the grid checks every net connected), and
-``grebe_lzw``, whose narrowest clip is 0.4 um, is untouched. The rebuilt derivative (working tree, DEF
-sha256 5aae33b6b5c5...) has not yet been through sign-off's DRC or a release run.
+M8 slivers under 0.3 um with their vias (commit 2a0423c: 9 slivers, 216 shapes; the grid checks every net
+connected), and ``grebe_lzw``, whose narrowest clip is 0.4 um, is untouched. On the rebuilt derivative
+(DEF sha256 5aae33b6b5c5...), sign-off's DRC check alone passed, 0 markers judged, in two runs with their
+own output folders: the default draw of 735 of the die's 3,675 windows (2,889 s) and ``--seed 2``, another
+735 (3,454 s). The deck runs on a fifth of the windows in each; the rest of the die had no DRC run.
 
-A clean clone of 2948fe4 ran ``.ci/run`` with an empty home folder on seven cores, beside the release
-run: 21 of 21 steps in 13 minutes 23 seconds.
+The release of record is the run of ``make signoff`` on a clean clone of 7a7348c, with the lock in place
+and an empty build folder, first with ``SIGNOFF_FLAGS=--record`` and then, on the same build, with
+``SIGNOFF_FLAGS=--release`` (``THREADS=15``). The record run took 120 minutes and passed 66 of 66 steps;
+it rewrote runs/signoff.csv with the same figures as the committed file, so the file is unchanged. The
+release run took 105 minutes (the layouts were already built) and passed 66 of 66 steps::
+
+    SIGNOFF PASS lzw_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grebe_lzw: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grebe_lzw8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      PASS  record  17 of 17 items passed (grebe_lzw8; 17 of 17 grebe_lzw, 16 of 16 lzw_lane)
+      PASS  drc     3 of 3 items passed, 1733 s (grebe_lzw8)
+      PASS  lvs     7 of 7 items passed, 671 s (grebe_lzw8)
+    66 passed, 0 failed
+
+Both runs built the same layouts: the derivative's DEF is the working tree's (5aae33b6b5c5...), and
+``top-unchanged`` and ``lane-unchanged`` found ``grebe_lzw``'s DEF and GDS equal to release 1.2's and the
+lane's to release 1.1's. The derivative's figures in the tables above are those of the release run too:
+setup +80.3 ps at SS and hold +6.5 ps at FF in every mode, flat timing +80.1 ps and +6.5 ps, crossing
+slews 100.2 ps at worst, drop across levels 2.78% VDD_LZ, 2.66% VSS and 2.36% VDD, 1,820 hold buffers,
+32,586 top cells with 490 spares and 330,714 over all levels, 8.25% SLVT at the top, and 220.5 mW.
+
+A clean clone of ac1bca2 ran ``.ci/run`` with an empty home folder on seven cores, beside the release
+run: 21 of 21 steps in 811 seconds (13.5 minutes).
 
 What is open
 ------------
 
-- Release 1.3 is not signed off: the derivative's DRC after the sliver fix, its sign-off and the release
-  run on a clean clone remain.
+- Sign-off's DRC runs the deck on a fifth of the die's windows; two draws passed on the derivative's
+  release layout, and the rest of the die had no DRC run.
 - The derivative's hold at FF is +6.5 ps (s_axis into the skid buffer), below the route stage's 15 ps
   margin; its hold buffers number 1,820.
 - The derivative's east clk chains have their ports at the ends of the column's thirds, up to about
   300 um from their first flip-flops, which gather around the collector.
-- The derivative's figures were recorded in the working tree with every check but DRC, LVS, coverage and
-  mutants, not on the clean clone.
-- The derivative's bench takes 32 to 37 s of sign-off's 40 s for its twelve runs.
+- The derivative's bench takes 32 to 37 s of the 40 s that sign-off's guide gives its twelve runs
+  together.
