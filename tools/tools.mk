@@ -8,6 +8,9 @@ EQUIVALENCE := eqcheck
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
+# the layout tool's own settings, which the layout scripts read through flow/common/settings.tcl
+export LAYOUT_HOOKS := $(TOOLS_DIR)/layout_hooks.tcl
+
 # synthesis: $(1) top, $(2) sources, $(3) constraints, $(4) netlist, $(5) report folder, $(6) block views,
 # $(7) parameters of the top as NAME=VALUE
 define run_synthesis
