@@ -96,7 +96,7 @@ $(LANE)/views/lzw_lane_%.lib: $(LANE)/4_place.odb flow/lane/abstract.tcl
 $(LANE)/views/lzw_lane.lef: $(LANE)/views/lzw_lane_ss.lib
 
 # clock tree, routing and finish, each from the database of the stage before
-$(LANE)/5_cts.sum: $(LANE)/4_place.sum flow/lane/cts.tcl flow/common/sram_clock.tcl FORCE
+$(LANE)/5_cts.sum: $(LANE)/4_place.sum flow/lane/cts.tcl flow/common/sram_clock.tcl $(LAYOUT_HOOKS) FORCE
 	$(stamp)
 $(LANE)/5_cts.odb: $(LANE)/5_cts.sum | $(LANE)/4_place.checked
 	$(call run_layout,flow/lane/cts.tcl,$(LANE)/logs/5_cts.log,$(LANE_SETTINGS))
@@ -208,7 +208,7 @@ $$($(1))/4_place.checked: $$($(1))/4_place.odb flow/common/check_design.tcl $$(T
 	$$(call check_placed,top,$$($(1)),$$(TOP_SDC_ALL),$$($(1)_SETTINGS))
 
 # clock tree, routing and finish, each from the database of the stage before
-$$($(1))/5_cts.sum: $$($(1))/4_place.sum flow/top/cts.tcl flow/top/lane_clock.tcl flow/common/sram_clock.tcl FORCE
+$$($(1))/5_cts.sum: $$($(1))/4_place.sum flow/top/cts.tcl flow/top/lane_clock.tcl flow/common/sram_clock.tcl $$(LAYOUT_HOOKS) FORCE
 	$$(stamp)
 $$($(1))/5_cts.odb: $$($(1))/5_cts.sum | $$($(1))/4_place.checked
 	$$(if $$(filter $$(ROUTED_VIEWS),$$(LANE_VIEWS)),,$$(error the top's clock tree needs the routed lane's views, not $$(LANE_VIEWS)))
@@ -354,3 +354,56 @@ include flow/eco.mk
 .PHONY: print-%
 print-%:
 	@echo '$($*)'
+
+# Hold buffers of each level by the endpoint class that they serve, and the hold slack that each repair stage
+# estimates against the extracted figure at the fast corner on the same endpoints (scripts/hold_classes.py).
+# The fast corner's parasitics are sign-off's own, from a whole run of the level or one with --only slack
+# (HOLD_SIGNOFF, by default the sign-off folder of make signoff).
+HOLD_CLASSES := $(BUILD)/hold
+HOLD_SIGNOFF ?= $(BUILD)/signoff
+HOLD_STAGES := 5_cts:placement:cts 5_cts:global_routing:ctsgr 6_route:global_routing:gr final:spef:final
+hold_level_settings_lane = $(LANE_SETTINGS) HOLD_LEVEL=lane SDC_FILE=$(LANE_SDC)
+hold_level_settings_top = $(TOP_SETTINGS) HOLD_LEVEL=top
+hold_level_settings_top8 = $(TOP8_SETTINGS) HOLD_LEVEL=top
+hold_level_dir_lane = $(LANE)
+hold_level_dir_top = $(TOP)
+hold_level_dir_top8 = $(TOP8)
+hold_level_name_lane = lzw_lane
+hold_level_name_top = grebe_lzw
+hold_level_name_top8 = grebe_lzw8
+
+# $(1) level tag (lane, top or top8)
+define hold_classes_rules
+.PHONY: hold-classes-$(1)
+hold-classes-$(1):
+	@mkdir -p $$(HOLD_CLASSES)
+	@for stage in $$(HOLD_STAGES); do \
+	  db=$$$${stage%%:*}; rest=$$$${stage#*:}; parasitics=$$$${rest%%:*}; tag=$$$${rest#*:}; \
+	  $$(call layout_command,flow/common/hold_classes.tcl,$$(HOLD_CLASSES)/$(1)_$$$$tag.log,\
+	    $$(hold_level_settings_$(1)) HOLD_DB=$$(hold_level_dir_$(1))/$$$$db.odb HOLD_PARASITICS=$$$$parasitics \
+	    HOLD_SPEF=$$(HOLD_SIGNOFF)/$$(hold_level_name_$(1))/parasitics/FF.spef \
+	    HOLD_BUFFERS_OUT=$$(HOLD_CLASSES)/$(1)_$$$${tag}_buffers.tsv HOLD_ENDPOINTS_OUT=$$(HOLD_CLASSES)/$(1)_$$$${tag}_endpoints.tsv) \
+	  || exit 1; \
+	done
+	python3 scripts/hold_classes.py --level $(1) --folder $$(HOLD_CLASSES) --out $$(HOLD_CLASSES)/$(1).txt
+endef
+$(foreach level,lane top top8,$(eval $(call hold_classes_rules,$(level))))
+
+.PHONY: hold-classes hold-classes-faults
+hold-classes: hold-classes-lane hold-classes-top hold-classes-top8
+
+# the lane's report on a final table with a class that the report does not know: it must stop
+HOLD_CLASS_FAULTS := $(BUILD)/checks/bad/hold_classes
+hold-classes-faults:
+	@mkdir -p $(HOLD_CLASS_FAULTS)
+	@for tag in cts ctsgr gr final; do cp $(HOLD_CLASSES)/lane_$${tag}_endpoints.tsv $(HOLD_CLASS_FAULTS)/; done
+	@cp $(HOLD_CLASSES)/lane_cts_buffers.tsv $(HOLD_CLASSES)/lane_gr_buffers.tsv $(HOLD_CLASS_FAULTS)/
+	@sed '2s/\tscan\t\|\tport\t\|\tsram\t\|\treg\t/\tclock\t/' $(HOLD_CLASSES)/lane_final_buffers.tsv \
+	  > $(HOLD_CLASS_FAULTS)/lane_final_buffers.tsv
+	@! cmp -s $(HOLD_CLASSES)/lane_final_buffers.tsv $(HOLD_CLASS_FAULTS)/lane_final_buffers.tsv \
+	  || { echo "hold-classes-faults: nothing changed"; exit 1; }
+	@if python3 scripts/hold_classes.py --level lane --folder $(HOLD_CLASS_FAULTS) --out $(HOLD_CLASS_FAULTS)/lane.txt \
+	  > /dev/null 2> $(HOLD_CLASS_FAULTS)/lane.log; then echo "hold-classes: passed an unknown class"; exit 1; fi
+	@grep -q "class 'clock'" $(HOLD_CLASS_FAULTS)/lane.log \
+	  || { cat $(HOLD_CLASS_FAULTS)/lane.log; echo "hold-classes: the unknown class failed elsewhere"; exit 1; }
+	@echo "unknown class: $$(cat $(HOLD_CLASS_FAULTS)/lane.log)"
