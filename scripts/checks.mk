@@ -331,9 +331,10 @@ crossing-slews-faults:
 	  || { tail -5 $(CROSSING_FAULTS)/no_parasitics.log; echo "crossing-slews: failed elsewhere"; exit 1; }
 	@echo "no parasitics: $$(grep -m1 'missing input' $(CROSSING_FAULTS)/no_parasitics.log)"
 
-# The lane's final layout against release 1.1's digests: a release that keeps the lane as it was shows here
-# that its DEF and its GDS, time stamps aside, are those of release 1.1.
-LANE_DIGEST_EXPECT := tests/cases/lane_layout/release_1_1.digest
+# Each level's final layout against release 1.4's digests: the release build shows here that its DEF and its
+# GDS, time stamps aside, are those that the record gives (release 1.1's lane and release 1.2's grebe_lzw, which
+# releases 1.2 and 1.3 kept, are in the older digest files beside them).
+LANE_DIGEST_EXPECT := tests/cases/lane_layout/release_1_4.digest
 LANE_DIGEST_FAULTS := $(CHECKS)/bad/lane_digest
 lane_digest_on = python3 scripts/layout_digest.py --def $(1) --gds $(2) --expect $(3) > $(4)
 
@@ -343,15 +344,22 @@ lane-unchanged:
 	@$(call lane_digest_on,$(LANE)/final.def,$(LANE)/final.gds,$(LANE_DIGEST_EXPECT),$(CHECKS)/lane_digest.txt); \
 	  status=$$?; cat $(CHECKS)/lane_digest.txt; exit $$status
 
-# grebe_lzw's release layout held to release 1.2's digests, as the lane's is to release 1.1's, since the
-# derivative shares its scripts; the digest script is the lane's, seen failing there
-TOP_DIGEST_EXPECT := tests/cases/top_layout/release_1_2.digest
+# grebe_lzw's release layout held to its digests, with the lane's script, seen failing there
+TOP_DIGEST_EXPECT := tests/cases/top_layout/release_1_4.digest
 TOP_DIGEST_FAULTS := $(BUILD)/checks/bad/top_digest
 .PHONY: top-unchanged top-unchanged-faults
 top-unchanged:
 	@mkdir -p $(BUILD)/checks
 	@$(call lane_digest_on,$(TOP)/final.def,$(TOP)/final.gds,$(TOP_DIGEST_EXPECT),$(BUILD)/checks/top_digest.txt); \
 	  status=$$?; cat $(BUILD)/checks/top_digest.txt; exit $$status
+
+# grebe_lzw8's release layout held to its own digests, with the same script
+TOP8_DIGEST_EXPECT := tests/cases/top8_layout/release_1_4.digest
+.PHONY: top8-unchanged
+top8-unchanged:
+	@mkdir -p $(BUILD)/checks
+	@$(call lane_digest_on,$(TOP8)/final.def,$(TOP8)/final.gds,$(TOP8_DIGEST_EXPECT),$(BUILD)/checks/top8_digest.txt); \
+	  status=$$?; cat $(BUILD)/checks/top8_digest.txt; exit $$status
 
 # the top's DEF digest with one digit changed must fail
 top-unchanged-faults:

@@ -79,9 +79,11 @@ step spare-pictures make spare-pictures
 step chain-picture make chain-picture
 step lane-unchanged make lane-unchanged
 step top-unchanged make top-unchanged
+step top8-unchanged make top8-unchanged
 step top8-trunks make THREADS="$jobs" top8-trunks
 step top8-pictures make top8-pictures
 step hold-buffers make hold-buffers
+step hold-classes make THREADS="$jobs" hold-classes HOLD_SIGNOFF=$out
 
 # the same checks on the eight-lane derivative, whose results go to build/checks8, build/sims8 and
 # build/handoff8
@@ -112,6 +114,7 @@ step floorplan-check-faults make floorplan-check-faults
 step lane-unchanged-faults make lane-unchanged-faults
 step top-unchanged-faults make top-unchanged-faults
 step hold-buffers-faults make hold-buffers-faults
+step hold-classes-faults make hold-classes-faults
 step flat-timing-faults make THREADS="$jobs" flat-timing-faults
 step clamp-check-faults make clamp-check-faults
 step ir-maps-faults make ir-maps-faults

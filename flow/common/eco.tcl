@@ -200,10 +200,9 @@ proc eco_touched_nets {before} {
 }
 
 # Legalization moves only the new and listed cells: every other cell is locked around it.
-proc eco_legalize {fill_masters} {
-  set block [ord::get_db_block]
+proc eco_remove_fill {fill_masters} {
   set removed 0
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     foreach pattern $fill_masters {
       if {[string match $pattern $name]} {
@@ -213,6 +212,12 @@ proc eco_legalize {fill_masters} {
       }
     }
   }
+  return $removed
+}
+
+proc eco_legalize {fill_masters} {
+  set block [ord::get_db_block]
+  set removed [eco_remove_fill $fill_masters]
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $::eco_added && $inst ni $::eco_moved} {
@@ -227,10 +232,14 @@ proc eco_legalize {fill_masters} {
   eco_note "fill removed $removed and placed again"
 }
 
-# the base's own slack, which the change must not make worse past the flow's margins
+# The base's own slack, which the change must not make worse past the flow's margins. Hold has a floor of its
+# own on the extracted wires, the level's eco_hold_margin, which an all-layer change set closes to whatever
+# the base had: the global routes' estimate misses some ends by more than the route stage's margin covers.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_repair_constraints $sdc
 set setup_floor [expr {min([sta::worst_slack -max], 0.0)}]
-set hold_floor [expr {min([sta::worst_slack -min], $eco_hold_margin)}]
+set hold_floor $eco_hold_margin
+set hold_setup_floor [expr {min([sta::worst_slack -max], $eco_setup_margin)}]
 eco_note "base: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # the change set
@@ -261,24 +270,35 @@ global_route -end_incremental
 detailed_route -output_drc $results/reports/8_eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer
 check_antennas -report_file $results/reports/8_eco_antennas.rpt
 
-# Setup and hold on the extracted layout at both corners. An all-layer change repairs what it broke: repair
-# acts only on paths below the base's own worst slack (hold no lower than the flow's margin), which are the
-# change's own, and the router then takes the new buffers' nets alone.
+# Setup and hold on the extracted layout at both corners. An all-layer change repairs what it broke, and every
+# hold end under the level's floor on the extracted wires: setup repair acts only on paths below the base's
+# own worst slack, hold repair keeps setup at the level's setup floor or the base's worst, and the router
+# then takes the new buffers' nets alone.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_repair_constraints $sdc
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 eco_note "after routing: setup [format %.1f $worst_setup] ps, hold [format %.1f $worst_hold] ps"
-if {$eco_mode eq "all_layer" && ($worst_setup < $setup_floor - 0.5 || $worst_hold < $hold_floor - 0.5)} {
+if {$eco_mode eq "all_layer" && ($worst_setup < $setup_floor - 0.5 || $worst_hold < $hold_floor)} {
   set ::eco_before [eco_connections]
   array unset before_insts
-  foreach inst [$block getInsts] { set before_insts([$inst getName]) 1 }
+  foreach inst [$block getInsts] {
+    set before_insts([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  # the fill comes out first, so that the repair finds free sites; legalization puts it back
+  eco_note "fill removed before repair: [eco_remove_fill $fill_masters]"
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_floor
-  repair_timing -hold -hold_margin $hold_floor -setup_margin $setup_floor
+  repair_timing -hold -hold_margin $hold_floor -setup_margin $hold_setup_floor {*}$hold_repair_options
+  # new cells, and cells that the repair resized or moved, which legalization may then move and whose nets
+  # the router takes again
   foreach inst [$block getInsts] {
     if {![info exists before_insts([$inst getName])]} {
       lappend ::eco_added $inst
       eco_note "repair adds [$inst getName] [[$inst getMaster] getName]"
+    } elseif {$before_insts([$inst getName]) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend ::eco_moved $inst
+      eco_note "repair changes [$inst getName] to [[$inst getMaster] getName]"
     }
   }
   eco_legalize $fill_masters
@@ -288,6 +308,7 @@ if {$eco_mode eq "all_layer" && ($worst_setup < $setup_floor - 0.5 || $worst_hol
   global_route -end_incremental
   detailed_route -output_drc $results/reports/8_eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_repair_constraints $sdc
   eco_note "after repair: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 }
 check_placement

@@ -67,3 +67,111 @@ proc split_by_height {flops bands} {
   }
   return $groups
 }
+
+# Flops of a chain in shift order, from its input port to its output port, following each stage's output
+# through buffers to the next SI pin. Returns the flops and the buffers passed on the way.
+proc chain_order {in_port out_port} {
+  set block [ord::get_db_block]
+  set flops {}
+  set buffers {}
+  set net [[$block findBTerm $in_port] getNet]
+  set out_net [[$block findBTerm $out_port] getNet]
+  while 1 {
+    # the SI pins and the out port reached from this net through buffers alone
+    set found {}
+    set reached_out 0
+    set nets [list $net]
+    while {[llength $nets]} {
+      set next {}
+      foreach n $nets {
+        if {$n eq $out_net} { set reached_out 1 }
+        foreach iterm [$n getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+          } elseif {[string match BUF* $master]} {
+            lappend buffers $inst
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {[llength $found] == 0 && $reached_out} { break }
+    if {[llength $found] != 1} {
+      error "chain $in_port: [llength $found] SI pins after [llength $flops] flops"
+    }
+    set flop [lindex $found 0]
+    if {$flop in $flops} { error "chain $in_port: a loop at [$flop getName]" }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  list $flops $buffers
+}
+
+# Regroups a stitched chain by clock leaf, once the clock tree stands: the flops that one tree net clocks
+# follow each other, so that a shift path within a leaf sees almost no skew and needs no hold delay. The
+# leaves go in the order of their flops' mean place in the chain as stitched by location, and each leaf keeps
+# that order within itself; the first and the last flop keep their places beside the ports, and their leaves
+# come first and last. Buffers that served the old shift paths alone are removed. Returns the number of
+# leaves, and of shift paths between flops on different leaves before and after.
+proc regroup_chain_by_leaf {in_port out_port} {
+  set block [ord::get_db_block]
+  lassign [chain_order $in_port $out_port] flops buffers
+  set count [llength $flops]
+  if {$count < 3} { return [list 0 0 0] }
+  set leaf_of {}
+  set sum {}
+  set members {}
+  set index 0
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    dict set leaf_of $flop $leaf
+    dict incr sum $leaf $index
+    dict lappend members $leaf $flop
+    incr index
+  }
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set ranked {}
+  dict for {leaf list} $members {
+    set rank [expr {double([dict get $sum $leaf]) / [llength $list]}]
+    if {$leaf eq [dict get $leaf_of $first]} { set rank -1.0 }
+    if {$leaf eq [dict get $leaf_of $last]} { set rank [expr {$count + 1.0}] }
+    lappend ranked [list $rank $leaf]
+  }
+  set order [list $first]
+  foreach item [lsort -real -index 0 $ranked] {
+    foreach flop [dict get $members [lindex $item 1]] {
+      if {$flop ne $first && $flop ne $last} { lappend order $flop }
+    }
+  }
+  lappend order $last
+  if {[llength $order] != $count} { error "chain $in_port: regrouping lost flops" }
+
+  set crossings_before 0
+  set crossings_after 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    if {[dict get $leaf_of $a] ne [dict get $leaf_of $b]} { incr crossings_before }
+  }
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    if {[dict get $leaf_of $a] ne [dict get $leaf_of $b]} { incr crossings_after }
+  }
+
+  # the first flop's SI and the port that the last one drives stay as they are
+  foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect [[$previous findITerm QN] getNet]
+  }
+  # buffers left without loads, from the last towards the first
+  foreach buffer [lreverse $buffers] {
+    set out [[$buffer findITerm Y] getNet]
+    if {$out eq "NULL" || [llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0} continue
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  list [dict size $members] $crossings_before $crossings_after
+}

@@ -39,3 +39,23 @@ set rail_pitch 0.540
 # placement and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# The constraints as the repairs read them on the parasitics at hand: read again, so that the port budgets
+# count from the register nearest the mean clock arrival on these parasitics, as sign-off counts on its
+# extracted wires; scan_en free, so that the shift paths are repaired beside the functional ones; and where
+# there is a ring_clk, scan_en's paths into it bounded by the 10 ns of the shift mode, the only one with them.
+proc read_repair_constraints {sdc} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  if {[llength [get_clocks -quiet ring_clk]]} {
+    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+  }
+}
+
+# Options of the layout tool's own for hold repair, which its hooks give (none in plain OpenROAD). The hooks
+# file is named by LAYOUT_HOOKS.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

@@ -28,6 +28,14 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan chains regrouped by clock leaf, so that a shift path between flops of one leaf needs no hold delay.
+source [file join $flow_dir common scan_stitch.tcl]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [regroup_chain_by_leaf scan_in\[$chain\] scan_out\[$chain\]] leaves before after
+  puts "scan chain $chain: $leaves clock leaves, shift paths between leaves $before before and $after after"
+}
+estimate_parasitics -placement
+
 # From here on the ports count from the mean clock arrival at the flip-flops.
 set ::clock_tree_built 1
 source [file join $flow_dir common sram_clock.tcl]
@@ -66,11 +74,9 @@ buffer_ports
 estimate_parasitics -placement
 
 # repair at both corners
-set setup_margin 20
-set hold_margin 15
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -14,15 +14,23 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -congestion_report_file $results/reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port budgets count from the register whose clock arrival is nearest the tree's mean, picked when the
+# constraints are read; the tree stage read them on placement parasitics. Read again here, they count from
+# the register nearest the mean on global routes, as sign-off counts on the extracted wires.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 write_figures $results/6_global_route.figures global_route
 
 # repair on global routes, at both corners
-set setup_margin 10
-set hold_margin 15
+# The lane keeps its share of SLVT cells, which leak most, to what the tree stage left (0.4% on release 1.4's
+# layout): with them, the repair towards the route stage's setup margin took the share from 0.4 to 0.8%.
+set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental

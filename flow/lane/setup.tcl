@@ -44,3 +44,17 @@ set scan_strip 12.0
 
 # checks
 set macro_orientations {R0 MY}
+
+# Hold repair margins in ps. The route stage's is 5 ps, the hold that sign-off asks at the fast corner, less
+# the most optimistic error of global routes against the extracted parasitics on the same endpoints (-9.5 ps
+# on release 1.3's layout, on a shift path); the tree stage's adds the 5th-percentile error of placement
+# parasitics against global routes (-1.6 ps), so that the route stage has few ends left to mend.
+set route_hold_margin 15
+set cts_hold_margin 17
+
+# Setup repair margins in ps, after the tree and on global routes: the 60 ps of setup slack that the lane keeps
+# at sign-off, and 5 ps more. With 20 and 10 ps, and hold repair aimed at its margin, the lane's worst paths
+# (in_keep[1] into the aligner's beat counters, through the port's hold buffer) came out at +46.9 ps; the
+# global routes read those paths 11 to 15 ps slower than sign-off does, so no more is added for them.
+set cts_setup_margin 20
+set route_setup_margin 65

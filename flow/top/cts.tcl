@@ -50,7 +50,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -37,6 +37,15 @@ set lane_port_stages 0
 # as in grebe_lzw, a lane early at FF costs hold delay on its outputs into the collector.
 set clock_max_skew 15
 
+# Routed hold floor and setup floor (see grebe_lzw's): the flow's extraction read the stream inputs into the
+# distributor's skid registers up to 9.4 ps slower than sign-off does at FF on the first layout of release
+# 1.4, where scan_in[3] into the first lane came out at -0.7 ps by sign-off; the level keeps 70 ps of setup.
+set routed_hold_margin 15
+set routed_setup_margin 75
+# the route stage's setup margin: the 70 ps that this level keeps at sign-off, and 5 more
+set route_setup_margin 75
+
+
 # Grid. The M8 mesh carries VDD_LZ, VSS and VDD in turn, each net once a pitch, and the lanes stand 123.12 um
 # apart. At grebe_lzw's pitch of 25 um each lane met the mesh at another phase: the top lane's M7 straps
 # crossed four VDD_LZ straps against five for the others, and its static drop read 2.13% against 2.1%. An

@@ -34,13 +34,16 @@ unset_case_analysis [get_ports scan_en]
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
 write_figures $results/6_global_route.figures global_route
 
-# repair on global routes, at both corners
+# repair on global routes, at both corners; the level keeps its share of SLVT cells, which leak most, to what
+# the tree stage left: with them, this repair took grebe_lzw's share from 3.0 to 6.5% on release 1.4's first
+# layouts, over release 1.3's 6.1%, where the level's setup slack was over 120 ps at sign-off
+set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental

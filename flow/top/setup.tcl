@@ -95,10 +95,24 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 
-# repair margins in ps, after the tree and on global routes
+# Repair margins in ps, after the tree and on global routes. The route stage's setup margin is the 100 ps of
+# setup slack that the level keeps at sign-off, and 5 more: with 10 ps, and hold repair aimed at its margin,
+# grebe_lzw came out at +70 ps on m_axis_tready into the collector's output registers. Each hold margin
+# covers the estimate's error at its stage: the route stage's is 5 ps, the hold that sign-off asks at the
+# fast corner, less the most
+# optimistic error of global routes against the extracted parasitics on the same endpoints (-7.9 ps on
+# release 1.3's layout); the tree stage's adds the 5th-percentile error of placement parasitics against
+# global routes (-3.7 ps), so that the route stage has few ends left to mend.
 set cts_setup_margin 20
-set route_setup_margin 10
-set hold_margin 15
+set route_setup_margin 105
+set route_hold_margin 13
+set cts_hold_margin 17
+# On the extracted wires, the release change set closes hold to 5 ps less the most optimistic error of the
+# flow's extraction against sign-off's at the fast corner (-5.4 ps on the first layout of release 1.4, where
+# the global routes had left scan_in[24] at -0.1 ps by sign-off at SS), and keeps setup at the 100 ps that the
+# level keeps at sign-off, and 5 more.
+set routed_hold_margin 11
+set routed_setup_margin 105
 
 # repair: slew margin in percent, and the longest wire between repeaters, which splits each net across the
 # lane column (about 240 um) in the channel
