@@ -357,7 +357,7 @@ print-%:
 
 # Hold buffers of each level by the endpoint class that they serve, and the hold slack that each repair stage
 # estimates against the extracted figure at the fast corner on the same endpoints (scripts/hold_classes.py).
-# The fast corner's parasitics are sign-off's own, from a whole run of the level or one with --only slack
+# The fast corner's parasitics and each instance's power are sign-off's own, from a whole run of the level
 # (HOLD_SIGNOFF, by default the sign-off folder of make signoff).
 HOLD_CLASSES := $(BUILD)/hold
 HOLD_SIGNOFF ?= $(BUILD)/signoff
@@ -385,7 +385,8 @@ hold-classes-$(1):
 	    HOLD_BUFFERS_OUT=$$(HOLD_CLASSES)/$(1)_$$$${tag}_buffers.tsv HOLD_ENDPOINTS_OUT=$$(HOLD_CLASSES)/$(1)_$$$${tag}_endpoints.tsv) \
 	  || exit 1; \
 	done
-	python3 scripts/hold_classes.py --level $(1) --folder $$(HOLD_CLASSES) --out $$(HOLD_CLASSES)/$(1).txt
+	python3 scripts/hold_classes.py --level $(1) --folder $$(HOLD_CLASSES) --out $$(HOLD_CLASSES)/$(1).txt \
+	  --power $$(HOLD_SIGNOFF)/$$(hold_level_name_$(1))/power/instances.tsv
 endef
 $(foreach level,lane top top8,$(eval $(call hold_classes_rules,$(level))))
 

@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--folder", required=True, help="where the level's tables are")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--power", help="sign-off's instances.tsv, for each class's power")
     parser.add_argument("--below", type=float, default=40.0,
                         help="endpoints whose stage slack is under this (ps) give the estimate error")
     args = parser.parse_args()
@@ -93,11 +94,24 @@ def main():
     if not final or not ends["final"]:
         print(f"hold-classes: {level}: the final tables are empty", file=sys.stderr)
         return 1
+    power = {}
+    if args.power:
+        try:
+            rows = read_table(args.power, ("instance", "total_w"))
+            watts = {row["instance"]: number(args.power, row, "total_w") for row in rows}
+        except Unreadable as error:
+            print(f"hold-classes: {error}", file=sys.stderr)
+            return 1
+        missing = [name for name in final if name not in watts]
+        if missing:
+            print(f"hold-classes: {args.power} lacks {len(missing)} hold buffers, {missing[0]} first", file=sys.stderr)
+            return 1
+        power = {name: watts[name] * 1e3 for name in final}
 
     lines = [f"Hold buffers of {level} by class, on the extracted parasitics at the fast corner",
              "",
              f"{'class':<7}{'count':>7}{'area um2':>10}{'delay ps':>10}{'cts':>6}{'gr':>6}{'eco':>6}"
-             f"{'clamp':>7}{'worst ps':>10}{'median ps':>11}"]
+             f"{'clamp':>7}{'worst ps':>10}{'median ps':>11}" + (f"{'power mW':>10}" if power else "")]
     totals = [0, 0.0, 0.0, 0, 0, 0, 0]
     for name in CLASSES:
         members = {key: value for key, value in final.items() if value[4] == name}
@@ -109,15 +123,16 @@ def main():
         delay = sum(value[2] for value in members.values())
         clamps = sum(1 for value in members.values() if value[5])
         lines.append(f"{name:<7}{len(members):>7}{area:>10.1f}{delay:>10.0f}{stages[0]:>6}{stages[1]:>6}"
-                     f"{stages[2]:>6}{clamps:>7}{min(slacks):>10.1f}{quantile(slacks, 0.5):>11.1f}")
+                     f"{stages[2]:>6}{clamps:>7}{min(slacks):>10.1f}{quantile(slacks, 0.5):>11.1f}"
+                     + (f"{sum(power[key] for key in members):>10.4f}" if power else ""))
         for index, value in enumerate([len(members), area, delay] + stages + [clamps]):
             totals[index] += value
     lines.append(f"{'all':<7}{totals[0]:>7}{totals[1]:>10.1f}{totals[2]:>10.0f}{totals[3]:>6}{totals[4]:>6}"
-                 f"{totals[5]:>6}{totals[6]:>7}")
+                 f"{totals[5]:>6}{totals[6]:>7}" + (f"{'':>21}{sum(power.values()):>10.4f}" if power else ""))
     lines += ["",
               "count: buffers; area: their cell area; delay: the delay each adds on the worst hold path through it,",
               "summed; cts, gr, eco: the stage that put them in; clamp: paths through a clamp gate; worst and",
-              "median: the hold slack of those paths on the extracted parasitics.",
+              "median: the hold slack of those paths on the extracted parasitics; power: sign-off's, on its workload.",
               "",
               f"Estimate error (later less earlier, ps) on endpoints under {args.below:g} ps in the earlier table",
               "",
