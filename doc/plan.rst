@@ -523,7 +523,10 @@ on its strip's edge, and the ring_clk chain runs around the column. Release 1.1
 had one clk chain of 4,430 flip-flops at the top, whose flush took 4,494 shifts
 against the lanes' 1,711 (runs/ record 17).
 Flip-flops are replaced by scan flip-flops after the floorplan and the chains
-are stitched by location after a first global placement. scan_en gets a buffer
+are stitched by location after a first global placement. Once the lane's clock
+tree stands, each lane chain is regrouped by clock leaf, its first and last
+flip-flops kept beside the ports, so that a shift path between flip-flops of one
+leaf needs no hold delay (release 1.4, runs/ record 19). scan_en gets a buffer
 tree at both levels.
 
 scan_mode is a static test input, high through shift and capture and set by case

@@ -38,6 +38,9 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 18 release 1.3               lane   sign-off   +72.8     0         +13.3              0      5,606 um2  54.2%        37,266/-         0.5%
 18 release 1.3               top    sign-off   +114.5    0         +13.2              0      3,585 um2  59.6%        25,003/-         6.1%
 18 release 1.3, grebe_lzw8   top    sign-off   +80.3     0         +6.5               0      4,664 um2  60.4%        32,586/-         8.3%
+19 release 1.4               lane   sign-off   +96.0     0         +14.1              0      5,503 um2  53.8%        35,995/-         0.3%
+19 release 1.4               top    sign-off   +146.8    0         +10.4              0      3,542 um2  59.6%        24,181/-         1.1%
+19 release 1.4, grebe_lzw8   top    sign-off   +114.8    0         +12.2              0      4,590 um2  60.4%        31,368/-         1.6%
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
@@ -49,4 +52,5 @@ trial layout whose global route log was not kept, and the lane of row 14 is the 
 release 1.2 (record 17), whose lane is release 1.1's layout; the trial rows come from sign-off's slack
 check alone on each trial's layout. Rows 18 come from the whole sign-off runs with --record on a clean
 clone of 7a7348c, the first run of release 1.3 (record 18): its lane is release 1.1's layout and its
-``grebe_lzw`` release 1.2's, both held to their digests.
+``grebe_lzw`` release 1.2's, both held to their digests. Rows 19 come from the whole sign-off runs with --record on a clean
+clone of a0763c7, the first run of release 1.4 (record 19), whose layouts recover the hold buffers.
