@@ -1128,9 +1128,12 @@ lane whose registers are early at FF needs hold delay on its outputs into the
 collector: asking each lane's clock pin 25 ps earlier put the lanes within -10
 to -3 ps at FF and raised the top's hold buffers from 1,534 to 2,769 on the same
 placement. On the release layout, whose tree was built again after the grid
-change below, the lanes come 19 to 34 ps after the top's mean at SS and 8 to 16
-ps after it at FF, and the top holds 1,820 hold buffers. The finish stage
-reports each lane's arrival against the top's mean at both corners.
+change below, the lanes came 19 to 34 ps after the top's mean at SS and 8 to 16
+ps after it at FF, with 1,820 hold buffers at the top (release 1.3). On release
+1.4's layout they come 33 to 59 ps after it at SS and 10 to 30 ps at FF, with
+862 hold buffers, the repair now aimed at its margin (runs/ record 19). The
+finish stage reports each lane's arrival against the top's mean at both
+corners.
 
 Grid and Bumps
 --------------

@@ -269,7 +269,8 @@ Not done
 - The tops' own scan chains are stitched by location as before: their shift class holds 233 buffers in
   ``grebe_lzw`` and 301 in ``grebe_lzw8``. Regrouping them by leaf, as in the lane, would take most of them.
 - The lanes' clock pins are balanced against the top's registers at SS, not at FF, and the collector's
-  leaves are not moved towards the tree's mean. The trunk class, which that balance would serve, fell from
+  leaves are not moved towards the tree's mean. On ``grebe_lzw8``'s release 1.4 layout the lanes come 33
+  to 59 ps after the top's mean at SS and 10 to 30 ps at FF (finish stage's report). The trunk class, which that balance would serve, fell from
   396 and 526 buffers to none in ``grebe_lzw`` and 9 in ``grebe_lzw8`` with the padding gone, so the balance
   was not changed.
 
