@@ -304,6 +304,12 @@ on ``grebe_lzw``'s new release layout, proved equal to their changed RTL with th
 and sign-off's slack check passing (eco-trials and eco-trial-timing steps). The picture
 ``19_top8_route.png`` is the derivative's routed release layout from this run.
 
-The run with --release on the same build started at 23:21; its result is not yet in this record, and until
-it is, release 1.4 is recorded but not signed off.
+The run with --release on the same build took 110 minutes (23:21 to 01:11) and passed 69 of 69 steps,
+with every own check and its bad inputs passing and each level held to release 1.4's digests::
+
+    SIGNOFF PASS lzw_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grebe_lzw: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grebe_lzw8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.4 is signed off at a0763c7.
 
