@@ -52,6 +52,15 @@ BENCH_ABORT_FAULT := tests/cases/bench/collector_abort_never_set.patch
 BENCH_ABORT_RUN := $(BENCH8_ISOLATION)
 BENCH_ABORT_MESSAGE := lane 6 was isolated behind a stopped m_axis, and its packet was not closed with TUSER
 
+# sustained traffic that stops or changes shape before the window ends
+BENCH_SUSTAINED_CASES := $(BENCH_FAULTS)/random_from_4000_bytes
+BENCH_SUSTAINED_RUN := +test=workload +case_dir=$(BENCH_SUSTAINED_CASES)
+BENCH_SUSTAINED_MESSAGE := lane 0 ran out of strips
+BENCH_SPARSE_FAULT := tests/cases/bench/sustained_sparse_beats.patch
+BENCH_SPARSE_MESSAGE := sustained traffic: lane 6 took a beat with TKEEP
+BENCH_GAPS_FAULT := tests/cases/bench/sustained_source_gaps.patch
+BENCH_GAPS_MESSAGE := and no beat was offered, before the window ends
+
 # a run on a bad input must end with the bench's verdict and the check's message: $(1) file list, $(2) log,
 # $(3) message, $(4) arguments
 define bench_expect_failure
@@ -62,9 +71,14 @@ define bench_expect_failure
 	@echo "$(2): failed as expected, $$(grep -m1 -F '$(3)' $(2))"
 endef
 
-# a case folder whose mixed set is the strips of the short set that an index lists: $(1) index, $(2) folder
-bench_case_folder = mkdir -p $(2) && cp $(1) $(2)/mixed.idx.hex && cp tests/cases/short.in.hex $(2)/mixed.in.hex \
-  && cp tests/cases/short.out.hex $(2)/mixed.out.hex
+# a case folder whose set is the strips of another set that an index lists: $(1) index, $(2) folder, $(3) set
+# listed, $(4) set written
+bench_case_folder = mkdir -p $(2) && cp $(1) $(2)/$(4).idx.hex && cp tests/cases/$(3).in.hex $(2)/$(4).in.hex \
+  && cp tests/cases/$(3).out.hex $(2)/$(4).out.hex
+
+# a bench file list with the bench patched: $(1) patch, $(2) file list
+bench_patched_list = mkdir -p $(basename $(2)) && patch -s -o - tb/grebe_lzw_tb.sv $(1) > $(basename $(2))/grebe_lzw_tb.sv \
+  && printf '%s\n' $(BENCH8_DEFINES) $(subst tb/grebe_lzw_tb.sv,$(basename $(2))/grebe_lzw_tb.sv,$(BENCH8_FILES)) > $(2)
 
 .PHONY: bench-faults bench-faults8 bench-cells
 
@@ -87,6 +101,7 @@ bench-faults: bench-cells bench-faults8
 
 bench-faults8: bench-cells
 	@printf '%s\n' $(BENCH8_DEFINES) $(BENCH8_FILES) > $(BENCH_FAULTS)/design8.f
+	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_workload.log $(BENCH_TIME_LIMIT) +test=workload
 	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_short.log $(BENCH_TIME_LIMIT) +test=short
 	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_resets.log $(BENCH_TIME_LIMIT) \
 	  $(BENCH8_RESETS)
@@ -99,12 +114,19 @@ bench-faults8: bench-cells
 	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/boundary_lane.log,$(BENCH_BOUNDARY_MESSAGE),$(BENCH_BOUNDARY_RUN))
 	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/isolated_lane.log,$(BENCH_ISOLATED_MESSAGE),$(BENCH_ISOLATED_RUN))
 
-	@$(call bench_case_folder,tests/cases/bench/short_to_32_bytes.idx.hex,$(BENCH_MID_STRIP_CASES))
+	@$(call bench_case_folder,tests/cases/bench/short_to_32_bytes.idx.hex,$(BENCH_MID_STRIP_CASES),short,mixed)
 	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/mid_strip.log,$(BENCH_MID_STRIP_MESSAGE),$(BENCH_MID_STRIP_RUN))
-	@$(call bench_case_folder,tests/cases/bench/short_1_to_3_bytes.idx.hex,$(BENCH_FINISHED_CASES))
+	@$(call bench_case_folder,tests/cases/bench/short_1_to_3_bytes.idx.hex,$(BENCH_FINISHED_CASES),short,mixed)
 	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/finished.log,$(BENCH_FINISHED_MESSAGE),$(BENCH_FINISHED_RUN))
 
 	patch -s -o - rtl/top/grebe_collector.sv $(BENCH_ABORT_FAULT) > $(BENCH_FAULTS)/grebe_collector.sv
 	@printf '%s\n' $(BENCH8_DEFINES) $(subst rtl/top/grebe_collector.sv,$(BENCH_FAULTS)/grebe_collector.sv,$(BENCH8_FILES)) \
 	  > $(BENCH_FAULTS)/collector.f
 	$(call bench_expect_failure,$(BENCH_FAULTS)/collector.f,$(BENCH_FAULTS)/collector.log,$(BENCH_ABORT_MESSAGE),$(BENCH_ABORT_RUN))
+
+	@$(call bench_case_folder,tests/cases/bench/random_from_4000_bytes.idx.hex,$(BENCH_SUSTAINED_CASES),random,random)
+	$(call bench_expect_failure,$(BENCH_FAULTS)/design8.f,$(BENCH_FAULTS)/sustained_set.log,$(BENCH_SUSTAINED_MESSAGE),$(BENCH_SUSTAINED_RUN))
+	@$(call bench_patched_list,$(BENCH_SPARSE_FAULT),$(BENCH_FAULTS)/sparse.f)
+	$(call bench_expect_failure,$(BENCH_FAULTS)/sparse.f,$(BENCH_FAULTS)/sparse.log,$(BENCH_SPARSE_MESSAGE),+test=workload)
+	@$(call bench_patched_list,$(BENCH_GAPS_FAULT),$(BENCH_FAULTS)/gaps.f)
+	$(call bench_expect_failure,$(BENCH_FAULTS)/gaps.f,$(BENCH_FAULTS)/gaps.log,$(BENCH_GAPS_MESSAGE),+test=workload)

@@ -15,8 +15,8 @@ module grebe_lzw_tb;
   localparam int EXPECTED_LANES = `GREBE_LANES;
   // wide enough for eight lanes and eight top chains, and a smaller top takes the low bits
   localparam int SCAN_BITS = 4 * MAX_LANES + 8;
-  localparam int WINDOW_CYCLES = 8192;
-  localparam int WARMUP_CYCLES = 128;
+  localparam int WINDOW_CYCLES = 32768;
+  localparam int WARMUP_CYCLES = 400;
   localparam int LATENCY_LIMIT = 18;
   localparam real THROUGHPUT_GOAL = 0.995;
   localparam int SETTLE_CYCLES = 30;
@@ -276,6 +276,36 @@ module grebe_lzw_tb;
       fail("s_axis_tready changed in mid-cycle with the fields of an unoffered beat");
     end
     fields_changed = 0;
+  end
+
+  // sustained traffic from the first beat to the end of the window
+  bit sustained_watch = 0;
+  bit sustained_broken = 0;
+  int sustained_lane = -1;
+
+  function automatic void sustained_fail(string message);
+    fail($sformatf("sustained traffic: %s, before the window ends at clk cycle %0d", message,
+                   source.first_input_cycle + longint'(WARMUP_CYCLES + WINDOW_CYCLES)));
+    sustained_broken = 1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (sustained_watch && !sustained_broken && rst_n && (source.window_end < 0 || cycle < source.window_end)) begin
+      int next_lane;
+      next_lane = (sustained_lane + 1) % num_lanes;
+      if (sustained_lane >= 0 && !(s_axis_tvalid && int'(s_axis_tid) == next_lane)) begin
+        sustained_fail($sformatf("lane %0d was next after lane %0d, and %s", next_lane, sustained_lane,
+                                 s_axis_tvalid ? $sformatf("a beat for lane %0d was offered", s_axis_tid)
+                                               : "no beat was offered"));
+      end else if (s_axis_tvalid && s_axis_tready) begin
+        if (s_axis_tlast ? (s_axis_tkeep == '0 || (s_axis_tkeep & (s_axis_tkeep + 16'd1)) != '0)
+                         : s_axis_tkeep != '1) begin
+          sustained_fail($sformatf("lane %0d took a beat with TKEEP %04h and TLAST %0d", s_axis_tid, s_axis_tkeep,
+                                   s_axis_tlast));
+        end
+        sustained_lane = int'(s_axis_tid);
+      end
+    end
   end
 
   // output monitor
@@ -602,13 +632,14 @@ module grebe_lzw_tb;
     return strips[strips.size() - 1];
   endfunction
 
-  // Every lane is fed from long strips and offered a beat whenever the top
-  // can take one, with m_axis always ready; bytes per lane are counted in a
-  // window. Strips are queued only while the window lasts.
+  // Every lane is fed from long strips, none twice on one lane, and offered a
+  // beat whenever the top can take one, with m_axis always ready; bytes per
+  // lane are counted in a window. Strips are queued only while the window lasts.
   task automatic run_sustained(string name, bit full_dictionary);
     int first;
     int count;
     int long_strips[$];
+    bit sent[MAX_LANES][int];
     int next;
     real smallest;
     int slowest;
@@ -630,51 +661,63 @@ module grebe_lzw_tb;
     // case is sent. Later strips are chosen to end soon after the window.
     if (full_dictionary) begin
       foreach (long_strips[i]) begin
-        queue_plain(lightest_lane(0), long_strips[i]);
+        int lane;
+        lane = lightest_lane(0);
+        queue_plain(lane, long_strips[i]);
+        sent[lane][long_strips[i]] = 1;
       end
     end else begin
       for (int lane = 0; lane < num_lanes; lane++) begin
         queue_plain(lane, long_strips[lane % long_strips.size()]);
+        sent[lane][long_strips[lane % long_strips.size()]] = 1;
       end
     end
     next = num_lanes;
+    sustained_watch = 1;
     while (source.first_input_cycle < 0) begin
       @(posedge clk);
     end
     source.window_start = source.first_input_cycle + longint'(WARMUP_CYCLES);
     source.window_end = source.window_start + longint'(WINDOW_CYCLES);
-    while (cycle <= source.window_end) begin
+
+    // A window whose traffic has stopped or changed shape is not measured.
+    while (cycle <= source.window_end && !source.starved() && !sustained_broken) begin
       wait_cycles(32);
       for (int lane = 0; lane < num_lanes; lane++) begin
         int left;
-        int pick;
+        int unsent[$];
         // the top holds some 128 bytes of a lane beyond what the source still has
         left = int'(source.window_end - cycle) - 16 * source.beats[lane].size();
-        if (source.beats[lane].size() < 64 && left > -128) begin
-          pick = pick_refill(long_strips, left + 192, next);
+        unsent = long_strips.find(strip) with (!sent[lane].exists(strip));
+        if (source.beats[lane].size() < 64 && left > -128 && unsent.size() > 0) begin
+          int pick;
+          pick = pick_refill(unsent, left + 192, next);
           queue_plain(lane, pick);
+          sent[lane][pick] = 1;
           next++;
         end
       end
     end
+    sustained_watch = 0;
+    source.window_start = -1;
+    source.window_end = -1;
 
-    smallest = 2.0;
-    slowest = 0;
-    for (int lane = 0; lane < num_lanes; lane++) begin
-      real rate;
-      rate = real'(source.window_bytes[lane]) / real'(WINDOW_CYCLES);
-      note($sformatf("lane %0d took %0d bytes in %0d cycles", lane, source.window_bytes[lane], WINDOW_CYCLES));
-      if (source.window_starved[lane]) begin
-        fail($sformatf("lane %0d ran out of strips inside the window", lane));
+    if (!source.starved() && !sustained_broken) begin
+      smallest = 2.0;
+      slowest = 0;
+      for (int lane = 0; lane < num_lanes; lane++) begin
+        real rate;
+        rate = real'(source.window_bytes[lane]) / real'(WINDOW_CYCLES);
+        note($sformatf("lane %0d took %0d bytes in %0d cycles", lane, source.window_bytes[lane], WINDOW_CYCLES));
+        if (rate < smallest) begin
+          smallest = rate;
+          slowest = lane;
+        end
       end
-      if (rate < smallest) begin
-        smallest = rate;
-        slowest = lane;
+      $display("FIGURE lane_bytes_per_cycle %0.3f", smallest);
+      if (smallest < THROUGHPUT_GOAL) begin
+        fail($sformatf("lane %0d took %0.4f bytes a cycle, below %0.3f", slowest, smallest, THROUGHPUT_GOAL));
       end
-    end
-    $display("FIGURE lane_bytes_per_cycle %0.3f", smallest);
-    if (smallest < THROUGHPUT_GOAL) begin
-      fail($sformatf("lane %0d took %0.4f bytes a cycle, below %0.3f", slowest, smallest, THROUGHPUT_GOAL));
     end
 
     wait_idle(100000, name);

@@ -767,14 +767,26 @@ package grebe_tb_traffic_pkg;
       return 1;
     endfunction
 
+    // from the first beat of a sustained run to the end of its window
     function void watch_window();
-      if (window_start >= 0 && cycle >= window_start && cycle < window_end) begin
+      if (window_end >= 0 && cycle < window_end) begin
         for (int tid = 0; tid < board.num_lanes; tid++) begin
-          if (beats[tid].size() == 0) begin
+          if (beats[tid].size() == 0 && !window_starved[tid]) begin
             window_starved[tid] = 1;
+            fail($sformatf("lane %0d ran out of strips, %0d cycles before the window ends at clk cycle %0d", tid,
+                           window_end - cycle, window_end));
           end
         end
       end
+    endfunction
+
+    function bit starved();
+      for (int tid = 0; tid < board.num_lanes; tid++) begin
+        if (window_starved[tid]) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function void report(string what);
