@@ -543,22 +543,22 @@ A later change is made as follows.
    the patched RTL and, for a metal-only change, compares the base layers of
    the GDS with the release's.
 3. Run the sign-off command on the ECO's layout, at least its timing checks at
-   SS and FF, before the change is taken. For a metal-only change on the top,
-   ``signoff/grebe_lzw_trial.toml`` adds the frozen check against the release
-   layout, and ``make eco-trial-timing`` shows the command line with
-   ``-D layout=build/top/eco/<name>`` and an output folder of its own.
+   SS and FF, before the change is taken, with ``-D layout=build/<level>/eco/<name>``
+   and an output folder of its own. For a metal-only change on the top, a
+   configuration that includes the top's and adds the frozen check against the
+   release layout judges the layers that must not change
+   (``eco/release_1_4/grebe_lzw_trial.toml`` is one).
 4. Raise the version field of ID in the same change: move the loads of each
    bit that changes to its spare inverter, whose input takes the bit's tie.
 
 A spare flop is joined to the nearest leaf of the clock it needs, and its
-reset comes through the cluster's AND2. Two trial change sets on the top,
-``trial_version_04`` and ``trial_write_seen``, show both kinds of edit. They
-are trials and are not part of the release.
+reset comes through the cluster's AND2. Two trial change sets made for the
+top's layout of release 1.4, in ``eco/release_1_4/``, show both kinds of edit.
+They run at commit a0763c7 and are not part of the release.
 
-The version field is ID[15:8] and names the layout revision (Interface
-Specification, Register Map). It reads 0x03 in release 1.2 (0x02 in release
-1.1), so ID resets to 0x4C5A0306 with six lanes, and a later revision, one made
-in metal alone included, raises it by one.
+The version field is ID[15:8] and names the layout revision. The Interface
+Specification (Register Map) gives its value in this release and the rule by
+which a later revision, one made in metal alone included, raises it.
 
 
 Eight-Lane Derivative
@@ -589,8 +589,8 @@ everything else in these notes holds for both blocks.
      - 28 each way
      - 38 each way
    * - ID
-     - 0x4C5A0306
-     - 0x4C5A0308
+     - 0x4C5A0406
+     - 0x4C5A0408
 
 The bumps follow the same chessboard, VDD_LZ and VSS over the column and VDD
 and VSS elsewhere. The row at y = 975 um reaches across the column's north edge,

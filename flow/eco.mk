@@ -113,25 +113,10 @@ $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.def $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.
   $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.sdc $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.spef \
   $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.figures: $(TOP8)/eco/$(TOP8_RELEASE_ECO)/final.odb
 
-.PHONY: lane-release top-release top8-release eco-trials
+.PHONY: lane-release top-release top8-release
 top8-release: $(addprefix $(TOP8)/final.,$(release_files))
 lane-release: $(addprefix $(LANE)/final.,$(release_files))
 top-release: $(addprefix $(TOP)/final.,$(release_files))
-eco-trials: $(foreach name,$(filter trial_%,$(TOP_ECOS)),top-eco-$(name))
-
-# Sign-off's slack check on each trial's own layout, in every mode at SS, TT and FF, and its frozen check
-# against the release layout (signoff/grebe_lzw_trial.toml), each run in a folder of its own; only these
-# two checks run, so the verdict is SIGNOFF PARTIAL and the item counts are what passes.
-ECO_TRIAL_TIMING := $(BUILD)/signoff_trials
-ECO_TRIAL_JOBS ?= 7
-.PHONY: eco-trial-timing $(foreach name,$(filter trial_%,$(TOP_ECOS)),eco-trial-timing-$(name))
-eco-trial-timing: $(foreach name,$(filter trial_%,$(TOP_ECOS)),eco-trial-timing-$(name))
-$(foreach name,$(filter trial_%,$(TOP_ECOS)),eco-trial-timing-$(name)): eco-trial-timing-%: top-eco-%
-	@mkdir -p $(ECO_TRIAL_TIMING)
-	signoff run -j $(ECO_TRIAL_JOBS) signoff/grebe_lzw_trial.toml --only slack,frozen -D layout=$(TOP)/eco/$* \
-	  --out $(ECO_TRIAL_TIMING)/$* > $(ECO_TRIAL_TIMING)/$*.log 2>&1; tail -5 $(ECO_TRIAL_TIMING)/$*.log
-	@for check in slack frozen; do grep -q "^PASS  $$check " $(ECO_TRIAL_TIMING)/$*.log \
-	  || { echo "eco-trial-timing: $* fails the $$check check"; exit 1; }; done
 
 # A change set that adds a cell and moves another, yet claims to be metal-only: the base-layer comparison must
 # fail on its GDS and name both cells.

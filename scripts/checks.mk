@@ -23,8 +23,8 @@ level_lanes_grebe_lzw := 6
 level_lanes_grebe_lzw8 := 8
 level_top_chains_grebe_lzw := 4
 level_top_chains_grebe_lzw8 := 6
-level_id_grebe_lzw := 4C5A0306
-level_id_grebe_lzw8 := 4C5A0308
+level_id_grebe_lzw := 4C5A0406
+level_id_grebe_lzw8 := 4C5A0408
 
 CHECK_TOP = $(level_top_$(CHECK_LEVEL))
 CHECKS := $(level_checks_$(CHECK_LEVEL))

@@ -72,9 +72,7 @@ step crossing-slews make crossing-slews
 step gate-runs make sim-gates
 step handoff make -j 6 THREADS="$jobs" handoff
 step handoff-sdc-check make -j 10 handoff-sdc-check
-step eco-trials make THREADS="$jobs" eco-trials
 step gate-id make sim-id
-step eco-trial-timing make eco-trial-timing
 step spare-pictures make spare-pictures
 step chain-picture make chain-picture
 step lane-unchanged make lane-unchanged
@@ -84,6 +82,7 @@ step top8-trunks make THREADS="$jobs" top8-trunks
 step top8-pictures make top8-pictures
 step hold-buffers make hold-buffers
 step hold-classes make THREADS="$jobs" hold-classes HOLD_SIGNOFF=$out
+step status-copy make SIM_THREADS=4 bench-status-copy
 
 # the same checks on the eight-lane derivative, whose results go to build/checks8, build/sims8 and
 # build/handoff8
@@ -102,6 +101,7 @@ step gate-id-8 make "$level8" sim-id
 step hold-buffers-8 make "$level8" hold-buffers
 
 # each own check once more on its bad inputs
+step bench-faults make SIM_THREADS=4 bench-faults
 step gate-faults make sim-faults
 step gate-id-faults make sim-id-faults
 step level-figures-faults make level-figures-faults

@@ -40,6 +40,7 @@ step top8-function signoff_ok signoff/grebe_lzw8.toml --only lock,design,bench -
 step derived-rtl python3 scripts/derive_top.py --check rtl/derivative/grebe_lzw8.sv
 step four-state make sim-rtl-known
 step four-state-8 make CHECK_LEVEL=grebe_lzw8 sim-rtl-known
+step bench-faults make SIM_THREADS=4 bench-faults
 
 # The top is built on the placed lane's views, so the lane is never routed here.
 placed_views=LANE_VIEWS=build/lane/views

@@ -73,7 +73,7 @@ reason = "each lane's isolation and run levels, the BIST start and clear toggles
 scheme = "qualified"
 from = ["u_ring_bridge.clk_status"]
 to = ["u_ring_bridge.ring_status"]
-reason = "the status word is loaded in the clk domain as the acknowledge toggles, and ring_clk takes it only once the toggle has passed its synchronizer"
+reason = "the status word has no reset and is loaded in the clk domain only as the acknowledge toggles; ring_clk takes it only once the toggle has passed its synchronizer, and the clk side loads it again only after the request that ring_clk sends as it takes the word has passed its own"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

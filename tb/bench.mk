@@ -29,7 +29,7 @@ BENCH8_ISOLATION := +test=isolation +isolated_lane=6
 
 # ID of the eight-lane top read by a bench built for six lanes
 BENCH_ID_DEFINES := +define+GREBE_DUT=grebe_lzw8 +define+GREBE_LANES=6
-BENCH_ID_MESSAGE := ID reads 4c5a0308, expected 4c5a0306
+BENCH_ID_MESSAGE := ID reads 4c5a0408, expected 4c5a0406
 
 # lanes beyond the top's count
 BENCH_STALLED_RUN := +test=resets +stalled_lane=8 +boundary_lane=6
@@ -51,6 +51,27 @@ BENCH_FINISHED_MESSAGE := lane 6 finished its strip before it could be isolated 
 BENCH_ABORT_FAULT := tests/cases/bench/collector_abort_never_set.patch
 BENCH_ABORT_RUN := $(BENCH8_ISOLATION)
 BENCH_ABORT_MESSAGE := lane 6 was isolated behind a stopped m_axis, and its packet was not closed with TUSER
+
+# BIST control that keeps done and the fail bits through a lane reset
+BENCH_BIST_FAULT := tests/cases/bench/bist_done_kept_in_reset.patch
+BENCH_BIST_MESSAGE := lane reset after a BIST run: BIST_STATE shows lane 0 done 9 ring_clk cycles after the write
+BENCH_BIST_ISOLATE_MESSAGE := isolation after a BIST run: BIST_STATE shows lane 7 done 9 ring_clk cycles after the write
+
+# collector that counts no beat of the output stage as the lane's
+BENCH_BUSY_FAULT := tests/cases/bench/collector_output_stage_not_busy.patch
+BENCH_BUSY_RESET_MESSAGE := lane reset with the TLAST beat at m_axis: STATUS shows lane 7 idle while its TLAST beat waits
+BENCH_BUSY_ISOLATE_MESSAGE := isolation with the TLAST beat at m_axis: STATUS shows lane 6 idle while its TLAST beat waits
+BENCH_BUSY_COUNT_MESSAGE := STATUS shows lane 2 idle after its strip, and STRIPS_DONE read on the next ring_clk cycle is 3, not 4
+
+# The status copy check is bound to the bridge of either top and judges the resets that the resets run adds
+# with +copy_resets. The bad input is the bridge whose reset clears the word.
+BENCH_COPY_CHECK := tb/grebe_tb_status_copy_check.sv
+BENCH_COPY_RESETS := +copy_resets=48
+BENCH_COPY_LINE := copies taken
+BENCH_COPY_FAULT := tests/cases/bench/bridge_status_cleared_by_reset.patch
+BENCH_COPY_MESSAGE := u_status_copy_check: clk_status changed as rst_n acted
+# a run that asks for resets across the copies and makes none
+BENCH_COPY_IDLE_MESSAGE := u_status_copy_check: rst_n acted between the toggle and the take of 0 copies, fewer than 12
 
 # sustained traffic that stops or changes shape before the window ends
 BENCH_SUSTAINED_CASES := $(BENCH_FAULTS)/random_from_4000_bytes
@@ -80,13 +101,15 @@ bench_case_folder = mkdir -p $(2) && cp $(1) $(2)/$(4).idx.hex && cp tests/cases
 bench_patched_list = mkdir -p $(basename $(2)) && patch -s -o - tb/grebe_lzw_tb.sv $(1) > $(basename $(2))/grebe_lzw_tb.sv \
   && printf '%s\n' $(BENCH8_DEFINES) $(subst tb/grebe_lzw_tb.sv,$(basename $(2))/grebe_lzw_tb.sv,$(BENCH8_FILES)) > $(2)
 
-.PHONY: bench-faults bench-faults8 bench-cells
+.PHONY: bench-faults bench-faults6 bench-faults8 bench-status-copy bench-cells
 
 bench-cells:
 	@mkdir -p $(BENCH_FAULTS)
 	python3 tb/gate/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(BENCH_CELLS)
 
-bench-faults: bench-cells bench-faults8
+bench-faults: bench-faults6 bench-faults8 bench-status-copy
+
+bench-faults6: bench-cells
 	@printf '%s\n' $(BENCH_FILES) > $(BENCH_FAULTS)/design.f
 	@$(bench_simulate) $(BENCH_FAULTS)/design.f grebe_lzw_tb $(BENCH_FAULTS)/design.log $(BENCH_TIME_LIMIT) +test=short
 
@@ -99,6 +122,13 @@ bench-faults: bench-cells bench-faults8
 	  || { echo "$(BENCH_FAULTS)/clock_gate.log: failed without '$(BENCH_GATE_MESSAGE)'"; exit 1; }
 	@echo "$(BENCH_FAULTS)/clock_gate.log: failed as expected, $$(grep -m1 '^BENCH FAIL' $(BENCH_FAULTS)/clock_gate.log)"
 
+	patch -s -o - rtl/top/grebe_ring_bridge.sv $(BENCH_COPY_FAULT) > $(BENCH_FAULTS)/grebe_ring_bridge.sv
+	@printf '%s\n' $(subst rtl/top/grebe_ring_bridge.sv,$(BENCH_FAULTS)/grebe_ring_bridge.sv,$(BENCH_FILES)) \
+	  $(BENCH_COPY_CHECK) > $(BENCH_FAULTS)/bridge.f
+	$(call bench_expect_failure,$(BENCH_FAULTS)/bridge.f,$(BENCH_FAULTS)/bridge.log,$(BENCH_COPY_MESSAGE),+test=resets $(BENCH_COPY_RESETS))
+	@printf '%s\n' $(BENCH_FILES) $(BENCH_COPY_CHECK) > $(BENCH_FAULTS)/copy.f
+	$(call bench_expect_failure,$(BENCH_FAULTS)/copy.f,$(BENCH_FAULTS)/copy_idle.log,$(BENCH_COPY_IDLE_MESSAGE),+test=short $(BENCH_COPY_RESETS))
+
 bench-faults8: bench-cells
 	@printf '%s\n' $(BENCH8_DEFINES) $(BENCH8_FILES) > $(BENCH_FAULTS)/design8.f
 	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_workload.log $(BENCH_TIME_LIMIT) +test=workload
@@ -107,6 +137,8 @@ bench-faults8: bench-cells
 	  $(BENCH8_RESETS)
 	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_isolation.log $(BENCH_TIME_LIMIT) \
 	  $(BENCH8_ISOLATION)
+	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_bist.log $(BENCH_TIME_LIMIT) +test=bist
+	@$(bench_simulate) $(BENCH_FAULTS)/design8.f grebe_lzw_tb $(BENCH_FAULTS)/design8_ring.log $(BENCH_TIME_LIMIT) +test=ring
 
 	@printf '%s\n' $(BENCH_ID_DEFINES) $(BENCH8_FILES) > $(BENCH_FAULTS)/id.f
 	$(call bench_expect_failure,$(BENCH_FAULTS)/id.f,$(BENCH_FAULTS)/id.log,$(BENCH_ID_MESSAGE),+test=short)
@@ -130,3 +162,35 @@ bench-faults8: bench-cells
 	$(call bench_expect_failure,$(BENCH_FAULTS)/sparse.f,$(BENCH_FAULTS)/sparse.log,$(BENCH_SPARSE_MESSAGE),+test=workload)
 	@$(call bench_patched_list,$(BENCH_GAPS_FAULT),$(BENCH_FAULTS)/gaps.f)
 	$(call bench_expect_failure,$(BENCH_FAULTS)/gaps.f,$(BENCH_FAULTS)/gaps.log,$(BENCH_GAPS_MESSAGE),+test=workload)
+
+	patch -s -o - rtl/top/grebe_bist_control.sv $(BENCH_BIST_FAULT) > $(BENCH_FAULTS)/grebe_bist_control.sv
+	@printf '%s\n' $(BENCH8_DEFINES) $(subst rtl/top/grebe_bist_control.sv,$(BENCH_FAULTS)/grebe_bist_control.sv,$(BENCH8_FILES)) \
+	  > $(BENCH_FAULTS)/bist8.f
+	$(call bench_expect_failure,$(BENCH_FAULTS)/bist8.f,$(BENCH_FAULTS)/bist8.log,$(BENCH_BIST_MESSAGE),+test=bist)
+	@grep -q -F '$(BENCH_BIST_ISOLATE_MESSAGE)' $(BENCH_FAULTS)/bist8.log \
+	  || { echo "$(BENCH_FAULTS)/bist8.log: failed without '$(BENCH_BIST_ISOLATE_MESSAGE)'"; exit 1; }
+
+	patch -s -o - rtl/top/grebe_collector.sv $(BENCH_BUSY_FAULT) > $(BENCH_FAULTS)/grebe_collector_busy.sv
+	@printf '%s\n' $(BENCH8_DEFINES) $(subst rtl/top/grebe_collector.sv,$(BENCH_FAULTS)/grebe_collector_busy.sv,$(BENCH8_FILES)) \
+	  > $(BENCH_FAULTS)/busy8.f
+	$(call bench_expect_failure,$(BENCH_FAULTS)/busy8.f,$(BENCH_FAULTS)/busy8_resets.log,$(BENCH_BUSY_RESET_MESSAGE),$(BENCH8_RESETS))
+	$(call bench_expect_failure,$(BENCH_FAULTS)/busy8.f,$(BENCH_FAULTS)/busy8_isolation.log,$(BENCH_BUSY_ISOLATE_MESSAGE),$(BENCH8_ISOLATION))
+	$(call bench_expect_failure,$(BENCH_FAULTS)/busy8.f,$(BENCH_FAULTS)/busy8_ring.log,$(BENCH_BUSY_COUNT_MESSAGE),+test=ring)
+
+	patch -s -o - rtl/top/grebe_ring_bridge.sv $(BENCH_COPY_FAULT) > $(BENCH_FAULTS)/grebe_ring_bridge8.sv
+	@printf '%s\n' $(BENCH8_DEFINES) $(subst rtl/top/grebe_ring_bridge.sv,$(BENCH_FAULTS)/grebe_ring_bridge8.sv,$(BENCH8_FILES)) \
+	  $(BENCH_COPY_CHECK) > $(BENCH_FAULTS)/bridge8.f
+	$(call bench_expect_failure,$(BENCH_FAULTS)/bridge8.f,$(BENCH_FAULTS)/bridge8.log,$(BENCH_COPY_MESSAGE),$(BENCH8_RESETS) $(BENCH_COPY_RESETS))
+
+# the status copy check on the design, both tops
+bench-status-copy: bench-cells
+	@printf '%s\n' $(BENCH_FILES) $(BENCH_COPY_CHECK) > $(BENCH_FAULTS)/copy.f
+	@printf '%s\n' $(BENCH8_DEFINES) $(BENCH8_FILES) $(BENCH_COPY_CHECK) > $(BENCH_FAULTS)/copy8.f
+	@status=0; \
+	$(bench_simulate) $(BENCH_FAULTS)/copy.f grebe_lzw_tb $(BENCH_FAULTS)/copy.log $(BENCH_TIME_LIMIT) \
+	  +test=resets $(BENCH_COPY_RESETS) || status=1; \
+	grep -q -F '$(BENCH_COPY_LINE)' $(BENCH_FAULTS)/copy.log || { echo "$(BENCH_FAULTS)/copy.log: no copy check"; status=1; }; \
+	$(bench_simulate) $(BENCH_FAULTS)/copy8.f grebe_lzw_tb $(BENCH_FAULTS)/copy8.log $(BENCH_TIME_LIMIT) \
+	  $(BENCH8_RESETS) $(BENCH_COPY_RESETS) || status=1; \
+	grep -q -F '$(BENCH_COPY_LINE)' $(BENCH_FAULTS)/copy8.log || { echo "$(BENCH_FAULTS)/copy8.log: no copy check"; status=1; }; \
+	exit $$status

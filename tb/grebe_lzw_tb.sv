@@ -27,6 +27,10 @@ module grebe_lzw_tb;
   localparam int HELD_STRIPS = 15;
   localparam int PACED_SPACING = 20;
   localparam int PACED_LENGTH = 500;
+  localparam int COPY_RING_CYCLES = 8;
+  localparam int SWEEP_STEPS = 27;
+  localparam int SWEEP_SPACING = 15;
+  localparam int SWEEP_PAIRS = 7;
 
   typedef enum int {
     READY_ALWAYS,
@@ -338,6 +342,8 @@ module grebe_lzw_tb;
   frame_t ring_result[int];
   longint ring_drive_cycle[int];
   longint ring_capture_cycle[int];
+  longint ring_capture_tick[int];
+  longint ring_cycle = 0;
   int ring_next_id = 0;
   int ring_reset_left = 3;
   int ring_sent_previous = -1;
@@ -345,11 +351,13 @@ module grebe_lzw_tb;
 
   always @(posedge ring_clk) begin
     bit in_reset;
+    ring_cycle++;
     if (ring_sent_older >= 0) begin
       ring_result[ring_sent_older] = '{ring_out_valid, ring_out_write, ring_out_ack, ring_out_addr, ring_out_data};
     end
     if (ring_sent_previous >= 0) begin
       ring_capture_cycle[ring_sent_previous] = cycle;
+      ring_capture_tick[ring_sent_previous] = ring_cycle;
     end
     ring_sent_older = ring_sent_previous;
     ring_sent_previous = -1;
@@ -390,6 +398,14 @@ module grebe_lzw_tb;
     ring_queue_id.push_back(id);
     ring_queue_in_reset.push_back(in_reset);
     return id;
+  endfunction
+
+  function automatic int post_read(logic [7:0] offset);
+    return ring_post('{1'b1, 1'b0, 1'b0, RING_BASE + 16'(offset), 32'h0});
+  endfunction
+
+  function automatic int post_write(logic [7:0] offset, logic [31:0] value);
+    return ring_post('{1'b1, 1'b1, 1'b0, RING_BASE + 16'(offset), value});
   endfunction
 
   task automatic ring_wait(int id, output frame_t result);
@@ -447,6 +463,19 @@ module grebe_lzw_tb;
     end
     ring_wait(last, result);
   endtask
+
+  // m_axis_tready falls in the cycle in which the TLAST beat of stall_tid is presented, and stays low
+  int stall_tid = -1;
+  longint stall_tick = -1;
+
+  always @(negedge clk) begin
+    if (stall_tid >= 0 && rst_n && m_axis_tvalid && m_axis_tlast && !m_axis_tuser && int'(m_axis_tid) == stall_tid) begin
+      ready_mode = READY_NEVER;
+      m_axis_tready = 1'b0;
+      stall_tid = -1;
+      stall_tick = ring_cycle;
+    end
+  end
 
   // run steps
   task automatic wait_cycles(int count);
@@ -1027,6 +1056,94 @@ module grebe_lzw_tb;
     end
   endtask
 
+  // a strip of 20 to 420 bytes
+  function automatic int medium_strip(int first, int count);
+    for (int strip = first; strip < first + count; strip++) begin
+      if (store.in_length[strip] >= 20 && store.in_length[strip] <= 420) begin
+        return strip;
+      end
+    end
+    fail("the case has no strip of 20 to 420 bytes");
+    return first;
+  endfunction
+
+  // m_axis stops as the strip's TLAST beat is presented, and the lane is reset by a write to LANE_RESET or
+  // ISOLATE while the beat waits. The beat is in the output stage, so STATUS shows the lane busy until the
+  // beat is taken, and the strip is complete. The count read once STATUS shows the lane idle includes it.
+  task automatic last_beat_held(int lane, int strip, logic [7:0] offset, string what);
+    logic [31:0] held;
+    logic [31:0] value;
+    longint deadline;
+    longint after;
+    frame_t result;
+    int serial;
+    int write;
+    int reads[$];
+    int done_read;
+
+    reg_read(offset, held);
+    serial = source.queue_strip(lane, strip, SHAPE_FULL);
+    stall_tick = -1;
+    stall_tid = lane;
+    deadline = cycle + 5000;
+    while (stall_tick < 0 && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (stall_tick < 0) begin
+      fail($sformatf("%s: the TLAST beat of lane %0d was never presented", what, lane));
+      stall_tid = -1;
+      ready_mode = READY_ALWAYS;
+      return;
+    end
+
+    // STATUS from 10 ring_clk cycles after the stop, before and after the write
+    for (int i = 0; i < 14; i++) begin
+      reads.push_back(post_read(REG_STATUS));
+    end
+    write = post_write(offset, held | (32'd1 << lane));
+    for (int i = 0; i < 4 + COPY_RING_CYCLES; i++) begin
+      reads.push_back(post_read(REG_STATUS));
+    end
+    done_read = post_read(REG_STRIPS_DONE + 8'(4 * lane));
+    foreach (reads[i]) begin
+      ring_wait(reads[i], result);
+      after = ring_capture_tick[reads[i]] - stall_tick - 1;
+      if (after >= 10 && !result.data[lane]) begin
+        fail($sformatf("%s: STATUS shows lane %0d idle while its TLAST beat waits at m_axis, %0d ring_clk cycles after the stop%0s",
+                       what, lane, after, (reads[i] > write) ? " and after the write" : ""));
+      end
+    end
+    ring_wait(done_read, result);
+    if (result.data[15:0] != 16'(board.completed[lane])) begin
+      fail($sformatf("%s: STRIPS_DONE of lane %0d reads %0d before its TLAST beat is taken, and %0d strips left complete",
+                     what, lane, result.data[15:0], board.completed[lane]));
+    end
+
+    // beat taken, count read once idle
+    ready_mode = READY_ALWAYS;
+    deadline = cycle + 1000;
+    while (!board.completed_serial[serial] && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (!board.completed_serial[serial]) begin
+      fail($sformatf("%s: the strip of lane %0d did not complete, although its TLAST beat was in the output stage", what,
+                     lane));
+    end
+    do begin
+      reg_read(REG_STATUS, value);
+    end while (value[lane] && cycle < deadline);
+    if (value[lane]) begin
+      fail($sformatf("%s: STATUS still shows lane %0d busy after its strip completed", what, lane));
+    end
+    reg_read(REG_STRIPS_DONE + 8'(4 * lane), value);
+    if (value[15:0] != 16'(board.completed[lane])) begin
+      fail($sformatf("%s: STRIPS_DONE of lane %0d reads %0d once STATUS shows it idle, and %0d strips left complete",
+                     what, lane, value[15:0], board.completed[lane]));
+    end
+    reg_write(offset, held);
+    wait_cycles(SETTLE_CYCLES);
+  endtask
+
   // Resets in mid-traffic. The lane resets fall on lanes 3 and 2, or on those
   // that +stalled_lane and +boundary_lane give.
   task automatic run_resets();
@@ -1037,6 +1154,7 @@ module grebe_lzw_tb;
     int id;
     int stalled_lane;
     int boundary_lane;
+    int copy_resets;
     logic [31:0] value;
     frame_t result;
 
@@ -1235,6 +1353,7 @@ module grebe_lzw_tb;
       end
       wait_idle(10000, $sformatf("lane %0d strips sent again", boundary_lane));
     end
+    last_beat_held(stalled_lane, medium_strip(first, count), REG_LANE_RESET, "lane reset with the TLAST beat at m_axis");
     check_aborted("end of resets");
     check_strips_done("end of resets");
 
@@ -1270,6 +1389,45 @@ module grebe_lzw_tb;
     end
     wait_idle(20000, "after rst_n at one edge");
     check_strips_done("after rst_n at one edge");
+
+    // With +copy_resets=N, N resets at clk cycles that step across the status copies, each after a strip
+    // has completed: rst_n at one edge, and every fourth time ring_rst_n, every eighth time with rst_n
+    // inside it. The bridge's copy check, built beside the bench, judges them.
+    copy_resets = 0;
+    void'($value$plusargs("copy_resets=%d", copy_resets));
+    for (int turn = 0; turn < copy_resets; turn++) begin
+      longint deadline;
+      serial = source.queue_strip(turn % num_lanes, tiny_strip(first, count), SHAPE_FULL);
+      deadline = cycle + 2000;
+      while (!board.completed_serial[serial] && cycle < deadline) begin
+        @(posedge clk);
+      end
+      if (!board.completed_serial[serial]) begin
+        fail($sformatf("the strip before reset %0d across the status copies did not complete", turn));
+      end
+      wait_cycles(SWEEP_STEPS + turn % SWEEP_STEPS);
+      if (turn % 4 == 3) begin
+        ring_reset_left = 3;
+        if (turn % 8 == 7) begin
+          reset_cycles_left = 1;
+          @(negedge rst_n);
+          source.abandon();
+          board.abandon();
+        end
+        reg_write(REG_LANE_RESET, 0);
+        reg_write(REG_ISOLATE, 0);
+        wait_cycles(SETTLE_CYCLES);
+      end else begin
+        reset_cycles_left = 1;
+        @(negedge rst_n);
+        source.abandon();
+        board.abandon();
+      end
+    end
+    if (copy_resets > 0) begin
+      wait_idle(20000, "after the resets across the status copies");
+      check_strips_done("after the resets across the status copies");
+    end
   endtask
 
   // Isolation releases: a strip accepted within 8 cycles of the capturing
@@ -1351,6 +1509,7 @@ module grebe_lzw_tb;
       fail($sformatf("STATUS reads %08h with lane %0d isolated and idle", value, lane_off));
     end
     release_isolation(lane_bit, first, count, $sformatf("lane %0d released", lane_off));
+    last_beat_held(lane_off, medium_strip(first, count), REG_ISOLATE, "isolation with the TLAST beat at m_axis");
 
     // The lane is isolated again while m_axis is stopped and every lane has
     // beats waiting, so that its closing beat waits beside theirs.
@@ -1408,6 +1567,51 @@ module grebe_lzw_tb;
     end
     release_isolation(all_lanes(), first, count, "lanes powered back");
     check_strips_done("isolation");
+  endtask
+
+  // The lane's done bit and BIST_FAIL clear once the reset has reached the copy, which reads captured 9 or
+  // more ring_clk cycles after the write are sure to see, and stay clear after the release. The other bits
+  // of BIST_STATE do not change.
+  task automatic bist_reset_clears(int lane, logic [7:0] offset, string what);
+    logic [31:0] held;
+    logic [31:0] earlier;
+    logic [31:0] others;
+    longint after;
+    frame_t result;
+    int write;
+    int reads[$];
+
+    reg_read(offset, held);
+    reg_read(REG_BIST_STATE, earlier);
+    if (!earlier[8 + lane]) begin
+      fail($sformatf("%s: BIST_STATE reads %08h before the write, and the run on lane %0d has ended", what, earlier, lane));
+    end
+    others = 32'hFFFF & ~(32'h100 << lane);
+    for (int step = 0; step < 2; step++) begin
+      reads.delete();
+      write = post_write(offset, (step == 0) ? held | (32'd1 << lane) : held);
+      for (int i = 0; i < 4 + COPY_RING_CYCLES; i++) begin
+        reads.push_back(post_read(REG_BIST_STATE));
+      end
+      reads.push_back(post_read(REG_BIST_FAIL + 8'(4 * lane)));
+      foreach (reads[i]) begin
+        ring_wait(reads[i], result);
+        after = ring_capture_tick[reads[i]] - ring_capture_tick[write];
+        if (i == reads.size() - 1) begin
+          if (result.data != 0) begin
+            fail($sformatf("%s: BIST_FAIL of lane %0d reads %08h %0s", what, lane, result.data,
+                           (step == 0) ? "after the write" : "after the release"));
+          end
+        end else if ((result.data & others) != (earlier & others)) begin
+          fail($sformatf("%s: BIST_STATE reads %08h, and the bits of the other lanes read %08h before", what,
+                         result.data, earlier & others));
+        end else if (result.data[8 + lane] && (step == 1 || after > COPY_RING_CYCLES)) begin
+          fail($sformatf("%s: BIST_STATE shows lane %0d done %0d ring_clk cycles after the %0s", what, lane, after,
+                         (step == 0) ? "write" : "release"));
+        end
+      end
+    end
+    wait_cycles(SETTLE_CYCLES);
   endtask
 
   // One BIST start for every lane: lanes 0 and 1 idle, the last lane isolated,
@@ -1530,6 +1734,7 @@ module grebe_lzw_tb;
     end
     settle_lanes(32'h1, "strip sent during BIST");
     reg_write(REG_BIST_REFUSED, 32'hFF);
+    bist_reset_clears(0, REG_LANE_RESET, "lane reset after a BIST run");
 
     // strips after BIST
     reg_write(REG_ISOLATE, 0);
@@ -1615,10 +1820,78 @@ module grebe_lzw_tb;
                        REG_BIST_FAIL + 8'(4 * lane), fail_bits));
       end
     end
+    bist_reset_clears(num_lanes - 1, REG_ISOLATE, "isolation after a BIST run");
     for (int lane = 0; lane < num_lanes; lane++) begin
       queue_plain(lane, held_first + HELD_LONG - 1 - lane, SHAPE_RANDOM);
     end
     wait_idle(10000, "strips after BIST on every lane");
+  endtask
+
+  // STATUS and STRIPS_DONE of the lane alternate on consecutive ring_clk cycles from the strip's first beat
+  // on. The first STATUS read that shows the lane idle after one that showed it busy must be followed by a
+  // count that includes the strip. Each strip starts one clk cycle later against ring_clk than the one
+  // before, so that the strips' ends sweep over three ring_clk cycles of copies.
+  task automatic idle_with_count(int strip, int turns);
+    longint start;
+    frame_t status;
+    frame_t done;
+    int reads[$];
+    int expected[$];
+
+    wait_cycles(COPY_CYCLES);
+    @(posedge ring_clk);
+    start = ring_cycle;
+    for (int turn = 0; turn < turns; turn++) begin
+      int lane;
+      lane = turn % num_lanes;
+      while (ring_cycle < start + longint'(SWEEP_SPACING * turn)) begin
+        @(posedge ring_clk);
+      end
+      wait_cycles(turn % SWEEP_STEPS);
+      if (!source.idle() || board.expected[lane].size() > 0) begin
+        fail($sformatf("lane %0d was not idle when its strip of the sweep was due", lane));
+      end
+      expected.push_back(board.completed[lane] + 1);
+      for (int i = 0; i < SWEEP_PAIRS; i++) begin
+        reads.push_back(post_read(REG_STATUS));
+        reads.push_back(post_read(REG_STRIPS_DONE + 8'(4 * lane)));
+      end
+      queue_plain(lane, strip);
+    end
+
+    for (int turn = 0; turn < turns; turn++) begin
+      int lane;
+      bit busy_seen;
+      bit idle_seen;
+      lane = turn % num_lanes;
+      busy_seen = 0;
+      idle_seen = 0;
+      for (int i = 0; i < SWEEP_PAIRS && !idle_seen; i++) begin
+        int status_id;
+        int done_id;
+        status_id = reads[2 * (turn * SWEEP_PAIRS + i)];
+        done_id = reads[2 * (turn * SWEEP_PAIRS + i) + 1];
+        ring_wait(status_id, status);
+        ring_wait(done_id, done);
+        if (ring_capture_tick[done_id] != ring_capture_tick[status_id] + 1) begin
+          fail($sformatf("STATUS and STRIPS_DONE of lane %0d were not read on consecutive ring_clk cycles", lane));
+        end
+        if (status.data[lane]) begin
+          busy_seen = 1;
+        end else if (busy_seen) begin
+          idle_seen = 1;
+          if (done.data[15:0] != 16'(expected[turn])) begin
+            fail($sformatf("STATUS shows lane %0d idle after its strip, and STRIPS_DONE read on the next ring_clk cycle is %0d, not %0d (strip %0d of the sweep)",
+                           lane, done.data[15:0], 16'(expected[turn]), turn));
+          end
+        end
+      end
+      if (!idle_seen) begin
+        fail($sformatf("STATUS did not show lane %0d busy and then idle within %0d reads of its strip (strip %0d of the sweep)",
+                       lane, SWEEP_PAIRS, turn));
+      end
+    end
+    wait_idle(5000, "strips of the sweep");
   endtask
 
   task automatic run_ring();
@@ -1774,6 +2047,7 @@ module grebe_lzw_tb;
     for (int lane = 0; lane < num_lanes; lane++) begin
       note($sformatf("TID %0d: %0d strips complete on lane %0d", lane, board.completed[lane], lane));
     end
+    idle_with_count(store.of_length(first, count, 16), SWEEP_STEPS);
 
     // open strip in STATUS
     void'(source.queue_strip(num_lanes - 1, store.at_least(first, count, 40, 0), SHAPE_FULL));

@@ -17,7 +17,7 @@ package grebe_tb_pkg;
   localparam logic [7:0] REG_BIST_FAIL = 8'h40;
   localparam logic [7:0] REG_STRIPS_DONE = 8'h80;
   localparam logic [15:0] ID_MAGIC = 16'h4C5A;
-  localparam logic [7:0] ID_VERSION = 8'h03;
+  localparam logic [7:0] ID_VERSION = 8'h04;
 
   localparam int MAX_LANES = 8;
   localparam int TIDS = 16;

@@ -60,6 +60,8 @@ module grebe_bist_control #(
       end else if (!lane_run[lane]) begin
         running[lane] <= 1'b0;
         guard <= '0;
+        complete[lane] <= 1'b0;
+        fail[lane] <= '0;
       end else if (started[lane]) begin
         running[lane] <= 1'b1;
         guard <= DONE_GUARD;

@@ -111,6 +111,7 @@ module grebe_collector #(
     logic [1:0]  pop_count;
     logic        open;
     logic        abort;
+    logic        output_held;
 
     // Three credits cover the landing buffer, so that a strip's last word never waits for the credits of the
     // beat before it, which come back a cycle after the pop. out_ready is a register of its own that already
@@ -158,6 +159,12 @@ module grebe_collector #(
       end
     end
 
+    // A beat of the lane in the output register or the skid buffer keeps the lane busy, and so does its
+    // handshake until the strip count has taken it, so that a status copy never shows the lane idle with an
+    // old count.
+    assign output_held = (out_valid && m_axis_tid == 4'(lane)) || (spare_valid && spare_tid == 4'(lane))
+                         || (fire && fire_tid == 4'(lane));
+
     // gather trunk second stage, three landing words beside the arbiter
     assign pair = !first_last;
     assign granted = issue && grant[lane];
@@ -178,7 +185,7 @@ module grebe_collector #(
           count <= remain + {1'b0, word_valid};
         end
         returned <= pop_count;
-        beats_held[lane] <= word_valid || count != 2'd0 || abort;
+        beats_held[lane] <= word_valid || count != 2'd0 || abort || output_held;
       end
     end
 

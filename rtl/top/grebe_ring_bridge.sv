@@ -102,9 +102,10 @@ module grebe_ring_bridge #(
     .q     (clk_command_toggle)
   );
 
+  // The open flag is kept through rst_n, since it also tells the clk side that the ring is in reset.
   lzw_sync u_open_sync (
     .clk   (clk),
-    .rst_n (clk_rst_n),
+    .rst_n (1'b1),
     .d     (ring_command_open),
     .q     (clk_command_open)
   );
@@ -138,12 +139,13 @@ module grebe_ring_bridge #(
     end
   end
 
-  // A request that is answered across a reset of either side is taken as done. The answer to a request
-  // sent before, or at the edge of, a clear is not taken, since its status may predate the clear.
+  // The answer to the first request after ring_rst_n is not taken, since the clk side's word holds no value
+  // before its first sample. The answer to a request sent before, or at the edge of, a clear is not taken
+  // either, since its status may predate the clear.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_request <= 1'b0;
-      ring_discard <= 1'b0;
+      ring_discard <= 1'b1;
     end else if (!ring_settled) begin
       ring_request <= ring_acknowledge;
       if (ring_clear_any) begin
@@ -226,23 +228,33 @@ module grebe_ring_bridge #(
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
       clk_settle <= '0;
-      clk_acknowledge <= 1'b0;
       clk_wait <= 1'b0;
       clk_sample <= 1'b0;
-      clk_status <= '0;
     end else if (clk_settle != 2'd3) begin
       clk_settle <= clk_settle + 2'd1;
-      clk_acknowledge <= clk_request;
     end else begin
       clk_wait <= 1'b0;
       clk_sample <= clk_wait;
       if (clk_request != clk_acknowledge && !clk_wait && !clk_sample) begin
         clk_wait <= 1'b1;
       end
-      if (clk_sample) begin
-        clk_status <= clk_status_new;
-        clk_acknowledge <= !clk_acknowledge;
-      end
+    end
+  end
+
+  // rst_n leaves the acknowledge and the word alone, so that a reset never answers a request or changes a
+  // word that ring_clk may be taking. The word changes only as the acknowledge toggles, and the acknowledge
+  // is cleared only while the ring is in reset, when it takes no word.
+  always_ff @(posedge clk) begin
+    if (!clk_command_open) begin
+      clk_acknowledge <= 1'b0;
+    end else if (clk_rst_n && clk_settle == 2'd3 && clk_sample) begin
+      clk_acknowledge <= !clk_acknowledge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clk_command_open && clk_rst_n && clk_settle == 2'd3 && clk_sample) begin
+      clk_status <= clk_status_new;
     end
   end
 

@@ -110,19 +110,11 @@ sim-scan-flush: gate-netlists
 	@$(gate_simulate) $(GATE)/top_scan.f scan_flush_top_tb $(GATE_LOGS)/scan_top.log $(GATE_TIME_LIMIT) \
 	  +chains=$(GATE)/chains_top.hex
 
-# ID read through the ring on the top's release netlist and on each metal-only trial's: the version field
-# 0x03, 0x04 in trial_version_04, and 0x03 turning 0x07 after a write frame in trial_write_seen (ID bit 10).
-# The derivative has no trials.
+# ID read through the ring on the release netlist of each top, before and after a write frame
 GATE_ID_WORD := $(CHECK_ID)
-GATE_ID_VERSION_04_WORD := 4C5A0406
-GATE_ID_WRITE_SEEN_WORD := 4C5A0706
-GATE_ID_RUNS := release $(if $(filter grebe_lzw,$(CHECK_LEVEL)),trial_version_04 trial_write_seen)
+GATE_ID_RUNS := release
 gate_id_netlist_release := $(GATE_TOP_NETLIST)
-gate_id_netlist_trial_version_04 := build/top/eco/trial_version_04/final.v
-gate_id_netlist_trial_write_seen := build/top/eco/trial_write_seen/final.v
 gate_id_args_release := +id=$(GATE_ID_WORD) +id_after_write=$(GATE_ID_WORD)
-gate_id_args_trial_version_04 := +id=$(GATE_ID_VERSION_04_WORD) +id_after_write=$(GATE_ID_VERSION_04_WORD)
-gate_id_args_trial_write_seen := +id=$(GATE_ID_WORD) +id_after_write=$(GATE_ID_WRITE_SEEN_WORD)
 
 .PHONY: sim-id sim-id-faults $(addprefix sim-id-,$(GATE_ID_RUNS))
 sim-id: $(addprefix sim-id-,$(GATE_ID_RUNS))
@@ -135,9 +127,9 @@ $(addprefix sim-id-,$(GATE_ID_RUNS)): sim-id-%: gate-models
 	@$(call gate_file_list,$(GATE)/id_$*.f,$(subst $(GATE_LANE),$(GATE)/netlists/lane_id.v,$(subst $(GATE_TOP),$(GATE)/netlists/top_$*.v,$(GATE_NETLIST_FILES))))
 	@$(gate_simulate) $(GATE)/id_$*.f gate_top_tb $(GATE_LOGS)/id_$*.log $(GATE_TIME_LIMIT) +test=id $(gate_id_args_$*)
 
-# The release netlist read as if it were trial_version_04 must fail, and the derivative's read as if it had
-# six lanes.
-GATE_ID_FAULT_WORD := $(if $(filter grebe_lzw,$(CHECK_LEVEL)),$(GATE_ID_VERSION_04_WORD),$(level_id_grebe_lzw))
+# The release netlist read as if it were release 1.4's (version 0x03) must fail, and the derivative's read as
+# if it had six lanes.
+GATE_ID_FAULT_WORD := $(if $(filter grebe_lzw,$(CHECK_LEVEL)),4C5A0306,$(level_id_grebe_lzw))
 GATE_ID_SEEN := $(shell echo $(GATE_ID_WORD) | tr A-F a-f)
 sim-id-faults: sim-id-release
 	@mkdir -p $(GATE_FAULTS)
