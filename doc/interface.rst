@@ -284,7 +284,8 @@ fields are held until it is accepted.
 
 Beats of different lanes may be interleaved, and beats of one lane are in order.
 The lanes are served round robin, so while m_axis_tready stays high a lane with a
-beat ready waits for at most N-1 beats of other lanes.
+beat ready waits for at most N-1 beats of other lanes besides those already in
+the output stage.
 
 A strip is aborted when its lane is reset (by its LANE_RESET bit, by isolation
 or by ring_rst_n) before the beat with its End of Information has been
@@ -334,7 +335,8 @@ RING_BASE to RING_BASE + 0xFF (parameter RING_BASE, default 0x0100).
 A frame is answered when valid is high, ack is low and the address is in the
 node's range. A write then updates the register by its access rule and leaves
 data unchanged, a read replaces data with the register's value, and both set ack.
-Every other frame, and every field not named here, passes unchanged. An address
+Every other frame, and every field not named here, passes unchanged. In a
+cycle with valid low, the other fields pass unchanged too. An address
 in range that is not a register below, including one whose bits 1:0 are not
 zero, is answered as well. A write to it is ignored and a read returns 0.
 
@@ -345,10 +347,12 @@ Registers that show clk-domain state are copies kept current by handshakes. A
 change in the clk domain, and an event that sets a flag or counts, reaches the
 copy within 8 ring_clk cycles. A read returns the value held before the edge
 that captures the frame, so a change that lands on the same edge is seen by
-the next read. Where a write to clear and a new event land on the same edge,
-the event wins. An event in the 8 ring_clk cycles before, or the 4 clk cycles
-after, the edge that captures a clearing write may be cleared by it or not, and
-that order is free. Any later event sets the flag or counts.
+the next read. A clearing write shows in the copy at once, so a read in the
+next ring_clk cycle returns the bits cleared. Where a write to clear and a new
+event land on the same edge, the event wins. An event in the 8 ring_clk cycles
+before, or the 4 clk cycles after, the edge that captures a clearing write may
+be cleared by it or not, and that order is free. Any later event sets the flag
+or counts.
 
 
 Register Map
@@ -371,8 +375,9 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
    * - 0x00
      - ID
      - RO
-     - 0x4C5A0306
-     - [31:16] 0x4C5A, [15:8] version 0x03, [7:0] NUM_LANES (6 here)
+     - 0x4C5A0406
+     - [31:16] 0x4C5A, [15:8] layout version, 0x04 in this release, [7:0]
+       NUM_LANES (6 here)
    * - 0x04
      - ISOLATE
      - RW
@@ -392,7 +397,8 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
      - BIST_STATE
      - RO
      - 0
-     - [7:0] BIST running, [15:8] BIST done (a run finished and no start since)
+     - [7:0] BIST running, [15:8] BIST done (a run finished, and no start or
+       lane reset since)
    * - 0x14
      - BIST_REFUSED
      - W1C
@@ -429,30 +435,36 @@ reset value is the value after ring_rst_n. Access is RO (read only), RW, WO
      - 0
      - [15:0] strips of lane i that left m_axis with TLAST and TUSER low, wrapping
 
-The version field of ID names the layout revision of the block. It is 0x03 in
-release 1.2 (0x02 in release 1.1) and rises by one with each later revision,
-including one made in metal alone, so software can tell revisions of the same
-RTL apart. Its bits come from tie cells that a metal change can rewire, and it
-does not change with NUM_LANES.
+The version field of ID names the layout revision of the block. It rises by
+one with each later revision of the layout, including one made in metal alone,
+so software can tell revisions of the same RTL apart. Its bits come from tie
+cells that a metal change can rewire, and it does not change with NUM_LANES.
 
 ISOLATE and LANE_RESET are held in the ring domain. Every other register shows
 clk-domain state through a copy kept current by handshakes, and a write to clear
 one crosses into clk. After ring_rst_n these copies read 0 until the next copy
 arrives, within 8 ring_clk cycles, and the state behind them is cleared by
-rst_n, by lane resets where stated, and by writes. The count behind
-STRIPS_DONE_i advances when the TLAST beat of a complete strip is accepted on
-m_axis, and only rst_n clears it. BIST_STATE and BIST_FAIL_i follow the lane's
+rst_n, by lane resets where stated, and by writes. While rst_n is low a copy
+shows its earlier value or the reset value. It shows the state after the reset
+within 8 ring_clk cycles of the release. The count behind STRIPS_DONE_i
+advances when the TLAST beat of a complete strip is accepted on m_axis, and
+only rst_n clears it. BIST_STATE and BIST_FAIL_i follow the lane's
 bist_done and bist_fail, so a lane reset clears them.
 
 A lane is busy in STATUS while its sts_busy is high or any beat or word of it is
-in the top (skid buffer, trunk, collector or output stage). A strip is open at
-s_axis from the time its first beat reaches the head of the input buffer until
-its TLAST beat does, dropped beats included, so bit 8+i is high while lane i is
-draining.
+in the top (skid buffer, trunk, collector or output stage), and until the count
+behind STRIPS_DONE_i includes each strip of the lane whose TLAST beat has been
+accepted. A beat that carries nothing makes its lane busy only while it is in
+the top. A strip is open at s_axis from the time its first beat reaches the
+head of the input buffer until its TLAST beat does, dropped beats included, so
+bit 8+i is high while lane i is draining.
 
-After a lane reset, software reads STRIPS_DONE_i once STATUS shows lane i not
-busy. The source resends from the first strip of that lane that the count does
-not include, and must first end any strip left open at s_axis with a TLAST beat.
+After a lane reset, from 8 ring_clk cycles after the edge that captures the
+write, software reads STATUS until lane i is not busy and then reads
+STRIPS_DONE_i. STATUS and the STRIPS_DONE counts are copied together, so the
+count includes every strip that the lane has completed. The source resends
+from the first strip of that lane that the count does not include, and must
+first end any strip left open at s_axis with a TLAST beat.
 
 
 Lane Ports
@@ -624,11 +636,13 @@ buffer), and the lane takes their 112 bytes in 112 cycles. Every run that has
 such strips prints the largest count as ``FIGURE eoi_latency_cycles N``. The
 specification's limit is 18 cycles (figure bench_max_eoi_latency_cycles).
 
-Throughput is measured for each lane at s_axis, as the kept bytes accepted for
-the lane in a window of at least 8,192 clk cycles divided by the window's
-length. In a sustained run every lane is offered its next beat whenever the
-top can take it (the source holds s_axis_tvalid high and takes the lanes in
-turn), m_axis_tready is always high, and every strip is at least 2,048 bytes.
+Throughput is measured for each lane at s_axis in a sustained run, as the kept
+bytes accepted for the lane in a window of 32,768 clk cycles that starts 400
+cycles after the first beat, divided by 32,768. In a sustained run every lane
+is offered its next beat whenever the top can take it (the source holds
+s_axis_tvalid high and takes the lanes in turn, with beats of 16 bytes but for
+the last beat of each strip), m_axis_tready is always high, and every strip is
+at least 2,048 bytes.
 Every sustained run (random data, repetitive data and full dictionaries)
 prints the smallest lane's figure as ``FIGURE lane_bytes_per_cycle X`` with
 three decimals. The specification's limit is at least 0.995 (figure
@@ -657,9 +671,10 @@ which the logic behind it is in reset.
        no closing beat is sent. The rasterizer and the band store are reset
        with it. The ring and its registers keep their state, so ISOLATE and
        LANE_RESET keep holding their lanes once their values have crossed
-       again. A BIST start that reaches clk during rst_n or the startup below is
-       refused. An edge at which rst_n is sampled low carries no transfer on
-       either stream.
+       again. A BIST start that reaches clk while rst_n is low is lost and sets
+       no flag. One that reaches it in the startup that follows is refused and
+       sets BIST_REFUSED. An edge at which rst_n is sampled low carries no
+       transfer on either stream.
      - s_axis_tready stays low for 19 cycles while the ring values cross again
        and the released lanes complete the 16-cycle hold. It is high from the
        20th cycle, and the first beat accepted is delivered to a lane that is
@@ -755,8 +770,8 @@ stream, which the lane rules of the Grebe-LZW Specification define exactly.
      - It joins that queue slot's row image, so one write carries both ways.
    * - Lookup of a key held in the queue or created in the previous step
        (internal)
-     - The lookup sees it. Queued and in-flight ways take precedence over the
-       SRAM, and way 0 over way 1 when both match.
+     - The lookup sees it. Within each way, a queued or in-flight entry
+       replaces the SRAM's. Way 0 then wins over way 1 when both match.
    * - New entry finding its table's queue full (internal)
      - The entry is dropped and its valid bit stays clear. The step never stalls.
    * - Beat for a lane that is in reset, isolated, running BIST or draining
@@ -811,8 +826,8 @@ N = 8, except as follows.
      - 6
      - 8
    * - ID reset value
-     - 0x4C5A0306
-     - 0x4C5A0308
+     - 0x4C5A0406
+     - 0x4C5A0408
    * - TID reaching a lane
      - 0 to 5
      - 0 to 7

@@ -288,12 +288,13 @@ Insert Queue
 The SRAMs are single-port and a row is written whole, so new entries wait in a
 queue for each table (T1 and T2) with four slots. A slot holds one bucket: its
 index, the row image of both ways, a mask of the ways it adds, a need_read flag
-and its age. A new entry takes the lowest free way of its bucket by the valid
-bits alone, never by SRAM contents. An entry that finds both valid bits set is
-dropped (bucket full), and two entries of one step for one bucket take the ways
-in the order they are created. Valid bits are set when an entry is created and
-not dropped, so they always show the whole dictionary: stored, queued and in
-flight.
+and its age. A slot keeps the age of the step that created it when later
+entries join it. A new entry takes the lowest free way of its bucket by the
+valid bits alone, never by SRAM contents. An entry that finds both valid bits
+set is dropped (bucket full), and two entries of one step for one bucket take
+the ways in the order they are created. Valid bits are set when an entry is
+created and not dropped, so they always show the whole dictionary: stored,
+queued and in flight.
 
 Step k applies these rules in order. The RTL does the first two in cycle A and
 the rest in cycle B.
@@ -310,9 +311,9 @@ the rest in cycle B.
    creation. Their slots were reserved when they were created.
 3. The lookups of step k see the valid bits, including those of step k-1's
    entries, the ways of the in-flight entries and of the queue slots (added ways
-   only) and the SRAM rows read at e0. A queued or in-flight way takes
-   precedence over the SRAM, and way 0 over way 1 when both match, because after
-   drops one key can sit in both ways.
+   only) and the SRAM rows read at e0. Within each way, a queued or in-flight
+   entry replaces the SRAM's. Way 0 then wins over way 1 when both match,
+   because after drops one key can sit in both ways.
 4. Step k creates its entries in order. An entry not dropped for a full bucket
    joins the slot, or the earlier entry of this step, that holds its bucket.
    Otherwise it needs a new slot, and if none is free (counting slots claimed by
@@ -394,6 +395,9 @@ skid buffer of two beats at the east pins, which drives m_axis. A lane reset
 drops the lane's words, and where the lane's packet has been opened the collector
 sends the closing beat with TLAST and TUSER. The collector counts completed
 strips for STRIPS_DONE and aborted ones for ABORTED from the m_axis handshakes.
+A lane counts as busy in STATUS while a beat of it is in the output register or
+the skid buffer, or while that beat's handshake has not yet reached the strip
+count, so busy falls no earlier than STRIPS_DONE includes the strip.
 
 Clamps and Lane Control
 -----------------------
@@ -428,7 +432,12 @@ takes effect two to three clk cycles after the ring edge that captured it.
 Status and the flags and counts that the ring clears are kept in the bridge
 (``grebe_ring_bridge``), set by registered events from the units, and reach
 ring-domain copies through a handshake, so every frame is answered in one
-ring_clk cycle.
+ring_clk cycle. The clk side's status word and its acknowledge keep their
+values through rst_n, and the word changes only as the acknowledge toggles, so
+it is still whenever ring_clk may take it. The acknowledge is cleared only
+while the ring is in reset, and the ring side does not take the answer to its
+first request after ring_rst_n. The first sample after rst_n carries the reset
+values.
 
 The distributor decides idleness, because it holds the state that a start
 must be judged against. A lane is idle when it is not isolated, not in reset,
@@ -436,7 +445,8 @@ has no strip open at s_axis, no beat in the skid buffer, trunk or lane port, its
 sts_busy (registered twice on its way from the east strip) is low and no run is
 in progress. An honoured start pulses the lane's bist_start and blocks the
 lane's beats in the same cycle. A refused start sets BIST_REFUSED. The BIST
-control keeps each run's state and captures done and the fail bits.
+control keeps each run's state and captures done and the fail bits, and it
+clears all three while the lane is held in reset.
 
 Decisions on Lane Resets and BIST
 ---------------------------------
@@ -694,7 +704,7 @@ TIELOx1                    1       the cluster's tie for every input
 
 The kit has no MUX2 cell, so the mux is an AO22 with one inverter on the
 select. Its only scan flop has no reset, so a spare flop takes a synchronous
-reset through the AND2, as every flop of the design does.
+reset through the AND2, as the design's other flops with a reset do.
 
 =====  ======================================  ========  ======  ======
 Level  Grid, less macros, halos and channels   Clusters  Cells   Supply
@@ -726,8 +736,8 @@ The version field of ID is driven by eight tie cells, one a bit, in
 ``grebe_revision``. They are kept untouched through synthesis and layout and
 grouped in one row beside their loads, with a spare tie and eight spare
 inverters two rows above. A bit is changed in metal by moving its loads to a
-spare inverter whose input takes the bit's own tie. Release 1.1 reads 0x02 and
-release 1.2 reads 0x03.
+spare inverter whose input takes the bit's own tie. Its value in this release
+is given in the Register Map of the Interface Specification.
 
 Budgets
 =======
@@ -1064,7 +1074,8 @@ Build
 
 The lane is built once from its frozen sources and both tops take its GDS, LEF,
 timing views, netlist and parasitics. ``make signoff`` signs it off in the same
-run as both tops and holds its layout to release 1.2's, time stamps aside.
+run as both tops and holds its layout to the release's recorded digests, time
+stamps aside.
 ``grebe_lzw8``'s top module is written by ``scripts/derive_top.py`` from
 ``grebe_lzw``'s source with only the module name and two parameter defaults
 changed: NUM_LANES = 8 and CLK_CHAINS = 5, the number of the top's own clk
@@ -1183,10 +1194,10 @@ ports on the north edge.
 ID, Cells and SRAMs
 -------------------
 
-ID reads 0x4C5A0308: version 0x03, as the RTL is release 1.2's, and NUM_LANES =
-8. The top synthesizes to 20,795 cells (16,413 with six lanes) and its release
-layout holds 32,020 cells, 490 of them spare cells in 37 clusters on a grid of
-7 by 16 over its core. The eight lanes hold 96 SRAMs.
+ID reads NUM_LANES = 8, and its version field is that of the Register Map
+(Interface Specification). The top synthesizes to 20,795 cells (16,413 with six
+lanes) and its release layout holds 32,020 cells, 490 of them spare cells in 37
+clusters on a grid of 7 by 16 over its core. The eight lanes hold 96 SRAMs.
 
 Latency and Output Band
 -----------------------
@@ -1195,7 +1206,7 @@ The latency path of Latency has no stage that depends on the lane count, and
 the bench's latency run gives 16 cycles on the derivative too. On random data
 eight lanes need 96 of m_axis's 128 bits a cycle (75%). The collector's round
 robin and its landing buffers sustain it: in the sustained random-data run with
-all eight lanes offered at once, the smallest lane takes 0.998 bytes a cycle.
+all eight lanes offered at once, the smallest lane takes 0.999 bytes a cycle.
 
 
 Model Checking
