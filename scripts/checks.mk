@@ -331,9 +331,9 @@ crossing-slews-faults:
 	  || { tail -5 $(CROSSING_FAULTS)/no_parasitics.log; echo "crossing-slews: failed elsewhere"; exit 1; }
 	@echo "no parasitics: $$(grep -m1 'missing input' $(CROSSING_FAULTS)/no_parasitics.log)"
 
-# Each level's final layout against release 1.4's digests: the release build shows here that its DEF and its
-# GDS, time stamps aside, are those that the record gives (release 1.1's lane and release 1.2's grebe_lzw, which
-# releases 1.2 and 1.3 kept, are in the older digest files beside them).
+# Each level's final layout against the release's digests: the release build shows here that its DEF and its
+# GDS, time stamps aside, are those that the record gives. The lane keeps release 1.4's layout and the tops
+# take release 1.5's; older digests stand beside them.
 LANE_DIGEST_EXPECT := tests/cases/lane_layout/release_1_4.digest
 LANE_DIGEST_FAULTS := $(CHECKS)/bad/lane_digest
 lane_digest_on = python3 scripts/layout_digest.py --def $(1) --gds $(2) --expect $(3) > $(4)
@@ -345,7 +345,7 @@ lane-unchanged:
 	  status=$$?; cat $(CHECKS)/lane_digest.txt; exit $$status
 
 # grebe_lzw's release layout held to its digests, with the lane's script, seen failing there
-TOP_DIGEST_EXPECT := tests/cases/top_layout/release_1_4.digest
+TOP_DIGEST_EXPECT := tests/cases/top_layout/release_1_5.digest
 TOP_DIGEST_FAULTS := $(BUILD)/checks/bad/top_digest
 .PHONY: top-unchanged top-unchanged-faults
 top-unchanged:
@@ -354,7 +354,7 @@ top-unchanged:
 	  status=$$?; cat $(BUILD)/checks/top_digest.txt; exit $$status
 
 # grebe_lzw8's release layout held to its own digests, with the same script
-TOP8_DIGEST_EXPECT := tests/cases/top8_layout/release_1_4.digest
+TOP8_DIGEST_EXPECT := tests/cases/top8_layout/release_1_5.digest
 .PHONY: top8-unchanged
 top8-unchanged:
 	@mkdir -p $(BUILD)/checks
