@@ -1195,9 +1195,10 @@ ID, Cells and SRAMs
 -------------------
 
 ID reads NUM_LANES = 8, and its version field is that of the Register Map
-(Interface Specification). The top synthesizes to 20,795 cells (16,413 with six
-lanes) and its release layout holds 32,020 cells, 490 of them spare cells in 37
-clusters on a grid of 7 by 16 over its core. The eight lanes hold 96 SRAMs.
+(Interface Specification). In release 1.5's build the top synthesizes to
+20,823 cells (16,617 with six lanes) and its release layout holds 31,413 cells,
+490 of them spare cells in 37 clusters on a grid of 7 by 16 over its core. The
+eight lanes hold 96 SRAMs.
 
 Latency and Output Band
 -----------------------

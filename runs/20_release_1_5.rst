@@ -1,0 +1,118 @@
+Release 1.5: three faults of the top's status logic mended on both tops
+=======================================================================
+
+Release 1.4's top had three faults in its status logic, two of which made the resend procedure of the
+Interface Specification (Register Map) send a strip twice. Release 1.5 mends them in one change of the top,
+made once for ``grebe_lzw`` and ``grebe_lzw8``, and lays both tops out again; the lane keeps release 1.4's
+layout. The version field of ID rises to 0x04. The testbench gains a test for each fault, each seen to fail
+on release 1.4's logic, and its sustained runs now measure the window that the Interface Specification
+(Latency and Throughput) gives. The constraints and the layout scripts are release 1.4's.
+
+Faults and mends
+----------------
+
+1. BIST_STATE done and BIST_FAIL_i survived a lane reset and an isolation. While a lane was not released,
+   ``grebe_bist_control`` cleared the run's running flag and guard but kept done and the fail bits, which
+   only rst_n or a new start cleared. It now clears both in that branch.
+2. STATUS showed a lane idle while its TLAST beat waited in the output register or the output skid buffer,
+   and a status copy could show a lane idle with a STRIPS_DONE count that did not yet include the strip,
+   since the count advances two cycles after the m_axis handshake. The collector's ``beats_held`` counted
+   the lane port word, the landing buffer and a pending closing beat. It now counts the output register and
+   the skid buffer by their valid and TID, and the handshake until the count has taken it.
+3. rst_n could tear a status copy. The bridge cleared ``clk_status`` with its clk-side reset while ring_clk
+   might be taking it. A first mend kept the word out of the reset, but the reset still cleared the
+   acknowledge, and after settling the clk side answered the ring's pending request once more: the new
+   status copy check then found the word loaded 0.408 ns before a take in ``grebe_lzw`` (36 errors in 632
+   copies) and 0.494 ns in ``grebe_lzw8`` (38 in 664), since the ring took the toggle from before the
+   reset. The mend now in the RTL leaves both the word and the acknowledge alone through rst_n. The word
+   changes only as the acknowledge toggles, the acknowledge is cleared only while the ring is in reset,
+   which the clk side sees through the open flag's synchronizer (kept through rst_n), and the ring side
+   does not take the answer to its first request after ring_rst_n, since the word holds no value before
+   its first sample. The crossing reason of both sign-off configurations says so.
+
+Tests
+-----
+
+Each test fails on release 1.4's logic, applied as a patch to a copy (``tests/cases/bench/``), and passes on
+release 1.5's RTL at both tops; ``make bench-faults`` runs the bad inputs and ``make signoff`` runs it.
+
+=====  ==================================================  ==============================================
+Fault  Test                                                Release 1.4's logic
+=====  ==================================================  ==============================================
+1      bist run: after a run, LANE_RESET bit 0 and later   ``lane reset after a BIST run: BIST_STATE shows
+       ISOLATE of the last lane; BIST_STATE done must      lane 0 done 9 ring_clk cycles after the
+       read 0 from 9 ring_clk cycles after the write       write``, and the same after the isolation
+       until a new run ends
+2      resets and isolation runs: the TLAST beat stalled   ``lane reset with the TLAST beat at m_axis:
+       at m_axis, with and without the reset; ring run:    STATUS shows lane 7 idle while its TLAST beat
+       STATUS and STRIPS_DONE read on consecutive          waits``; ``STATUS shows lane 2 idle after its
+       ring_clk cycles over 27 strips                      strip, and STRIPS_DONE read on the next
+                                                           ring_clk cycle is 3, not 4``
+3      status copy check bound to the bridge, resets run   ``clk_status changed as rst_n acted``
+       with 48 resets stepped across the copies
+=====  ==================================================  ==============================================
+
+The status copy check reaches inside the design, which the sign-off bench may not, so it runs as
+``make bench-status-copy`` in the simulator. On release 1.5's RTL it judged 605 copies in ``grebe_lzw``, 35
+of them with rst_n acting between the toggle and the take and 14 ring_rst_n resets, and 636, 36 and 14 in
+``grebe_lzw8``, with no error.
+
+The sustained window
+--------------------
+
+The sustained runs (workload, repetitive, full) now count the kept bytes accepted for each lane in 32,768
+clk cycles that start 400 cycles after the first beat, where they counted 8,192 cycles from 128. They also
+check that the source holds s_axis_tvalid high, takes the lanes in turn and sends beats of 16 bytes but for
+each strip's last, and that no lane runs out of strips before the window ends; a run that breaks either
+prints no figure and fails (three bad inputs in ``make bench-faults``). The three runs grow from about
+37,000 to 106,000 clk cycles. In the record run below, ``grebe_lzw``'s runs gave 1.000 (workload), 1.000
+(repetitive) and 0.999 (full) for the smallest lane.
+
+The twelve runs together took 36.0 s under sign-off for ``grebe_lzw`` and 46.0 s for the lane's level in
+the record run, against the 40 s that sign-off's guide gives; the lane's level is over it, so its gate-level
+and mutant runs take longer.
+
+Release runs
+------------
+
+The record run is ``SIGNOFF_FLAGS=--record THREADS=15 make signoff`` on a clean clone of 000259d beside the
+project, with the lock in place and an empty build folder, started at 20:03. Each level's layout matched
+the digests that ``make lane-unchanged`` and the new ``tests/cases/top_layout/release_1_5.digest`` and
+``tests/cases/top8_layout/release_1_5.digest`` give (lane DEF d6db2808..., ``grebe_lzw`` fa2e2f9e...,
+``grebe_lzw8`` 0770f662...), which the working tree's builds at 4 and 8 layout threads gave alike. By
+this record's commit it had passed the layouts and two whole sign-off runs::
+
+    SIGNOFF PASS lzw_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS grebe_lzw: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``grebe_lzw8``'s sign-off, the own checks and their bad inputs, and the run with ``--release`` had not
+finished; runs/signoff.csv is still release 1.4's. Figures of the two finished levels:
+
+============================  ======================  ======================
+Figure (1.4 to 1.5)           Lane                    ``grebe_lzw``
+============================  ======================  ======================
+Setup at SS, func             +96.0 to +96.0 ps       +146.8 to +132.6 ps
+Setup at SS, scan_shift       +6,318 to +6,318 ps     +4,182 to +4,118 ps
+Hold at FF, every mode        +14.1 to +14.1 ps       +10.4 to +7.6 ps
+Power, workload at TT         25.876 to 25.974 mW     165.17 to 165.33 mW
+Cell area                     5,503.3 to 5,503.3 um2  3,542.4 to 3,505.3 um2
+Placed cells                  35,995 to 35,995        24,181 to 23,969
+Static drop, worst rail       0.2164 to 0.2156%       2.02 to 2.03%
+Mutants, own bench            100% and 100%           96.7% and 100%
+============================  ======================  ======================
+
+The lane's layout is release 1.4's, so its changes in power and drop come from the longer workload run
+(37,700 ns), whose activity sign-off reads; the power figures of the two releases are therefore not on the
+same workload. ``grebe_lzw``'s hold at FF fell to +7.6 ps, still positive; the path was not read for this
+record. In the working tree, ``make hold-buffers`` counts 656 hold buffers in ``grebe_lzw``'s top and 1,041
+in ``grebe_lzw8``'s (release 1.4: 857 and 862).
+
+CI: a clean clone of 000259d ran ``.ci/run`` with an empty home folder, niced beside the record run, and
+passed 22 of 22 steps in 1,717 s.
+
+Not done
+--------
+
+- Release 1.5 is not yet signed off: ``grebe_lzw8``'s sign-off, the own checks and the run with
+  ``--release`` remain.
+- The derivative's specification figures (cells synthesized and placed) are those of an earlier layout.
