@@ -68,9 +68,9 @@ prints no figure and fails (three bad inputs in ``make bench-faults``). The thre
 37,000 to 106,000 clk cycles. In the record run below, ``grebe_lzw``'s runs gave 1.000 (workload), 1.000
 (repetitive) and 0.999 (full) for the smallest lane.
 
-The twelve runs together took 36.0 s under sign-off for ``grebe_lzw`` and 46.0 s for the lane's level in
-the record run, against the 40 s that sign-off's guide gives; the lane's level is over it, so its gate-level
-and mutant runs take longer.
+The twelve runs together took 36.0 s under sign-off for ``grebe_lzw``, 46.0 s for the lane's level and
+74.1 s for ``grebe_lzw8`` in the record run (15 jobs), against the 40 s that sign-off's guide gives; the
+levels over it take longer in their gate-level and mutant runs.
 
 Release runs
 ------------
@@ -80,26 +80,30 @@ project, with the lock in place and an empty build folder, started at 20:03. Eac
 the digests that ``make lane-unchanged`` and the new ``tests/cases/top_layout/release_1_5.digest`` and
 ``tests/cases/top8_layout/release_1_5.digest`` give (lane DEF d6db2808..., ``grebe_lzw`` fa2e2f9e...,
 ``grebe_lzw8`` 0770f662...), which the working tree's builds at 4 and 8 layout threads gave alike. By
-this record's commit it had passed the layouts and two whole sign-off runs::
+this record's commit it had passed the layouts, the three whole sign-off runs and the first own checks
+(flat timing, clamp, UPF, level figures, IR maps and column, crossing slews, gate-level runs, hand-off)::
 
     SIGNOFF PASS lzw_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS grebe_lzw: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS grebe_lzw8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``grebe_lzw8``'s sign-off, the own checks and their bad inputs, and the run with ``--release`` had not
-finished; runs/signoff.csv is still release 1.4's. Figures of the two finished levels:
+The rest of the own checks and their bad inputs, and the run with ``--release``, had not finished;
+runs/signoff.csv is still release 1.4's. Figures:
 
-============================  ======================  ======================
-Figure (1.4 to 1.5)           Lane                    ``grebe_lzw``
-============================  ======================  ======================
-Setup at SS, func             +96.0 to +96.0 ps       +146.8 to +132.6 ps
-Setup at SS, scan_shift       +6,318 to +6,318 ps     +4,182 to +4,118 ps
-Hold at FF, every mode        +14.1 to +14.1 ps       +10.4 to +7.6 ps
-Power, workload at TT         25.876 to 25.974 mW     165.17 to 165.33 mW
-Cell area                     5,503.3 to 5,503.3 um2  3,542.4 to 3,505.3 um2
-Placed cells                  35,995 to 35,995        24,181 to 23,969
-Static drop, worst rail       0.2164 to 0.2156%       2.02 to 2.03%
-Mutants, own bench            100% and 100%           96.7% and 100%
-============================  ======================  ======================
+============================  ======================  ======================  ======================
+Figure (1.4 to 1.5)           Lane                    ``grebe_lzw``           ``grebe_lzw8``
+============================  ======================  ======================  ======================
+Setup at SS, func             +96.0 to +96.0 ps       +146.8 to +132.6 ps     +114.8 to +114.1 ps
+Setup at SS, scan_shift       +6,318 to +6,318 ps     +4,182 to +4,118 ps     +4,143 to +4,221 ps
+Hold at FF, every mode        +14.1 to +14.1 ps       +10.4 to +7.6 ps        +12.2 to +15.2 ps
+Flat timing, SS / FF          (level's own)           +117.5 / +10.4 to       (not yet run)
+                                                      +117.5 / +7.6 ps
+Power, workload at TT         25.876 to 25.974 mW     165.17 to 165.33 mW     220.07 to 220.48 mW
+Cell area                     5,503.3 to 5,503.3 um2  3,542.4 to 3,505.3 um2  4,590.1 to 4,578.1 um2
+Placed cells                  35,995 to 35,995        24,181 to 23,969        31,368 to 31,413
+Static drop, worst rail       0.2164 to 0.2156%       2.02 to 2.03%           2.01 to 2.02%
+Mutants, own bench            100% and 100%           96.7% and 100%          100% and 100%
+============================  ======================  ======================  ======================
 
 The lane's layout is release 1.4's, so its changes in power and drop come from the longer workload run
 (37,700 ns), whose activity sign-off reads; the power figures of the two releases are therefore not on the
@@ -113,6 +117,5 @@ passed 22 of 22 steps in 1,717 s.
 Not done
 --------
 
-- Release 1.5 is not yet signed off: ``grebe_lzw8``'s sign-off, the own checks and the run with
-  ``--release`` remain.
+- Release 1.5 is not yet signed off: the rest of the own checks and the run with ``--release`` remain.
 - The derivative's specification figures (cells synthesized and placed) are those of an earlier layout.
