@@ -67,10 +67,11 @@ gui::show {
   if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
   }
-  # each chain's flops in a highlight colour of their own
+  # each chain's flops in a highlight colour of their own, found by their exact names (a name pattern
+  # would search every instance once a flop)
   set group 0
   foreach flops $chain_groups {
-    foreach name $flops { select -type Inst -name [string map {[ \\[ ] \\]} $name] -highlight $group }
+    foreach name $flops { gui::highlight_inst $name $group }
     incr group
   }
   if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
