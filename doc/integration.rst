@@ -315,23 +315,23 @@ the table gives (y from the die's south edge, 800 um die).
    * - 24 (top)
      - clk
      - west strip; west edge, y 634 to 694 um
-     - 1,494
+     - 1,482
    * - 25 (top)
      - clk
      - south half of the east strip by count; east edge, y 300 to 355 um
-     - 1,468
+     - 1,474
    * - 26 (top)
      - clk
      - north half of the east strip by count; east edge, y 500 to 560 um
-     - 1,468
+     - 1,474
    * - 27 (top)
      - ring_clk
      - around the lane column; north edge, in above the west strip, out
        above the east strip
      - 346
 
-The top's chain lengths follow its placement and are those of release 1.2
-(runs/ record 17); the gate-level flush fails if any of the top's chains is
+The top's chain lengths follow its placement and are those of release 1.5
+(runs/ record 20); the gate-level flush fails if any of the top's chains is
 longer than a lane chain. In release 1.1 the top had one clk chain of 4,430
 flip-flops, which set the flush at 4,494 shifts.
 
@@ -616,23 +616,23 @@ Scan chains of ``grebe_lzw8`` (y from the die's south edge):
    * - 32 (top)
      - clk
      - south half of the west strip; west edge, y 2 to 62 um
-     - 918
+     - 930
    * - 33 (top)
      - clk
      - north half of the west strip; west edge, y 921 to 981 um
-     - 917
+     - 929
    * - 34 (top)
      - clk
      - south third of the east strip by count; east edge, y 2 to 62 um
-     - 1,267
+     - 1,259
    * - 35 (top)
      - clk
      - middle third of the east strip by count; east edge, y 328 to 388 um
-     - 1,267
+     - 1,259
    * - 36 (top)
      - clk
      - north third of the east strip by count; east edge, y 921 to 981 um
-     - 1,267
+     - 1,259
    * - 37 (top)
      - ring_clk
      - around the lane column; north edge

@@ -1177,11 +1177,11 @@ Scan
 ----
 
 The lane chains keep their 1,647 flip-flops and set the shift count. The top's
-5,636 clk flip-flops lie about 1,840 in the west strip and 3,800 in the east,
+5,636 clk flip-flops lie about 1,860 in the west strip and 3,780 in the east,
 where the collector stands, so four chains by strip would leave two of about
 1,900 in the east. Five chains split the west strip by count into a south and
-a north part (918 and 917 flip-flops) and the east strip into three (1,267
-each), and the ring_clk chain (436) runs around the column as in
+a north part (930 and 929 flip-flops in release 1.5) and the east strip into
+three (1,259 each), and the ring_clk chain (436) runs around the column as in
 ``grebe_lzw``. Each runs out from its ports along the outer
 half of its strip and back along the inner half. Their ports stand on their
 strip's edge at the end of their part of the column, the chains of one edge
@@ -1196,9 +1196,9 @@ ID, Cells and SRAMs
 
 ID reads NUM_LANES = 8, and its version field is that of the Register Map
 (Interface Specification). In release 1.5's build the top synthesizes to
-20,823 cells (16,617 with six lanes) and its release layout holds 31,413 cells,
-490 of them spare cells in 37 clusters on a grid of 7 by 16 over its core. The
-eight lanes hold 96 SRAMs.
+20,815 cells besides its eight lanes (16,611 besides six), and its release
+layout holds 31,413 cells, 490 of them spare cells in 37 clusters on a grid of
+7 by 16 over its core. The eight lanes hold 96 SRAMs.
 
 Latency and Output Band
 -----------------------

@@ -79,16 +79,21 @@ The record run is ``SIGNOFF_FLAGS=--record THREADS=15 make signoff`` on a clean 
 project, with the lock in place and an empty build folder, started at 20:03. Each level's layout matched
 the digests that ``make lane-unchanged`` and the new ``tests/cases/top_layout/release_1_5.digest`` and
 ``tests/cases/top8_layout/release_1_5.digest`` give (lane DEF d6db2808..., ``grebe_lzw`` fa2e2f9e...,
-``grebe_lzw8`` 0770f662...), which the working tree's builds at 4 and 8 layout threads gave alike. By
-this record's commit it had passed the layouts, the three whole sign-off runs and the first own checks
-(flat timing, clamp, UPF, level figures, IR maps and column, crossing slews, gate-level runs, hand-off)::
+``grebe_lzw8`` 0770f662...), which the working tree's builds at 4 and 8 layout threads gave alike. The
+three whole sign-off runs passed and wrote the figures that runs/signoff.csv now holds (commit acf64a9)::
 
     SIGNOFF PASS lzw_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS grebe_lzw: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS grebe_lzw8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The rest of the own checks and their bad inputs, and the run with ``--release``, had not finished;
-runs/signoff.csv is still release 1.4's. Figures:
+The session ended after the eighteenth step (the spare pictures). The remaining 51 steps ran in the same
+clone and build folder from the chain picture on, with the script's own step list and 4 jobs, niced
+beside the release run below: 50 passed and one failed, so the record run stands at 68 of 69 steps. The
+failure is ``top8-pictures``: the derivative's own-chain picture ran into the picture step's 600 s limit,
+and again when run alone (601 s). The picture script selected each scan flop by a name pattern, which
+searched every instance once a flop; ``grebe_lzw``'s picture took 479 s of the same kind. Commit 2d3ea60
+highlights each flop by its exact name, and the derivative's picture then took 11 s on the same layout.
+No figure or check depends on the picture.
 
 ============================  ======================  ======================  ======================
 Figure (1.4 to 1.5)           Lane                    ``grebe_lzw``           ``grebe_lzw8``
@@ -96,20 +101,43 @@ Figure (1.4 to 1.5)           Lane                    ``grebe_lzw``           ``
 Setup at SS, func             +96.0 to +96.0 ps       +146.8 to +132.6 ps     +114.8 to +114.1 ps
 Setup at SS, scan_shift       +6,318 to +6,318 ps     +4,182 to +4,118 ps     +4,143 to +4,221 ps
 Hold at FF, every mode        +14.1 to +14.1 ps       +10.4 to +7.6 ps        +12.2 to +15.2 ps
-Flat timing, SS / FF          (level's own)           +117.5 / +10.4 to       (not yet run)
-                                                      +117.5 / +7.6 ps
+Flat timing, SS / FF          (level's own)           +117.5 / +10.4 to       +113.6 / +12.3 to
+                                                      +117.5 / +7.6 ps        +108.4 / +14.4 ps
 Power, workload at TT         25.876 to 25.974 mW     165.17 to 165.33 mW     220.07 to 220.48 mW
 Cell area                     5,503.3 to 5,503.3 um2  3,542.4 to 3,505.3 um2  4,590.1 to 4,578.1 um2
 Placed cells                  35,995 to 35,995        24,181 to 23,969        31,368 to 31,413
+SLVT share of the level       0.27 to 0.27%           1.12 to 0.71%           1.60 to 1.73%
+Hold buffers                  653 to 653              857 to 656              862 to 1,041
 Static drop, worst rail       0.2164 to 0.2156%       2.02 to 2.03%           2.01 to 2.02%
+Drop across levels, worst     (top's check)           2.80 to 2.81%           2.78 to 2.79%
+Crossing slew, worst          (top's check)           112.1 ps                103.5 ps
 Mutants, own bench            100% and 100%           96.7% and 100%          100% and 100%
 ============================  ======================  ======================  ======================
 
 The lane's layout is release 1.4's, so its changes in power and drop come from the longer workload run
 (37,700 ns), whose activity sign-off reads; the power figures of the two releases are therefore not on the
-same workload. ``grebe_lzw``'s hold at FF fell to +7.6 ps, still positive; the path was not read for this
-record. In the working tree, ``make hold-buffers`` counts 656 hold buffers in ``grebe_lzw``'s top and 1,041
-in ``grebe_lzw8``'s (release 1.4: 857 and 862).
+same workload.
+
+``grebe_lzw``'s hold at FF fell to +7.6 ps, still positive. The path, read in sign-off's FF report of the
+func mode, runs from s_axis_tdata[116] through two hold buffers and the input buffer into the
+distributor's head register (u_distributor.head_data[116]). Its input delay counts from a clock leaf
+whose latency is 290.5 ps, while the capturing register takes its clock at 331.0 ps, so the path must
+cover 40.5 ps of skew and the 10 ps hold uncertainty; it arrives at 353.7 ps against 346.1 ps required.
+``make hold-classes`` puts the top's port paths 10.1 ps below their global-route estimate at the median
+(17.9 ps at worst) once extracted, which the release change set closed to the extraction's floor and no
+further. The hand-off SDC check gives the worst hold at FF as 7.64 ps with sign-off's constraints and
+6.43 ps with the hand-off files (port paths within 1.20 ps of each other, limit 5 ps).
+
+``grebe_lzw8``'s top holds 1,041 hold buffers against 862 in release 1.4, within release 1.4's limit of
+1,215; 163 of them came from the release change set on the extracted wires (``make hold-classes``: 694 on
+port paths, 327 on scan paths). The cause of the rise was not read.
+
+The top's worst setup path still starts at m_axis_tready and ends at the collector's output register
+(u_collector.m_axis_tdata[15]), through one hold buffer, at +132.6 ps.
+
+The release run is ``SIGNOFF_FLAGS=--release THREADS=15 make signoff`` on a clean clone of 2d3ea60 (the
+record above and the picture script, else the content of 000259d), started at 00:00 on the next day.
+RELEASE_LINES
 
 CI: a clean clone of 000259d ran ``.ci/run`` with an empty home folder, niced beside the record run, and
 passed 22 of 22 steps in 1,717 s.
@@ -117,5 +145,6 @@ passed 22 of 22 steps in 1,717 s.
 Not done
 --------
 
-- Release 1.5 is not yet signed off: the rest of the own checks and the run with ``--release`` remain.
-- The derivative's specification figures (cells synthesized and placed) are those of an earlier layout.
+- The record run failed one step of 69 (the derivative's own-chain picture, a time-out of the picture
+  script, mended in 2d3ea60); it was not run again whole.
+- ``grebe_lzw8``'s rise in hold buffers (862 to 1,041) was not traced to its cause.

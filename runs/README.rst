@@ -42,7 +42,8 @@ Run                          Level  Stage      WNS (ps)  TNS (ns)  Hold FF  Over
 19 release 1.4               top    sign-off   +146.8    0         +10.4              0      3,542 um2  59.6%        24,181/-         1.1%
 19 release 1.4, grebe_lzw8   top    sign-off   +114.8    0         +12.2              0      4,590 um2  60.4%        31,368/-         1.6%
 20 release 1.5               lane   sign-off   +96.0     0         +14.1              0      5,503 um2  53.8%        35,995/-         0.3%
-20 release 1.5               top    sign-off   +132.6    0         +7.6               0      3,505 um2  59.6%        23,969/-         -
+20 release 1.5               top    sign-off   +132.6    0         +7.6               0      3,505 um2  59.6%        23,969/-         0.7%
+20 release 1.5, grebe_lzw8   top    sign-off   +114.1    0         +15.2              0      4,578 um2  60.4%        31,413/-         1.7%
 ===========================  =====  =========  ========  ========  =======  ========  =====  =========  ===========  ===============  =====
 
 At placement, hold is estimated at FF with ideal clocks and no hold repair. Routed rows are timed on
@@ -57,4 +58,4 @@ clone of 7a7348c, the first run of release 1.3 (record 18): its lane is release 
 ``grebe_lzw`` release 1.2's, both held to their digests. Rows 19 come from the whole sign-off runs with --record on a clean
 clone of a0763c7, the first run of release 1.4 (record 19), whose layouts recover the hold buffers. Rows 20 come from the
 sign-off runs with --record on a clean clone of 000259d, release 1.5's first run (record 20), whose lane is
-release 1.4's layout; the top's SLVT share had not been read when the record was written.
+release 1.4's layout.
