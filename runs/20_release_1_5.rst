@@ -136,15 +136,28 @@ The top's worst setup path still starts at m_axis_tready and ends at the collect
 (u_collector.m_axis_tdata[15]), through one hold buffer, at +132.6 ps.
 
 The release run is ``SIGNOFF_FLAGS=--release THREADS=15 make signoff`` on a clean clone of 2d3ea60 (the
-record above and the picture script, else the content of 000259d), started at 00:00 on the next day.
-RELEASE_LINES
+record above and the picture script, else the content of 000259d), started at 00:00 on the next day,
+with the lock in place and an empty build folder. It passed 69 of 69 steps in 217 min: the layouts held
+to their digests again, each whole run compared its figures with the record and passed, and every own
+check passed with its bad inputs, the derivative's chain picture included (21 s)::
+
+    SIGNOFF PASS lzw_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grebe_lzw: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grebe_lzw8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the record's (setup +96.0 / +132.6 / +114.1 ps, hold +14.1 / +7.6 / +15.2 ps, flat
+timing +117.5 / +7.6 ps and +108.4 / +14.4 ps, hold buffers 653 / 656 / 1,041), but for the testbench's
+run time: the twelve runs took 47.9 s on the lane's level, 45.7 s on ``grebe_lzw`` and 66.4 s on
+``grebe_lzw8``, all three over sign-off's 40 s guide in this run.
 
 CI: a clean clone of 000259d ran ``.ci/run`` with an empty home folder, niced beside the record run, and
-passed 22 of 22 steps in 1,717 s.
+passed 22 of 22 steps in 1,717 s; a clean clone of deb8849 (this record's figures, the content of
+2d3ea60 otherwise) passed 22 of 22 in 1,305 s, niced beside the release run.
 
 Not done
 --------
 
 - The record run failed one step of 69 (the derivative's own-chain picture, a time-out of the picture
-  script, mended in 2d3ea60); it was not run again whole.
+  script, mended in 2d3ea60); it was not run again whole. The release run passed the step.
+- The testbench's twelve runs are over sign-off's 40 s guide on every level in the release run.
 - ``grebe_lzw8``'s rise in hold buffers (862 to 1,041) was not traced to its cause.
