@@ -150,6 +150,11 @@ timing +117.5 / +7.6 ps and +108.4 / +14.4 ps, hold buffers 653 / 656 / 1,041), 
 run time: the twelve runs took 47.9 s on the lane's level, 45.7 s on ``grebe_lzw`` and 66.4 s on
 ``grebe_lzw8``, all three over sign-off's 40 s guide in this run.
 
+The release run drew the pictures in this folder from its layouts: ``20_top_chains.png`` (``make
+chain-picture``: ``grebe_lzw``'s own chains on its release layout, chain 24 green, 25 yellow, 26 cyan and
+the ring_clk chain 27 magenta), ``20_top8_chains.png`` and ``20_top8_route.png`` (``make top8-pictures``:
+the derivative's own chains 32 to 37 and its routed layout).
+
 CI: a clean clone of 000259d ran ``.ci/run`` with an empty home folder, niced beside the record run, and
 passed 22 of 22 steps in 1,717 s; a clean clone of deb8849 (this record's figures, the content of
 2d3ea60 otherwise) passed 22 of 22 in 1,305 s, niced beside the release run.
